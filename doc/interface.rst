@@ -1,0 +1,708 @@
+Terrapin-LAR interface
+======================
+
+This is what you see at the ports and registers of ``terrapin_lar``: the
+ports, the lane words, the credit and recovery rules of the link, the engine
+and result handshakes, the register ring and the register map. The reasons
+for the sizes and margins are in the specification (plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.125 GHz from the chip PLL
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, also resets the engines
+   * - ``rxa_clk``, ``rxb_clk``
+     - in
+     - 1
+     -
+     - forwarded RX clock, 937.5 MHz + or - 200 ppm
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - in
+     - 1
+     - async
+     - RX lane reset, active low
+   * - ``rxa_data``, ``rxb_data``
+     - in
+     - 64
+     - rx
+     - RX word
+   * - ``rxa_ctl``, ``rxb_ctl``
+     - in
+     - 3
+     - rx
+     - RX word type
+   * - ``rxa_valid``, ``rxb_valid``
+     - in
+     - 1
+     - rx
+     - RX word present
+   * - ``txa_clk``, ``txb_clk``
+     - out
+     - 1
+     -
+     - forwarded copy of ``core_clk``
+   * - ``txa_data``, ``txb_data``
+     - out
+     - 64
+     - tx
+     - TX word
+   * - ``txa_ctl``, ``txb_ctl``
+     - out
+     - 3
+     - tx
+     - TX word type
+   * - ``txa_valid``, ``txb_valid``
+     - out
+     - 1
+     - tx
+     - TX word present, 1 in every cycle outside a core reset
+   * - ``eng_valid``
+     - out
+     - 8
+     - core
+     - engine *e* command valid
+   * - ``eng_ready``
+     - in
+     - 8
+     - core
+     - engine *e* takes the command
+   * - ``eng_key``
+     - out
+     - 1024
+     - core
+     - engine *e* at [128\ *e* + 127 : 128\ *e*]
+   * - ``eng_profile``
+     - out
+     - 176
+     - core
+     - engine *e* at [22\ *e* + 21 : 22\ *e*]
+   * - ``eng_tag``
+     - out
+     - 80
+     - core
+     - engine *e* at [10\ *e* + 9 : 10\ *e*]
+   * - ``res_valid``
+     - in
+     - 8
+     - core
+     - result port *p* result valid
+   * - ``res_ready``
+     - out
+     - 8
+     - core
+     - result port *p* result taken
+   * - ``res_data``
+     - in
+     - 1024
+     - core
+     - result port *p* at [128\ *p* + 127 : 128\ *p*]
+   * - ``res_tag``
+     - in
+     - 80
+     - core
+     - result port *p* at [10\ *p* + 9 : 10\ *p*]
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 100 MHz register-ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring
+     - ring bytes to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 20
+     -
+     - chain inputs (0 to 16 ``core_clk``, 17 ``rxa_clk``, 18 ``rxb_clk``,
+       19 ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - chain outputs, stitched in the layout
+
+Lane words
+----------
+
+Both lanes carry 64-bit words with a 3-bit type in ``ctl``. The RX host sends
+at most one word per RX clock cycle and can idle with ``valid`` low at any
+time, also inside a burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``ctl``
+     - Word
+   * - ``100``
+     - control word
+   * - ``001``
+     - command header (RX only)
+   * - ``010``
+     - data word: a key word on RX, a response word on TX
+   * - other
+     - illegal. On RX it is a format error that discards the open burst.
+
+RX control word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``sop``
+     - this word opens a burst on ``channel``
+   * - 62:60
+     - ``channel``
+     - local channel (0 to 7) of the burst opened
+   * - 59:57
+     - ``report``
+     - channel *r* whose totals follow
+   * - 56:49
+     - ``sent_total``
+     - commands the host has sent on *r*, modulo 256
+   * - 48:41
+     - ``grant_total``
+     - responses the host has granted on *r*, modulo 256
+   * - 40:33
+     - ``reset_echo``
+     - echo of the credit-reset flag, one bit per local channel
+   * - 32:24
+     -
+     - reserved, sent as zero and ignored
+   * - 23:0
+     - ``crc``
+     - CRC-24
+
+Every control word closes the burst in progress. A control word with
+``sop`` = 0 opens nothing and serves as an idle word that still carries its
+report. The host rotates ``report`` over its eight channels.
+
+Command
+~~~~~~~
+
+A command is a header word followed by one or two key words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - ``engine``
+     - engine 0 to 7
+   * - 60
+     - ``two_keys``
+     - 1 when two key words follow
+   * - 59:38
+     - ``profile``
+     - search profile, passed to the engine unchanged
+   * - 37:0
+     -
+     - ignored
+
+The first key word holds ``key[63:0]`` and the second, if present,
+``key[127:64]``. With one key word, ``key[127:64]`` is zero at the engine.
+
+A burst is a control word with ``sop`` = 1, then one to eight commands of its
+channel, then the next control word, whose CRC judges the burst. All commands
+of a burst are committed together or discarded together.
+
+TX control word and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``sop``
+     - this word opens a TX burst on ``channel``
+   * - 62:60
+     - ``channel``
+     - local channel of the TX burst opened
+   * - 59
+     - ``xoff``
+     - the port's XOFF bit
+   * - 58:56
+     - ``report``
+     - channel *r* whose totals follow, one step further (0 to 7) in every
+       control word
+   * - 55:48
+     - ``credit_limit``
+     - command credit limit of *r*, modulo 256
+   * - 47:40
+     - ``resp_sent_total``
+     - responses sent on *r*, modulo 256
+   * - 39:32
+     - ``burst_resp_base``
+     - with ``sop`` = 1, responses sent on ``channel`` before this burst,
+       modulo 256; 0 otherwise
+   * - 31:24
+     - ``credit_reset``
+     - credit-reset flag, one bit per local channel
+   * - 23:0
+     - ``crc``
+     - CRC-24
+
+A TX burst is a control word with ``sop`` = 1, then one to eight responses of
+its channel, then the next control word. A response is two words with
+``ctl`` = ``010``: ``result[63:0]``, then ``result[127:64]``. With nothing to
+send the framer sends idle control words (``sop`` = 0), so ``tx?_valid`` is 1
+in every cycle outside a core reset. Responses of a channel leave in the
+order in which the block accepted their commands.
+
+The framer ends a burst early to send a changed ``xoff``, and while ``xoff``
+stands it sends a control word after every response.
+
+CRC-24
+~~~~~~
+
+The CRC uses the polynomial 0x328B63
+(x\ :sup:`24` + x\ :sup:`21` + x\ :sup:`20` + x\ :sup:`17` + x\ :sup:`15` +
+x\ :sup:`11` + x\ :sup:`9` + x\ :sup:`8` + x\ :sup:`6` + x\ :sup:`5` + x + 1),
+an initial value of 0xFFFFFF, no reflection and no final inversion. Every
+word adds one 67-bit unit ``{ctl[2:0], data[63:0]}``, most significant bit
+first, so ``ctl[2]`` goes in first and ``data[0]`` last. A control word's
+``crc`` covers every word since the previous control word, then the control
+word itself with its ``crc`` field taken as zero. The CRC restarts at
+0xFFFFFF after every control word. The same rule holds in both directions.
+
+As an example, take a burst of one command on channel 2 that follows a
+control word. The host reports channel 2 in both control words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 24 46
+
+   * - Word
+     - ``ctl``
+     - ``data``
+     - Fields
+   * - opening control word
+     - 100
+     - 0xA4204000_00FB78AD
+     - ``sop`` 1, ``channel`` 2, ``report`` 2, ``sent_total`` 0x10,
+       ``grant_total`` 0x20, ``reset_echo`` 0, ``crc`` 0xFB78AD
+   * - header
+     - 001
+     - 0xA048D140_00000000
+     - ``engine`` 5, ``two_keys`` 0, ``profile`` 0x12345
+   * - key word
+     - 010
+     - 0x01234567_89ABCDEF
+     - ``key[63:0]``
+   * - closing control word
+     - 100
+     - 0x04224000_00742A6D
+     - ``sop`` 0, ``report`` 2, ``sent_total`` 0x11, ``grant_total`` 0x20,
+       ``crc`` 0x742A6D
+
+The opening word's CRC covers only itself. For the closing word the register
+runs 0xFFFFFF, then 0x6BD5B4 after the header, 0xEF10BF after the key word
+and 0x742A6D after the closing word with its ``crc`` field as zero.
+
+Bursts and discards
+-------------------
+
+A burst opens with a control word that has ``sop`` = 1, whether or not that
+word's CRC passes, or with a header or key word that arrives outside a burst.
+It closes at the next control word or at a lane flush. A burst closed by a
+control word with a good CRC, opened by a control word with a good CRC, and
+free of every fault below is committed. Otherwise it is discarded: all of the
+port's uncommitted commands are removed, their channel's tail rewinds and
+their tags are free again. A burst opened by a control word with ``sop`` = 1
+and closed at once commits nothing and is not counted, unless one of its two
+control words failed its CRC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cause
+     - The burst is discarded when
+   * - 1
+     - the closing control word fails its CRC
+   * - 2
+     - the opening control word failed its CRC, whatever the closing word says
+   * - 3
+     - it holds more than eight commands
+   * - 4
+     - it ends inside a command (a control word where a key word is expected)
+   * - 5
+     - a word has an illegal ``ctl``, or a key word arrives where a header is
+       expected
+   * - 6
+     - it was opened by a header or key word outside a burst
+   * - 7
+     - one of its commands finds the command queue full
+   * - 8
+     - a lane flush closes it
+
+A control word that fails its CRC is ignored apart from closing the burst in
+progress: its ``sop``, report and echoes are not used. After a lane flush the
+port ignores every word until a control word passes its CRC, and the words it
+ignores are not counted.
+
+Each discarded burst adds one to the port's ``DISCARDS`` register and puts
+the port into RESYNC. A command that is not discarded with its burst but
+still not accepted is dropped and adds one to the port's ``DROPS`` register
+when it is parsed. A command is dropped when its channel is not READY, when
+the channel has no free tag, or while the port is in RESYNC. A drop for lack
+of a tag also puts the port into RESYNC.
+
+Credits
+-------
+
+All totals are running totals per channel, modulo 256, compared as signed
+8-bit differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Total
+     - Sent by
+     - Rule
+   * - ``sent_total``
+     - host
+     - The host may send a command on channel *c* while
+       ``credit_limit`` - ``sent_total`` > 0.
+   * - ``credit_limit``
+     - block
+     - Set to the reported ``sent_total`` plus the channel's free tags (after
+       the commit or discard of that control word) by each good RX control
+       word that reports *c*, then raised by one for every tag of *c* freed
+       later. It is never more than 127 above the last reported
+       ``sent_total``.
+   * - ``grant_total``
+     - host
+     - The block retires a response on *c* only while ``grant_total`` -
+       ``resp_sent_total`` > 0, and takes the total from each good RX control
+       word that reports *c*.
+   * - ``resp_sent_total``
+     - block
+     - Responses the block has sent on *c*. The host grants against this
+       total, and ``burst_resp_base`` tells it which responses of a channel
+       it lost.
+
+The host opens no new burst while ``xoff`` is 1 in the last good TX control
+word it has seen. The block sets ``xoff`` when its command queue holds 8
+entries or more and clears it below 4. The host must hold back its next burst
+within 16 core cycles of a control word with ``xoff`` = 1 reaching its pins,
+and it may finish the burst in progress.
+
+Channel states
+--------------
+
+Each of the 16 channels is in one of four states, which you can read in
+``CHAN_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 16 16 18
+
+   * - State
+     - Flag
+     - Commands
+     - Grants
+     - Echoes
+     - ``credit_limit``
+   * - DISABLED
+     - 0
+     - dropped
+     - taken
+     - ignored
+     - 0
+   * - QUIET
+     - 0
+     - dropped
+     - ignored
+     - ignored
+     - 0
+   * - FLAG
+     - 1
+     - dropped
+     - ignored
+     - awaited
+     - 0
+   * - READY
+     - 0
+     - accepted
+     - taken
+     - ignored
+     - as above
+
+After a core reset every channel is QUIET. A channel stays QUIET for 512 core
+cycles, then moves to FLAG and sends its credit-reset flag set in every TX
+control word. The first good RX control word with its ``reset_echo`` bit set
+moves it to READY. At that moment its ``sent_total``, ``grant_total`` and
+``resp_sent_total`` restart at zero and its ``credit_limit`` becomes its free
+tags, because the host restarted its own counts when it saw the flag. A
+grant that the echoing word reports for the same channel is not taken.
+
+The host restarts its counts for a channel on the first good TX control word
+with the channel's flag set after one with it clear, and echoes the flag it
+last saw in every RX control word. Between the restart and its first credit
+the host has no credit on that channel, since the block reports a credit
+limit of 0 until the channel is READY.
+
+A channel in DISABLED still retires the tags it holds, so that it can drain
+and be enabled again. Commands that a host sends on a channel that is not
+READY are dropped and counted. They are never answered, and the host resends
+them after the channel's next restart.
+
+RESYNC
+~~~~~~
+
+A discard or a drop for lack of a tag puts its port into RESYNC. From then
+on every command on the port is dropped. The commands accepted before keep
+their tags and are answered normally. When no channel of the port holds a
+tag, every channel of the port that is not DISABLED enters QUIET and RESYNC
+ends. The host must resend every command that was not answered once it sees
+the channel's flag. An RX reset always puts its port into RESYNC, since the
+words lost in the reset cannot be seen.
+
+Engine ports
+------------
+
+Each engine *e* has one output register fed from two slots, one per host
+port. A slot holds one command and shows it on ``eng_valid[e]`` only once
+its burst is committed. When both slots hold committed commands, the ports
+alternate. Once ``eng_valid[e]`` is 1, the key, profile and tag stay
+unchanged until ``eng_ready[e]`` is 1 at a rising edge of ``core_clk``.
+``eng_ready`` may be held low for any time.
+
+The key, profile and tag are those of the command. The tag is 10 bits and
+the engine must return it unchanged with exactly one result per command it
+takes. Commands of one port to one engine reach it in their order of
+arrival. Commands of one port to different engines are not held behind each
+other, and the order between the two ports is free.
+
+Result ports
+------------
+
+A result transfers when ``res_valid[p]`` and ``res_ready[p]`` are both 1 at a
+rising edge of ``core_clk``. ``res_ready[p]`` is low while the port's write
+queues cannot take another result. Results can arrive in any order, on any
+result port and in the same cycle on all eight ports.
+
+A result whose tag is not in the issued state when it is written to its bank
+(a second result for one command, or a result for a tag that was never
+issued) is dropped and adds one to ``STALE_RESULTS``.
+
+Register ring
+-------------
+
+A frame is six consecutive bytes with ``ring_in_valid`` = 1, and frames are
+separated by at least one cycle with ``ring_in_valid`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Content
+   * - 0
+     - [7] write, [6] done, [5:0] node address
+   * - 1
+     - register address
+   * - 2 to 5
+     - data[7:0], data[15:8], data[23:16], data[31:24]
+
+The node's address is 0x21. It passes every byte on exactly 7 ``ring_clk``
+cycles later. Frames with ``done`` = 1 or another address pass unchanged.
+For a frame addressed to it with ``done`` = 0 the node acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Result
+   * - write, no handshake pending, core not in reset
+     - the write is launched to the core and the frame leaves marked done
+   * - read of the address whose result is stored
+     - the frame leaves marked done with the stored data in bytes 2 to 5,
+       and the stored result is consumed
+   * - read of another address, no handshake pending, core not in reset
+     - a read is launched and the frame leaves not done
+   * - handshake pending, or core in reset
+     - the frame leaves not done, and the ring master retries
+
+Launching a read or a write discards any stored read result. A read returns
+the register's value at the time the core served the handshake.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 32 bits in the core domain, reset by ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00 + *g*
+     - ``CHAN_CFG``\ [*g*]
+     - RW
+     - [9:0] base, [26:16] size (1 to 1024), [31] enable. Reset: base
+       64\ *g*, size 64, enable 1
+   * - 0x20 + *g*
+     - ``CHAN_STATUS``\ [*g*]
+     - RO
+     - [10:0] tags in use, [17:16] state (0 DISABLED, 1 QUIET, 2 FLAG,
+       3 READY)
+   * - 0x40
+     - ``DISCARDS_A``
+     - RO
+     - bursts discarded on port A, wrapping
+   * - 0x41
+     - ``DISCARDS_B``
+     - RO
+     - bursts discarded on port B, wrapping
+   * - 0x42
+     - ``DROPS_A``
+     - RO
+     - commands dropped on port A, wrapping
+   * - 0x43
+     - ``DROPS_B``
+     - RO
+     - commands dropped on port B, wrapping
+   * - 0x44
+     - ``STALE_RESULTS``
+     - RO
+     - results dropped at the bank write, wrapping
+
+*g* is the global channel, 0 to 7 for port A and 8 to 15 for port B. A write
+to any other address, or to a read-only register, is marked done and has no
+effect, and a read of any other address returns 0.
+
+A ``CHAN_CFG`` write takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Write
+     - Result
+   * - enable 0
+     - the channel becomes DISABLED from any state, base and size are
+       ignored
+   * - enable 1 to a DISABLED channel with no tag in use, size nonzero,
+       base + size at most 1024
+     - base and size are loaded, head and tail move to base, the channel
+       enters QUIET
+   * - enable 1 to a channel that is not DISABLED, or that holds tags, or
+       with an illegal base and size
+     - ignored
+
+A read of ``CHAN_CFG`` returns the current base and size, with enable 1 in
+every state but DISABLED. The rings of enabled channels must not overlap.
+The block does not check this, and overlapping rings return results to the
+wrong channel.
+
+Resets at the ports
+-------------------
+
+``eng_valid``, ``res_ready``, ``txa_valid``, ``txb_valid`` and
+``ring_out_valid`` drop as soon as their domain's reset asserts, so no
+transfer completes on the edge after it. ``core_rst_n`` clears ``eng_valid``,
+``res_ready`` and both ``tx?_valid``. ``ring_rst_n`` clears
+``ring_out_valid``. An RX reset changes no output. The RX words that arrive
+while either side of a lane is in reset are dropped.
+
+After a core reset the engines have dropped their work, every channel is
+QUIET and the framers send idle control words with every flag clear. After a
+ring reset the first frame addressed to the node is served normally. A write
+launched just before a ring reset may or may not be applied, but no write is
+applied twice.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - both ports' commands for one engine
+     - the ports alternate. Which one goes first is free.
+   * - two commands of one port for one engine
+     - in order, the second waits for its slot, and later commands for other
+       engines pass it
+   * - both retire arbiters read one bank in one cycle
+     - one read waits one cycle. Which one is free.
+   * - a read and a write on one bank in one cycle
+     - the read goes first, and the write waits in its write queue
+   * - results from several ports for one bank
+     - written one per cycle from their write queues, in a free order
+   * - a result and the retire of its tag in one cycle
+     - the retire needs the done state, so the result is a second one for
+       that tag and is dropped as stale
+   * - a result for a channel's next head in the cycle after a retire
+     - the head becomes ready and the response follows in order
+   * - a discard and a result on one tag
+     - cannot happen, since a discarded command never reached an engine
+   * - a ``CHAN_CFG`` write with enable 1 to an enabled channel
+     - ignored, the frame is marked done
+   * - a ``CHAN_CFG`` write with enable 0 during an open burst of that
+       channel
+     - commands parsed before the write are committed or discarded with
+       their burst, later ones are dropped
+   * - a ring access while the core is in reset, or in the first ring cycles
+       after it ends
+     - the frame leaves not done and the master retries, until the node sees
+       the core out of reset
+   * - a core reset while a ring handshake is pending
+     - the handshake is cancelled, a pending write may be lost, and the next
+       frame is served normally
+   * - an RX control word that echoes and reports one channel in FLAG
+     - the channel becomes READY, the report's grant is not taken
