@@ -216,7 +216,8 @@ Found in the specification
        it either retires without grants or never drains and can never be
        enabled again.
      - serious
-     - A disabled channel keeps taking grants and drains normally.
+     - A disabled channel frees its tags as their results arrive and sends
+       no response for them, so it drains without grants.
      - ring reconfiguration run, message model
    * - F3
      - A ring of more than 127 tags gives a credit window that reads as

@@ -57,7 +57,8 @@ The block checks none of them beyond what the interface specification says.
   opening one did, and it uses ``burst_resp_base`` to find the responses it
   lost. It resends the commands of lost responses.
 * After a channel's restart it resends every command that was not answered.
-  This covers RESYNC after any discard on its port and every RX reset.
+  This covers RESYNC after any discard on its port, every RX reset, and a
+  channel that was disabled, whose outstanding commands are never answered.
 * After its own link comes up, or after an RX reset, it starts with a control
   word.
 

@@ -454,7 +454,7 @@ Each of the 16 channels is in one of four states, which you can read in
    * - DISABLED
      - 0
      - dropped
-     - taken
+     - ignored
      - ignored
      - 0
    * - QUIET
@@ -490,8 +490,9 @@ last saw in every RX control word. Between the restart and its first credit
 the host has no credit on that channel, since the block reports a credit
 limit of 0 until the channel is READY.
 
-A channel in DISABLED still retires the tags it holds, so that it can drain
-and be enabled again. Commands that a host sends on a channel that is not
+A channel in DISABLED still frees the tags it holds, in ring order as their
+results arrive, but sends no response for them and needs no grant. It
+therefore always drains and can be enabled again. Commands that a host sends on a channel that is not
 READY are dropped and counted. They are never answered, and the host resends
 them after the channel's next restart.
 
