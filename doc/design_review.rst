@@ -36,7 +36,8 @@ First review
      - The tag allocator never waits and drops such a command. A per-port
        XOFF bit is raised at a queue threshold derived from the host's
        reaction time, and the full-rate workload never raises it.
-     - engine-stall run: no RX word lost, XOFF seen, no overflow
+     - engine-stall run, in which no RX word is lost, XOFF is seen and the
+       queue never overflows
    * - R3
      - Credits returned only at retire and grants were increments. Eight
        discarded bursts left a channel with 64 free tags and no credit, and
@@ -145,17 +146,19 @@ Second review
      - serious
      - A control word that fails its CRC also dooms the burst it opens. After
        a flush no burst is accepted until a control word passes its CRC.
-       Closed: the opening word's fields are never trusted.
+       This closes the case, because the opening word's fields are never
+       trusted.
      - error run with corrupted opening words, message model
    * - S2
      - After a discarded burst the host cannot tell which later commands were
        accepted, and since a response carries no command identity it matches
        later results to the wrong commands.
      - serious
-     - RESYNC: after a discard the port accepts no command, answers those
+     - RESYNC. After a discard the port accepts no command, answers those
        already accepted, then restarts its channels with the credit-reset
-       flag. The host resends every unanswered command. Closed: accepted
-       commands are always a prefix of those sent on each channel.
+       flag. The host resends every unanswered command. This closes the case,
+       because the accepted commands are always a prefix of those sent on
+       each channel.
      - CRC-error run checking every response against its command, message
        model
    * - S3

@@ -115,7 +115,7 @@ the chip must budget its share at its total limit minus the block's 2%.
 Scan
 ----
 
-There are 20 chains: chains 0 to 16 on ``core_clk``, chain 17 on
+There are 20 chains. Chains 0 to 16 run on ``core_clk``, chain 17 on
 ``rxa_clk``, chain 18 on ``rxb_clk`` and chain 19 on ``ring_clk``, each of
 at most 2,000 flops. The kit's scan flops have only an inverting output, so
 every chain inverts, with the number of inversions fixed by the stitch order

@@ -1,8 +1,8 @@
 Terrapin-LAR interface
 ======================
 
-This is what you see at the ports and registers of ``terrapin_lar``: the
-ports, the lane words, the credit and recovery rules of the link, the engine
+This is what you see at the ports and registers of ``terrapin_lar``. It gives
+the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
 for the sizes and margins are in the specification (plan.rst).
 
@@ -280,7 +280,7 @@ TX control word and responses
    * - 39:32
      - ``burst_resp_base``
      - with ``sop`` = 1, responses sent on ``channel`` before this burst,
-       modulo 256; 0 otherwise
+       modulo 256, and 0 otherwise
    * - 31:24
      - ``credit_reset``
      - credit-reset flag, one bit per local channel
@@ -352,7 +352,7 @@ A burst opens with a control word that has ``sop`` = 1, whether or not that
 word's CRC passes, or with a header or key word that arrives outside a burst.
 It closes at the next control word or at a lane flush. A burst closed by a
 control word with a good CRC, opened by a control word with a good CRC, and
-free of every fault below is committed. Otherwise it is discarded: all of the
+free of every fault below is committed. Otherwise it is discarded. All of the
 port's uncommitted commands are removed, their channel's tail rewinds and
 their tags are free again. A burst opened by a control word with ``sop`` = 1
 and closed at once commits nothing and is not counted, unless one of its two
@@ -383,7 +383,7 @@ control words failed its CRC.
      - a lane flush closes it
 
 A control word that fails its CRC is ignored apart from closing the burst in
-progress: its ``sop``, report and echoes are not used. After a lane flush the
+progress. Its ``sop``, report and echoes are not used. After a lane flush the
 port ignores every word until a control word passes its CRC, and the words it
 ignores are not counted.
 

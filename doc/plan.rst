@@ -106,9 +106,10 @@ Retire loop
 ~~~~~~~~~~~
 
 Each port has its own retire loop, closed in one cycle so that a channel can
-retire back to back: framer slot free, head ready and response credit nonzero
-for each of the eight channels, round-robin grant with burst hold, head
-advance within the ring, and response-credit decrement. The 1,024-entry
+retire back to back. In that cycle the framer slot must be free, each of the
+eight channels is tested for a ready head and a nonzero response credit, one
+is granted round-robin with burst hold, and its head advances within the ring
+while its response credit is spent. The 1,024-entry
 scoreboard is never read inside the loop. Instead each channel keeps a
 head-ready bit. It is set when a bank write's tag equals the channel's head.
 After an advance it is loaded with the scoreboard's done state of the new
@@ -258,7 +259,7 @@ still land in the queue. That is 35 cycles, or 29.2 RX words, which hold at
 most 15 two-word commands even without counting their control words. The
 burst in progress at cycle 27 may have just opened and adds up to eight more.
 The queue therefore peaks at 8 + 15 + 8 = 31 entries, and ``CQ_DEPTH`` = 32
-leaves one entry spare. Two conditions follow for the design: the framer
+leaves one entry spare. Two conditions follow for the design. The framer
 must put the first control word with xoff set on the TX pins within 8 cycles
 of cycle 0, and while XOFF stands it sends a control word after every
 response, which is what bounds a lost control word to 3 cycles.
@@ -363,11 +364,11 @@ Errors and recovery
 
 A response carries no command identity, so the host matches responses to
 commands by their order within a channel. Every recovery rule below keeps
-that order intact: on each channel, the commands that the block accepted
+that order intact. On each channel the commands that the block accepted
 since its last restart are always a prefix of those the host sent.
 
-A burst is discarded as a whole when any of its words is wrong: a CRC that
-fails in the closing control word or in the control word that opened it, a
+A burst is discarded as a whole when any of its words is wrong. This covers a
+CRC that fails in the closing control word or in the control word that opened it, a
 format error, more than eight commands, or a command that finds the command
 queue full. A burst opened by a control word with a bad CRC is always
 discarded, because its channel field cannot be trusted. After a lane flush
@@ -381,6 +382,36 @@ once no channel of the port holds a tag, restarts every enabled channel of
 the port through QUIET and the credit-reset flag. The host resends every
 command that was not answered. Discarding only the one burst would not be
 enough, because the host cannot tell which later commands the block accepted.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The ordering and credit rules of the link are model-checked before the retire
+RTL, in a Murphi model of the messages (``make model``). It holds one port
+with two channels, rings of two tags, running totals modulo 8, bursts of up
+to two commands, a command queue of two entries with XOFF at two, and lanes
+that hold three RX words and two TX words in flight. Every word can be lost or
+corrupted, and the model has core and RX resets and the ring master's
+disable and enable. The model's host numbers every command and checks that
+each response answers the command in its position on the channel, so a
+result matched to the wrong command or returned twice is an error. The model
+also checks that the ring count matches the tags, that a READY channel's
+credit limit never exceeds its ring, and that each channel keeps returning
+results.
+
+Each recovery rule of this section can be switched off in the model, and the
+model must then fail, which shows that the rule is needed. The rules are the
+CRC check of the opening control word, RESYNC after a discard and after an RX
+reset, the responses-sent totals, the discard of a burst that finds the queue
+full, the QUIET time and the drain of a disabled channel. Writing the model
+settled two points that the specification now states. A disabled channel
+frees its finished tags without sending their responses, so it drains without
+grants. The host restarts its counts only on a rising credit-reset flag.
+
+The model leaves out the second port, the ring handshake and the retire
+pipeline. It reduces a CRC to a good or bad mark on each word, and the QUIET
+timer to its purpose. A channel leaves QUIET only once every word sent before
+has arrived and the host has seen the flag clear.
 
 Resets
 ------
@@ -639,8 +670,8 @@ Scan
 ~~~~
 
 Scan uses the kit's SDFH flops, which have only a QN output, so every chain
-inverts. There are 20 chains of at most 2,000 flops: chains 0 to 16 on
-``core_clk``, 17 on ``rxa_clk``, 18 on ``rxb_clk`` and 19 on ``ring_clk``.
+inverts. There are 20 chains of at most 2,000 flops. Chains 0 to 16 run on
+``core_clk``, chain 17 on ``rxa_clk``, 18 on ``rxb_clk`` and 19 on ``ring_clk``.
 Synchronizer and ``reset_sync`` flops are not scanned, and no chain ends on a
 synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after the first global placement.
