@@ -195,7 +195,7 @@ turnaround from the TX pins back to a credit it can use. The block's share
 is therefore at most 160 cycles, and 64 tags keep the full-rate workload free
 of credit stalls whenever the engine latency and the host's turnaround
 together stay below 960 cycles (853 ns). The testbench's engines and host
-stay well inside this.
+must stay inside this in the full-rate run.
 
 Response credits
 ~~~~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ responses on average, and up to eight in one TX burst. A host whose
 turnaround is within 448 cycles (see the QUIET time) must keep its grant at
 least 8 + 8 x (163 + 8 + 8 + 448)/163 = 39 responses ahead of the responses
 that the block reports sent. A grant window of 64, the ring size, never
-limits the retire and is what the testbench uses.
+limits the retire and is recommended.
 
 The block reports its own running total of responses sent for each channel,
 both in the rotating fields and in the control word that opens each TX burst.
@@ -270,10 +270,15 @@ recovers through RESYNC like any other discard, so a corrupted link never
 overflows the queue or hangs a channel.
 
 In the full-rate workload every burst addresses eight distinct engines and
-the engines hold ``eng_ready`` high. A cycle model of the queue and the slots
-gives an occupancy of at most 1, so XOFF is never raised. With the engine of
-each command drawn at random the same model peaks at 6 in 200,000 cycles,
-still below ``XOFF_ON``. ``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does
+the engines hold ``eng_ready`` high. The slot that a command needs was then
+last used by the previous burst's command to the same engine, which left at
+that burst's commit, before the first word of the new burst arrived. Each
+command passes through the queue in one cycle, the occupancy stays at 1 or
+below, and XOFF is never raised. When a burst repeats an engine, the repeats
+wait in the queue until the first command to that engine has been committed
+and taken, so a burst of eight commands to one engine can hold seven. Such
+traffic can raise XOFF, which is what it is for.
+``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does
 not toggle with every command that leaves. After XOFF clears, the host
 resumes within 32 cycles, while the four remaining entries keep the engines
 busy for part of that time. The cost is a short gap after a stall, never
