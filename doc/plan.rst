@@ -278,8 +278,8 @@ below, and XOFF is never raised. When a burst repeats an engine, the repeats
 wait in the queue until the first command to that engine has been committed
 and taken, so a burst of eight commands to one engine can hold seven. Such
 traffic can raise XOFF, which is what it is for.
-``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does
-not toggle with every command that leaves. After XOFF clears, the host
+
+``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does not toggle with every command that leaves. After XOFF clears, the host
 resumes within 32 cycles, while the four remaining entries keep the engines
 busy for part of that time. The cost is a short gap after a stall, never
 after full-rate traffic.
