@@ -20,6 +20,7 @@ module backend
   input  logic [GLOBAL_CHANNELS-1:0][7:0]             grant_total,
   input  logic [GLOBAL_CHANNELS-1:0]                  chan_restart,
   input  logic [GLOBAL_CHANNELS-1:0]                  chan_head_init,
+  input  logic [GLOBAL_CHANNELS-1:0][1:0]             chan_state,
   input  logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH-1:0]   cfg_base,
   input  logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0]     cfg_size,
   output logic [PORTS-1:0]                            retire_valid,
@@ -47,11 +48,11 @@ module backend
   logic [PORTS-1:0][TAG_WIDTH-1:0]     refresh_tag;
   logic [PORTS-1:0]                    refresh_done;
 
-  // Retire to banks and framers
+  // Retire to scoreboard, banks and framers
+  logic [PORTS-1:0][TAG_WIDTH-1:0]     retire_tag;
   logic [PORTS-1:0]                    read_valid;
-  logic [PORTS-1:0][TAG_WIDTH-1:0]     read_tag;
-  logic [PORTS-1:0][2:0]               read_chan;
   logic [PORTS-1:0]                    slot_free;
+  logic [GLOBAL_CHANNELS-1:0]          chan_disabled;
 
   // Bank read returns
   logic [BANKS-1:0][PORTS-1:0]         return_valid;
@@ -82,8 +83,8 @@ module backend
     .rst_n              (rst_n),
     .issue_valid        (issue_valid),
     .issue_tag          (issue_tag),
-    .free_valid         (read_valid),
-    .free_tag           (read_tag),
+    .free_valid         (retire_valid),
+    .free_tag           (retire_tag),
     .check_valid        (write_take),
     .check_row          (write_row),
     .check_issued       (write_issued),
@@ -100,8 +101,8 @@ module backend
 
     // Route each port's read to the bank of its tag
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign bank_read_valid[p] = read_valid[p] && (read_tag[p][1:0] == 2'(b));
-      assign bank_read_row[p] = read_tag[p][TAG_WIDTH-1:2];
+      assign bank_read_valid[p] = read_valid[p] && (retire_tag[p][1:0] == 2'(b));
+      assign bank_read_row[p] = retire_tag[p][TAG_WIDTH-1:2];
     end
 
     reorder_bank u_bank (
@@ -114,11 +115,15 @@ module backend
       .write_take   (write_take[b]),
       .read_valid   (bank_read_valid),
       .read_row     (bank_read_row),
-      .read_chan    (read_chan),
+      .read_chan    (retire_chan),
       .return_valid (return_valid[b]),
       .return_chan  (return_chan[b]),
       .return_data  (return_data[b])
     );
+  end
+
+  for (genvar g = 0; g < GLOBAL_CHANNELS; g++) begin : g_chan
+    assign chan_disabled[g] = chan_state[g] == CHAN_DISABLED;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -135,15 +140,17 @@ module backend
       .grant_total    (grant_total[8*p+7:8*p]),
       .chan_restart   (chan_restart[8*p+7:8*p]),
       .chan_head_init (chan_head_init[8*p+7:8*p]),
+      .chan_disabled  (chan_disabled[8*p+7:8*p]),
       .cfg_base       (cfg_base[8*p+7:8*p]),
       .cfg_size       (cfg_size[8*p+7:8*p]),
       .done_valid     (done_valid),
       .done_row       (done_row),
       .refresh_tag    (refresh_tag[p]),
       .refresh_done   (refresh_done[p]),
-      .read_valid     (read_valid[p]),
-      .read_tag       (read_tag[p]),
-      .read_chan      (read_chan[p])
+      .retire_valid   (retire_valid[p]),
+      .retire_tag     (retire_tag[p]),
+      .retire_chan    (retire_chan[p]),
+      .read_valid     (read_valid[p])
     );
 
     tx_framer u_framer (
@@ -163,9 +170,6 @@ module backend
       .tx_valid          (tx_valid[p])
     );
   end
-
-  assign retire_valid = read_valid;
-  assign retire_chan = read_chan;
 
   assign txa_data = tx_data[0];
   assign txa_ctl = tx_ctl[0];

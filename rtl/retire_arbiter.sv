@@ -12,6 +12,7 @@ module retire_arbiter
   input  logic [CHANNELS-1:0][7:0]            grant_total,
   input  logic [CHANNELS-1:0]                 chan_restart,
   input  logic [CHANNELS-1:0]                 chan_head_init,
+  input  logic [CHANNELS-1:0]                 chan_disabled,
   input  logic [CHANNELS-1:0][TAG_WIDTH-1:0]  cfg_base,
   input  logic [CHANNELS-1:0][TAG_WIDTH:0]    cfg_size,
 
@@ -20,9 +21,10 @@ module retire_arbiter
   output logic [TAG_WIDTH-1:0]                refresh_tag,
   input  logic                                refresh_done,
 
-  output logic                                read_valid,
-  output logic [TAG_WIDTH-1:0]                read_tag,
-  output logic [2:0]                          read_chan
+  output logic                                retire_valid,
+  output logic [TAG_WIDTH-1:0]                retire_tag,
+  output logic [2:0]                          retire_chan,
+  output logic                                read_valid
 );
 
   localparam int BURST_WIDTH = $clog2(MAX_TX_BURST + 1);
@@ -69,9 +71,10 @@ module retire_arbiter
   end
 
   // Pick the held channel, else the next ready one in turn
+  // A disabled channel retires its heads without credit and sends no response.
   always_comb begin
-    eligible = head_ready & credit_ok & ~chan_head_init;
-    may_grant = slot_free && !read_valid;
+    eligible = head_ready & (credit_ok | chan_disabled) & ~chan_head_init;
+    may_grant = slot_free && !retire_valid;
     hold_go = hold_valid && eligible[hold_chan] && (hold_count != BURST_WIDTH'(MAX_TX_BURST));
     rotate_found = 1'b0;
     rotate_chan = '0;
@@ -88,7 +91,7 @@ module retire_arbiter
     grant = grant_any ? (CHANNELS'(1) << grant_chan) : '0;
   end
 
-  // Advance the granted head and issue its bank read
+  // Advance the granted head and free its tag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -107,18 +110,20 @@ module retire_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      retire_valid <= 1'b0;
       read_valid <= 1'b0;
       refresh_valid <= 1'b0;
     end else begin
-      read_valid <= grant_any;
+      retire_valid <= grant_any;
+      read_valid <= grant_any && !chan_disabled[grant_chan];
       refresh_valid <= grant_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      read_tag <= head[grant_chan];
-      read_chan <= grant_chan;
+      retire_tag <= head[grant_chan];
+      retire_chan <= grant_chan;
       refresh_tag <= head_next[grant_chan];
       refresh_chan <= grant_chan;
     end
@@ -141,9 +146,10 @@ module retire_arbiter
     end
   end
 
-  // Keep head ready: cleared on a grant, refreshed in the next cycle, then set by matches
-  // The scoreboard's done bit is written in the cycle that accepts a write, one cycle before the
-  // match arrives here, so a write accepted during the refresh still sets the bit a cycle later.
+  // Keep head ready: cleared on a grant, loaded in the next cycle, then set by matches
+  // The load needs no match term. The scoreboard marks a tag done one cycle before the match
+  // reaches this arbiter, so its read already holds every write matched in the same cycle, and a
+  // write accepted during the load is matched, and sets the bit, in the cycle after.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ready <= '0;
@@ -152,7 +158,7 @@ module retire_arbiter
         if (chan_head_init[c] || grant[c]) begin
           head_ready[c] <= 1'b0;
         end else if (refresh_valid && refresh_chan == 3'(c)) begin
-          head_ready[c] <= refresh_done || match[c];
+          head_ready[c] <= refresh_done;
         end else if (match[c]) begin
           head_ready[c] <= 1'b1;
         end
@@ -174,7 +180,7 @@ module retire_arbiter
         if (chan_restart[c] || chan_head_init[c]) begin
           resp_sent[c] <= '0;
           credit_ok[c] <= 1'b0;
-        end else if (grant[c]) begin
+        end else if (grant[c] && !chan_disabled[c]) begin
           resp_sent[c] <= resp_sent[c] + 1'b1;
           credit_ok[c] <= !left_after[7] && left_after != '0;
         end else begin

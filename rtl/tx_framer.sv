@@ -26,6 +26,10 @@ module tx_framer
   localparam int QUEUE_DEPTH = 4;
   localparam int BURST_WIDTH = $clog2(MAX_TX_BURST + 1);
 
+  // Idle control word held in the lane flops during reset, reporting channel 0 with every field zero
+  localparam logic [WORD_WIDTH-1:0] IDLE_FIELDS = '0;
+  localparam logic [23:0] IDLE_CRC = crc24_step(CRC_INIT, {CTL_CONTROL, IDLE_FIELDS});
+
   // Response queue, reserved at the grant
   logic [QUEUE_DEPTH-1:0][2:0]             queue_chan;
   logic [QUEUE_DEPTH-1:0][RESULT_WIDTH-1:0] queue_data;
@@ -60,7 +64,6 @@ module tx_framer
   logic [CTL_WIDTH-1:0]     word_ctl;
   logic [WORD_WIDTH-1:0]    word_data;
   logic [23:0]              word_crc;
-  logic                     tx_valid_q;
 
   // Collect bank read data for this port
   always_comb begin
@@ -86,7 +89,7 @@ module tx_framer
 
   // Choose the next word: second half, first half within the burst, else a control word
   always_comb begin
-    force_control = (xoff != xoff_sent) || (xoff && burst_count != '0);
+    force_control = (burst_count != '0) && (xoff || xoff_sent);
     send_first = !second_half && head_valid && burst_open && head_chan == burst_chan
                  && burst_count != BURST_WIDTH'(MAX_TX_BURST) && !force_control;
     send_control = !second_half && !send_first;
@@ -119,17 +122,16 @@ module tx_framer
   // Drive the lane straight from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_valid_q <= 1'b0;
-      tx_ctl <= '0;
-      tx_data <= '0;
+      tx_ctl <= CTL_CONTROL;
+      tx_data <= {IDLE_FIELDS[WORD_WIDTH-1:24], IDLE_CRC};
     end else begin
-      tx_valid_q <= 1'b1;
       tx_ctl <= word_ctl;
       tx_data <= send_control ? {word_data[WORD_WIDTH-1:24], word_crc} : word_data;
     end
   end
 
-  assign tx_valid = tx_valid_q && rst_n;
+  // Follow the reset directly: the idle word above is valid in the first cycle after it
+  assign tx_valid = rst_n;
 
   // Advance the burst, report and CRC state
   always_ff @(posedge clk) begin
@@ -138,7 +140,7 @@ module tx_framer
       burst_open <= 1'b0;
       burst_chan <= '0;
       burst_count <= '0;
-      report_chan <= '0;
+      report_chan <= 3'd1;
       xoff_sent <= 1'b0;
       crc <= CRC_INIT;
     end else if (send_control) begin
