@@ -1,0 +1,116 @@
+# Terrapin-LAR build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export TOP := terrapin_lar
+export FLOW_DIR := build/flow
+export FLOW_THREADS := 8
+
+# ASAP7 kit, read where it is installed
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(PLATFORM)/lib/NLDM
+VTS := LVT RVT SLVT
+
+# Liberty of one corner for every threshold, the SRAM's typical view last
+corner_libs = $(foreach vt,$(VTS), \
+	$(LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(LIBERTY)/fakeram_256x64.lib
+export SLOW_LIBS := $(strip $(call corner_libs,SS))
+export FAST_LIBS := $(strip $(call corner_libs,FF))
+export SYNTH_LIBS := $(SLOW_LIBS)
+export TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM)/lef/fakeram_256x64.lef
+
+RTL_FILES = $(shell grep -v -E '^[[:space:]]*(#|//|$$)' rtl/files.f)
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(TOP).odb
+PLACE_DB := $(FLOW_DIR)/place/$(TOP).odb
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+
+.PHONY: all synth floorplan place check-floorplan model bench lint clean-flow FORCE
+all: place
+
+# Content stamps
+# A stage's stamp holds a hash of its inputs' contents and tool version, and is rewritten only when
+# that hash changes, so a stage reruns on a real change and never on a touched date.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS = rtl/files.f $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl constraints/func.sdc
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(FLOW_THREADS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(FLOW_THREADS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
+
+# Fail a stage whose constraints name an object that is not in the design
+define check_constraints
+	@if grep -n -E '$(CONSTRAINT_MISSES)' $(1); then \
+		echo "$(2): the constraints name objects that the design does not have"; exit 1; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTHESIS) $(TOP) rtl/files.f constraints/func.sdc $(@D) 2>&1 | tee $(LOGS)/synth.log
+	$(call check_constraints,$(LOGS)/synth.log,synth)
+
+# Floorplan: outline, macros, pins, taps and power grid
+floorplan: $(FLOORPLAN_DB)
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(call check_constraints,$(LOGS)/floorplan.log,floorplan)
+
+# Placement: global placement, repair, detailed placement and the first timing
+place: $(PLACE_DB)
+$(PLACE_DB): $(STAMPS)/place
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(call check_constraints,$(LOGS)/place.log,place)
+	python3 flow/check_floorplan.py $(FLOW_DIR)/place/$(TOP).def
+
+check-floorplan: $(PLACE_DB)
+	python3 flow/check_floorplan.py $(FLOW_DIR)/place/$(TOP).def
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Reference model, testbench and lint
+model:
+	$(MAKE) -C model
+
+bench:
+	tb/run.sh
+
+# The kit's cell models are read for the instantiated buffer and clock gate only.
+LINT_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+lint:
+	@mkdir -p build/lint
+	@{ echo '`verilator_config'; \
+	   for rule in SPECIFYIGN TIMESCALEMOD UNUSEDSIGNAL DECLFILENAME; do \
+	     echo "lint_off -rule $$rule -file \"$(PLATFORM)/verilog/stdcell/*\""; done; \
+	   echo 'lint_off -rule DECLFILENAME -file "*/fakeram_256x64_model.sv"'; } > build/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module $(TOP) build/lint/kit.vlt -f rtl/files.f \
+		tb/fakeram_256x64_model.sv $(LINT_CELLS)
+
+FORCE:

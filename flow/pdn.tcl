@@ -1,0 +1,39 @@
+# Terrapin-LAR power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Row rails on M1 and M2 rise by via stacks to sparse M5 straps, which rise by stacks to the M8 and
+# M9 mesh. M9 carries the block's supply pins, and signals keep M2 to M7.
+# The rails cannot stack straight to M9: every M8 strap lies along some rail and stops its stacks.
+# Each M5 pair is 0.312 um wide and repeats every 4.32 um, so every row piece wider than about
+# 4.7 um (the bank channels and the result band) crosses both nets.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Space the stack cuts
+# pdngen's default arrays put V6 and V8 cuts closer than the deck allows, so these connections
+# give a cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# The macros' supply pins are M4 stripes. M5 straps cross them and rise to the M8 mesh like the
+# core's, so no M6 straps are needed over the macros.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen -failed_via_report $flow_dir/floorplan/failed_vias.rpt

@@ -1,0 +1,35 @@
+# Terrapin-LAR flow settings
+
+set top $::env(TOP)
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(PLATFORM)
+set_thread_count $::env(FLOW_THREADS)
+
+# Corners: SS for setup, FF for hold, the SRAM's typical view in both
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# Cells that no step may add
+# Scan flops and clock gates come only from the scan step and the RTL, and DFFHQx4 and
+# DFFLQx4 have no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Floorplan
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.16
+set core_margin 2.16
+set target_utilization 0.53
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60
