@@ -21,7 +21,6 @@ module result_crossbar
   localparam int ENTRY_WIDTH = RESULT_WIDTH + ROW_WIDTH;
   localparam int POINTER_WIDTH = $clog2(WQ_DEPTH);
   localparam int COUNT_WIDTH = $clog2(WQ_DEPTH + 1);
-  localparam int PORT_WIDTH = $clog2(RESULT_PORTS);
 
   typedef logic [ENTRY_WIDTH-1:0] entry_t;
 
@@ -50,12 +49,13 @@ module result_crossbar
   // Bank picks
   logic [BANKS-1:0]                       pick_valid;
   logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_select;
-  logic [BANKS-1:0][PORT_WIDTH-1:0]       pick_last;
+  logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_mask;
+  logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_source;
+  logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_above;
   logic [BANKS-1:0]                       stage_load;
   logic [BANKS-1:0]                       pick_open;
   logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_request;
   logic [BANKS-1:0][RESULT_PORTS-1:0]     pick_next;
-  logic [BANKS-1:0][PORT_WIDTH-1:0]       pick_index;
   logic [BANKS-1:0]                       pick_found;
   entry_t [BANKS-1:0]                     stage_entry;
 
@@ -135,7 +135,13 @@ module result_crossbar
         assign entry[p][b][i] = value;
       end
 
-      assign head[p][b] = entry[p][b][read_pointer[p][b]];
+      // Select the head among the entries only, since a depth of 3 leaves one pointer code unused
+      always_comb begin
+        head[p][b] = '0;
+        for (int i = 0; i < WQ_DEPTH; i++) begin
+          head[p][b] = head[p][b] | (entry[p][b][i] & {ENTRY_WIDTH{read_pointer[p][b] == POINTER_WIDTH'(i)}});
+        end
+      end
     end
   end
 
@@ -160,7 +166,7 @@ module result_crossbar
     end
   end
 
-  // Pick a queue per bank, round robin from the last pick
+  // Pick a queue per bank, round robin after the last pick
   // A queue already picked needs a second entry, because its head leaves only when the stage loads.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -170,17 +176,18 @@ module result_crossbar
         pick_request[b][p] = pick_select[b][p] ? (count[p][b] > COUNT_WIDTH'(1)) : (count[p][b] != '0);
         pop[p][b] = stage_load[b] && pick_select[b][p];
       end
-      pick_found[b] = 1'b0;
-      pick_index[b] = '0;
-      for (int step = 1; step <= RESULT_PORTS; step++) begin
-        logic [PORT_WIDTH-1:0] candidate;
-        candidate = pick_last[b] + PORT_WIDTH'(step);
-        if (!pick_found[b] && pick_request[b][candidate]) begin
-          pick_found[b] = 1'b1;
-          pick_index[b] = candidate;
+      pick_source[b] = (|(pick_request[b] & pick_mask[b])) ? (pick_request[b] & pick_mask[b]) : pick_request[b];
+      pick_next[b] = '0;
+      for (int p = RESULT_PORTS - 1; p >= 0; p--) begin
+        if (pick_source[b][p]) begin
+          pick_next[b] = RESULT_PORTS'(1) << p;
         end
       end
-      pick_next[b] = pick_found[b] ? (RESULT_PORTS'(1) << pick_index[b]) : '0;
+      pick_found[b] = |pick_source[b];
+      pick_above[b] = '0;
+      for (int p = 1; p < RESULT_PORTS; p++) begin
+        pick_above[b][p] = pick_above[b][p-1] | pick_next[b][p-1];
+      end
     end
   end
 
@@ -188,14 +195,14 @@ module result_crossbar
     if (!rst_n) begin
       pick_valid <= '0;
       pick_select <= '0;
-      pick_last <= '0;
+      pick_mask <= '1;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (pick_open[b]) begin
           pick_valid[b] <= pick_found[b];
           pick_select[b] <= pick_next[b];
           if (pick_found[b]) begin
-            pick_last[b] <= pick_index[b];
+            pick_mask[b] <= pick_above[b];
           end
         end
       end

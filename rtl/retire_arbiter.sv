@@ -32,34 +32,41 @@ module retire_arbiter
   // Channel state
   logic [CHANNELS-1:0][TAG_WIDTH-1:0]  head;
   logic [CHANNELS-1:0][TAG_WIDTH-1:0]  head_next;
+  logic [CHANNELS-1:0][TAG_WIDTH-1:0]  ring_last;
   logic [CHANNELS-1:0]                 head_ready;
   logic [CHANNELS-1:0][7:0]            resp_sent;
   logic [CHANNELS-1:0]                 credit_ok;
   logic [CHANNELS-1:0]                 match;
+  logic [CHANNELS-1:0]                 disabled;
 
   // Grant state
   logic                    hold_valid;
-  logic [2:0]              hold_chan;
+  logic [CHANNELS-1:0]     hold_select;
   logic [BURST_WIDTH-1:0]  hold_count;
-  logic [2:0]              last_chan;
+  logic [CHANNELS-1:0]     rotate_mask;
   logic                    refresh_valid;
-  logic [2:0]              refresh_chan;
+  logic [CHANNELS-1:0]     refresh_select;
 
   logic [CHANNELS-1:0]     eligible;
   logic                    may_grant;
   logic                    hold_go;
-  logic                    rotate_found;
-  logic [2:0]              rotate_chan;
+  logic [CHANNELS-1:0]     rotate_source;
+  logic [CHANNELS-1:0]     rotate_select;
+  logic [CHANNELS-1:0]     grant;
   logic                    grant_any;
   logic [2:0]              grant_chan;
-  logic [CHANNELS-1:0]     grant;
+  logic [TAG_WIDTH-1:0]    grant_head;
+  logic [TAG_WIDTH-1:0]    grant_head_next;
+  logic [CHANNELS-1:0]     above_grant;
 
-  // Step each head within its ring
-  always_comb begin
+  // Step each head within its ring, a cycle ahead
+  // head_next lags a head change by one cycle, and ring_last a configuration change. That is safe
+  // because a channel is never granted in the cycle after its grant or its head_init, since both
+  // clear head_ready, and the configuration stands still while the channel is enabled.
+  always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic [TAG_WIDTH-1:0] last;
-      last = cfg_base[c] + TAG_WIDTH'(cfg_size[c] - 1'b1);
-      head_next[c] = (head[c] == last) ? cfg_base[c] : head[c] + 1'b1;
+      ring_last[c] <= cfg_base[c] + TAG_WIDTH'(cfg_size[c] - 1'b1);
+      head_next[c] <= (head[c] == ring_last[c]) ? cfg_base[c] : head[c] + 1'b1;
     end
   end
 
@@ -70,25 +77,47 @@ module retire_arbiter
     end
   end
 
-  // Pick the held channel, else the next ready one in turn
-  // A disabled channel retires its heads without credit and sends no response.
+  // Take the disabled flags a cycle late, which keeps the state decode out of the grant loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disabled <= '0;
+    end else begin
+      disabled <= chan_disabled;
+    end
+  end
+
+  // Pick the held channel, else the next ready one after the last grant
+  // A disabled channel retires its heads without credit and sends no response. A head_init
+  // needs no mask here, because it only comes to a drained channel, whose head is never ready.
   always_comb begin
-    eligible = head_ready & (credit_ok | chan_disabled) & ~chan_head_init;
+    eligible = head_ready & (credit_ok | disabled);
     may_grant = slot_free && !retire_valid;
-    hold_go = hold_valid && eligible[hold_chan] && (hold_count != BURST_WIDTH'(MAX_TX_BURST));
-    rotate_found = 1'b0;
-    rotate_chan = '0;
-    for (int step = 1; step <= CHANNELS; step++) begin
-      logic [2:0] candidate;
-      candidate = last_chan + 3'(step);
-      if (!rotate_found && eligible[candidate]) begin
-        rotate_found = 1'b1;
-        rotate_chan = candidate;
+    hold_go = hold_valid && (|(eligible & hold_select)) && (hold_count != BURST_WIDTH'(MAX_TX_BURST));
+    rotate_source = (|(eligible & rotate_mask)) ? (eligible & rotate_mask) : eligible;
+    rotate_select = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (rotate_source[c]) begin
+        rotate_select = CHANNELS'(1) << c;
       end
     end
-    grant_any = may_grant && (hold_go || rotate_found);
-    grant_chan = hold_go ? hold_chan : rotate_chan;
-    grant = grant_any ? (CHANNELS'(1) << grant_chan) : '0;
+    grant = !may_grant ? '0 : hold_go ? hold_select : rotate_select;
+    grant_any = |grant;
+  end
+
+  // Encode and select by the one-hot grant
+  always_comb begin
+    grant_chan = '0;
+    grant_head = '0;
+    grant_head_next = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      grant_chan = grant_chan | (3'(c) & {3{grant[c]}});
+      grant_head = grant_head | (head[c] & {TAG_WIDTH{grant[c]}});
+      grant_head_next = grant_head_next | (head_next[c] & {TAG_WIDTH{grant[c]}});
+    end
+    above_grant = '0;
+    for (int c = 1; c < CHANNELS; c++) begin
+      above_grant[c] = above_grant[c-1] | grant[c-1];
+    end
   end
 
   // Advance the granted head and free its tag
@@ -115,17 +144,17 @@ module retire_arbiter
       refresh_valid <= 1'b0;
     end else begin
       retire_valid <= grant_any;
-      read_valid <= grant_any && !chan_disabled[grant_chan];
+      read_valid <= |(grant & ~disabled);
       refresh_valid <= grant_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      retire_tag <= head[grant_chan];
+      retire_tag <= grant_head;
       retire_chan <= grant_chan;
-      refresh_tag <= head_next[grant_chan];
-      refresh_chan <= grant_chan;
+      refresh_tag <= grant_head_next;
+      refresh_select <= grant;
     end
   end
 
@@ -133,15 +162,15 @@ module retire_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_chan <= '0;
+      hold_select <= '0;
       hold_count <= '0;
-      last_chan <= 3'(CHANNELS - 1);
+      rotate_mask <= '1;
     end else if (may_grant) begin
       hold_valid <= grant_any;
       if (grant_any) begin
-        hold_chan <= grant_chan;
+        hold_select <= grant;
         hold_count <= hold_go ? hold_count + 1'b1 : BURST_WIDTH'(1);
-        last_chan <= grant_chan;
+        rotate_mask <= above_grant;
       end
     end
   end
@@ -157,7 +186,7 @@ module retire_arbiter
       for (int c = 0; c < CHANNELS; c++) begin
         if (chan_head_init[c] || grant[c]) begin
           head_ready[c] <= 1'b0;
-        end else if (refresh_valid && refresh_chan == 3'(c)) begin
+        end else if (refresh_valid && refresh_select[c]) begin
           head_ready[c] <= refresh_done;
         end else if (match[c]) begin
           head_ready[c] <= 1'b1;
@@ -180,7 +209,7 @@ module retire_arbiter
         if (chan_restart[c] || chan_head_init[c]) begin
           resp_sent[c] <= '0;
           credit_ok[c] <= 1'b0;
-        end else if (grant[c] && !chan_disabled[c]) begin
+        end else if (grant[c] && !disabled[c]) begin
           resp_sent[c] <= resp_sent[c] + 1'b1;
           credit_ok[c] <= !left_after[7] && left_after != '0;
         end else begin

@@ -38,6 +38,7 @@ module tag_scoreboard
 
   logic [BANKS-1:0] accept;
   logic [BANKS-1:0] stale;
+  logic [BANKS-1:0] stale_q;
   logic [2:0]       stale_count;
   logic [7:0]       stale_backlog;
   logic [8:0]       stale_sum;
@@ -113,10 +114,18 @@ module tag_scoreboard
   end
 
   // Serialize stale drops into single pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+    end else begin
+      stale_q <= stale;
+    end
+  end
+
   always_comb begin
     stale_count = '0;
     for (int b = 0; b < BANKS; b++) begin
-      stale_count = stale_count + 3'(stale[b]);
+      stale_count = stale_count + 3'(stale_q[b]);
     end
     stale_sum = 9'(stale_backlog) + 9'(stale_count) - 9'(stale_result_pulse);
   end

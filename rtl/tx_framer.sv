@@ -26,9 +26,62 @@ module tx_framer
   localparam int QUEUE_DEPTH = 4;
   localparam int BURST_WIDTH = $clog2(MAX_TX_BURST + 1);
 
+  localparam int UNIT_WIDTH = CTL_WIDTH + WORD_WIDTH;
+
   // Idle control word held in the lane flops during reset, reporting channel 0 with every field zero
   localparam logic [WORD_WIDTH-1:0] IDLE_FIELDS = '0;
   localparam logic [23:0] IDLE_CRC = crc24_step(CRC_INIT, {CTL_CONTROL, IDLE_FIELDS});
+
+  // CRC steps as parity masks
+  // The CRC is linear, so each result bit is the parity of the input bits that its mask selects.
+  // Written this way, synthesis builds balanced XOR trees instead of the serial chain of the bit loop.
+  typedef logic [23:0][23 + UNIT_WIDTH:0] step_masks_t;
+  typedef logic [23:0][UNIT_WIDTH-1:0] unit_masks_t;
+
+  function automatic step_masks_t single_step_masks();
+    step_masks_t masks;
+    for (int k = 0; k < 24 + UNIT_WIDTH; k++) begin
+      logic [23 + UNIT_WIDTH:0] probe;
+      logic [23:0] result;
+      probe = (24 + UNIT_WIDTH)'(1) << k;
+      result = crc24_step(probe[23 + UNIT_WIDTH:UNIT_WIDTH], probe[UNIT_WIDTH-1:0]);
+      for (int i = 0; i < 24; i++) begin
+        masks[i][k] = result[i];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic step_masks_t double_step_masks();
+    step_masks_t masks;
+    for (int k = 0; k < 24 + UNIT_WIDTH; k++) begin
+      logic [23 + UNIT_WIDTH:0] probe;
+      logic [23:0] result;
+      probe = (24 + UNIT_WIDTH)'(1) << k;
+      result = crc24_step(crc24_step(probe[23 + UNIT_WIDTH:UNIT_WIDTH], probe[UNIT_WIDTH-1:0]), '0);
+      for (int i = 0; i < 24; i++) begin
+        masks[i][k] = result[i];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic unit_masks_t unit_step_masks();
+    unit_masks_t masks;
+    for (int k = 0; k < UNIT_WIDTH; k++) begin
+      logic [23:0] result;
+      result = crc24_step('0, UNIT_WIDTH'(1) << k);
+      for (int i = 0; i < 24; i++) begin
+        masks[i][k] = result[i];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam step_masks_t SINGLE_STEP = single_step_masks();
+  localparam step_masks_t DOUBLE_STEP = double_step_masks();
+  localparam unit_masks_t UNIT_STEP = unit_step_masks();
+  localparam logic [23:0] INIT_STEP = crc24_step(CRC_INIT, '0);
 
   // Response queue, reserved at the grant
   logic [QUEUE_DEPTH-1:0][2:0]             queue_chan;
@@ -50,8 +103,18 @@ module tx_framer
   logic [BURST_WIDTH-1:0]   burst_count;
   logic [2:0]               report_chan;
   logic                     xoff_sent;
-  logic [23:0]              crc;
+  logic [23:0]              crc_lag;
+  logic                     last_control;
+  logic [23:0]              crc_before;
+  logic [23:0]              crc_carry;
+  logic [23:0]              crc_fields;
   logic [CHANNELS-1:0][7:0] sent_total;
+  logic [CHANNELS-1:0][7:0] sent_total_next;
+  logic [2:0]               report_chan_next;
+  logic [2:0]               head_chan_next;
+  logic [7:0]               report_limit;
+  logic [7:0]               report_sent;
+  logic [7:0]               head_sent;
 
   // Word choice
   logic                     head_valid;
@@ -63,7 +126,7 @@ module tx_framer
   logic                     open_burst;
   logic [CTL_WIDTH-1:0]     word_ctl;
   logic [WORD_WIDTH-1:0]    word_data;
-  logic [23:0]              word_crc;
+  logic [WORD_WIDTH-1:0]    control_data;
 
   // Collect bank read data for this port
   always_comb begin
@@ -84,8 +147,42 @@ module tx_framer
   end
 
   assign head_valid = queue_count != '0;
-  assign head_chan = queue_chan[queue_read];
   assign head_data = queue_data[queue_read];
+
+  // Register the head's channel and the report fields a cycle ahead, from next-state values
+  always_comb begin
+    logic [1:0] read_next;
+    read_next = queue_read + 2'(second_half);
+    if (incoming_valid && queue_write == read_next) begin
+      head_chan_next = incoming_chan;
+    end else begin
+      head_chan_next = queue_chan[read_next];
+    end
+    report_chan_next = send_control ? report_chan + 1'b1 : report_chan;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (chan_restart[c]) begin
+        sent_total_next[c] = '0;
+      end else if (second_half && head_chan == 3'(c)) begin
+        sent_total_next[c] = sent_total[c] + 1'b1;
+      end else begin
+        sent_total_next[c] = sent_total[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_chan <= '0;
+      report_limit <= '0;
+      report_sent <= '0;
+      head_sent <= '0;
+    end else begin
+      head_chan <= head_chan_next;
+      report_limit <= credit_limit[report_chan_next];
+      report_sent <= sent_total_next[report_chan_next];
+      head_sent <= sent_total_next[head_chan_next];
+    end
+  end
 
   // Choose the next word: second half, first half within the burst, else a control word
   always_comb begin
@@ -96,7 +193,21 @@ module tx_framer
     open_burst = send_control && head_valid;
   end
 
-  // Build the word
+  // Build the control word, which opens a burst whenever a response waits
+  // Its fields depend on the queue head alone, not on the word choice, to keep them short of the CRC.
+  always_comb begin
+    control_data = {head_valid,
+                    head_valid ? head_chan : 3'b000,
+                    xoff,
+                    report_chan,
+                    report_limit,
+                    report_sent,
+                    head_valid ? head_sent : 8'h00,
+                    credit_reset_flag,
+                    24'h000000};
+  end
+
+  // Pick the word
   always_comb begin
     if (second_half) begin
       word_ctl = CTL_DATA;
@@ -106,17 +217,25 @@ module tx_framer
       word_data = head_data[WORD_WIDTH-1:0];
     end else begin
       word_ctl = CTL_CONTROL;
-      word_data = {open_burst,
-                   open_burst ? head_chan : 3'b000,
-                   xoff,
-                   report_chan,
-                   credit_limit[report_chan],
-                   sent_total[report_chan],
-                   open_burst ? sent_total[head_chan] : 8'h00,
-                   credit_reset_flag,
-                   24'h000000};
+      word_data = control_data;
     end
-    word_crc = crc24_step(crc, {word_ctl, word_data});
+  end
+
+  // Fold the word on the lane into the CRC a cycle late, which keeps the word choice out of the XOR trees
+  // crc_lag covers the words after the last control word up to, but not including, the one on the lane.
+  // A control word's CRC is then the lane word's and its own step applied to crc_lag, and the two
+  // steps are one linear map of crc_lag and the lane word.
+  always_comb begin
+    last_control = tx_ctl == CTL_CONTROL;
+    for (int i = 0; i < 24; i++) begin
+      crc_before[i] = ^(SINGLE_STEP[i] & {crc_lag, tx_ctl, tx_data});
+      crc_carry[i] = ^(DOUBLE_STEP[i] & {crc_lag, tx_ctl, tx_data});
+      crc_fields[i] = ^(UNIT_STEP[i] & {CTL_CONTROL, control_data});
+    end
+    if (last_control) begin
+      crc_before = CRC_INIT;
+      crc_carry = INIT_STEP;
+    end
   end
 
   // Drive the lane straight from flops
@@ -126,7 +245,7 @@ module tx_framer
       tx_data <= {IDLE_FIELDS[WORD_WIDTH-1:24], IDLE_CRC};
     end else begin
       tx_ctl <= word_ctl;
-      tx_data <= send_control ? {word_data[WORD_WIDTH-1:24], word_crc} : word_data;
+      tx_data <= send_control ? {word_data[WORD_WIDTH-1:24], crc_carry ^ crc_fields} : word_data;
     end
   end
 
@@ -142,20 +261,25 @@ module tx_framer
       burst_count <= '0;
       report_chan <= 3'd1;
       xoff_sent <= 1'b0;
-      crc <= CRC_INIT;
     end else if (send_control) begin
       burst_open <= open_burst;
       burst_chan <= head_chan;
       burst_count <= '0;
-      report_chan <= report_chan + 1'b1;
+      report_chan <= report_chan_next;
       xoff_sent <= xoff;
-      crc <= CRC_INIT;
     end else begin
       second_half <= !second_half;
-      crc <= word_crc;
       if (second_half) begin
         burst_count <= burst_count + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_lag <= CRC_INIT;
+    end else begin
+      crc_lag <= crc_before;
     end
   end
 
@@ -164,13 +288,7 @@ module tx_framer
     if (!rst_n) begin
       sent_total <= '0;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (chan_restart[c]) begin
-          sent_total[c] <= '0;
-        end else if (second_half && head_chan == 3'(c)) begin
-          sent_total[c] <= sent_total[c] + 1'b1;
-        end
-      end
+      sent_total <= sent_total_next;
     end
   end
 
