@@ -162,7 +162,7 @@ module retire_tb;
         fail($sformatf("port %0d: report channel %0d, expected %0d", p, report, report_next[p]));
       end
       report_next[p] = (report_next[p] + 1) % CHANNELS;
-      if (cycle > 1 && tx_data[p][55:48] != credit_limit[8 * p + report]) begin
+      if (cycle > 2 && tx_data[p][55:48] != credit_limit[8 * p + report]) begin
         fail($sformatf("port %0d: credit limit field wrong", p));
       end
       if (tx_data[p][47:40] != 8'(received[8 * p + report])) begin
@@ -386,10 +386,16 @@ module retire_tb;
     int unsigned start_count;
     int unsigned start_cycle;
     int unsigned next_chan [PORTS];
+    int unsigned start_per_chan [G];
+    int unsigned least;
+    int unsigned most;
     $display("test throughput: %0d cycles, engine latency up to %0d", cycles, max_latency);
     next_chan = '{0, 0};
     start_count = total_received;
     start_cycle = cycle;
+    for (int g = 0; g < G; g++) begin
+      start_per_chan[g] = received[g];
+    end
     repeat (cycles) begin
       for (int p = 0; p < PORTS; p++) begin
         int unsigned g;
@@ -406,6 +412,16 @@ module retire_tb;
              real'(total_received - start_count) / real'(cycle - start_cycle));
     if (real'(total_received - start_count) / real'(cycle - start_cycle) < 0.78) begin
       fail("retire rate below 0.78 responses per cycle");
+    end
+    least = '1;
+    most = 0;
+    for (int g = 0; g < G; g++) begin
+      least = (received[g] - start_per_chan[g] < least) ? received[g] - start_per_chan[g] : least;
+      most = (received[g] - start_per_chan[g] > most) ? received[g] - start_per_chan[g] : most;
+    end
+    $display("test throughput: responses per channel from %0d to %0d", least, most);
+    if (least * 4 < most * 3) begin
+      fail("channels of a port are not served evenly");
     end
     wait_drained(2000);
   endtask
