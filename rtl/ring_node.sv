@@ -32,6 +32,8 @@ module ring_node
   logic acknowledge_sync;
   logic core_running;
   logic result_valid;
+  logic input_idle;
+  logic accept;
 
   logic frame_here;
   logic frame_write;
@@ -82,14 +84,23 @@ module ring_node
     end
   end
 
+  // Take a frame only from its first byte
+  // After a ring reset the rest of a frame that was arriving is dropped, so no part of it
+  // leaves the node.
+  always_ff @(posedge clk) begin
+    input_idle <= !ring_in_valid;
+  end
+
+  assign accept = ring_in_valid && (input_idle || stage_valid[1]);
+
   // Shift the frame through the seven stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_first <= '0;
     end else begin
-      stage_valid <= {stage_valid[RING_DELAY-1:1], ring_in_valid};
-      stage_first <= {stage_first[RING_DELAY-2:1], ring_in_valid && !stage_valid[1]};
+      stage_valid <= {stage_valid[RING_DELAY-1:1], accept};
+      stage_first <= {stage_first[RING_DELAY-2:1], ring_in_valid && input_idle};
     end
   end
 

@@ -535,15 +535,29 @@ module ring_config_tb;
     expect_value("pulses of a held acknowledge", write_pulses, pulses_before + 1);
 
     // The node leaves reset on the second ring_clk edge after the pin rises
-    $display("test: read in the first cycle after ring reset");
+    $display("test: frame in the first cycle after ring reset");
     ring_rst_n = 1'b0;
     repeat (3) @(posedge ring_clk);
     #1;
     ring_rst_n = 1'b1;
-    check_from_cycle = ring_cycle + 2;
-    @(posedge ring_clk);
+    check_from_cycle = 1 << 30;
+    send_bytes(make_frame(1'b0, 1'b0, RING_NODE_ADDR, 8'h01, 32'h0));
+    repeat (20) @(posedge ring_clk);
+    expect_value("frames taken in the node's reset", returned.size(), 0);
+    expect_value("fragments after ring reset", fragments, 0);
+    check_from_cycle = ring_cycle;
     ring_read(8'h01, value, tries);
     expect_value("CHAN_CFG[1] after ring reset", value, {1'b0, 4'd0, 11'd64, 6'd0, 10'd64});
+    expect_value("tries after ring reset", tries, 2);
+
+    $display("test: frame on the first edge out of ring reset");
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    check_from_cycle = ring_cycle + 1;
+    send_frame(1'b1, 1'b1, OTHER_NODE, 8'h01, 32'h1234_5678, done_out, value);
     expect_value("fragments", fragments, 0);
 
     repeat (10) @(posedge ring_clk);
