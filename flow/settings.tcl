@@ -33,3 +33,15 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+
+# Read a saved stage with its constraints and wire values
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they get the
+# extraction rules' values.
+proc read_stage {stage} {
+    global top flow_dir platform
+    read_db $flow_dir/$stage/$top.odb
+    read_sdc constraints/func.sdc
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
