@@ -70,9 +70,12 @@ module retire_tb;
   int unsigned           errors = 0;
   logic [RESULT_WIDTH-1:0] result_of [TAGS];
   int unsigned           order [G][$];
+  logic [RESULT_WIDTH-1:0] expected [G][$];
+  int unsigned           restart_cycle [G];
   int unsigned           tail [G];
   int unsigned           in_use [G];
   int unsigned           received [G];
+  int unsigned           restart_base [G];
   int unsigned           retired [G];
   int unsigned           stale_seen = 0;
   int unsigned           total_received = 0;
@@ -121,10 +124,11 @@ module retire_tb;
     int unsigned p;
     t = tail[g];
     p = g / CHANNELS;
-    tail[g] = (tail[g] == 64 * g + 63) ? 64 * g : tail[g] + 1;
+    tail[g] = (tail[g] == cfg_base[g] + cfg_size[g] - 1) ? int'(cfg_base[g]) : tail[g] + 1;
     in_use[g]++;
     order[g].push_back(t);
     result_of[t] = random_result();
+    expected[g].push_back(result_of[t]);
     issue_valid[p] = 1'b1;
     issue_tag[p] = TAG_WIDTH'(t);
     if (latency != 0) begin
@@ -165,9 +169,10 @@ module retire_tb;
       if (cycle > 2 && tx_data[p][55:48] != credit_limit[8 * p + report]) begin
         fail($sformatf("port %0d: credit limit field wrong", p));
       end
-      if (tx_data[p][47:40] != 8'(received[8 * p + report])) begin
+      if (cycle > restart_cycle[8 * p + report] + 4
+          && tx_data[p][47:40] != 8'(received[8 * p + report] - restart_base[8 * p + report])) begin
         fail($sformatf("port %0d: resp_sent_total %0d of channel %0d, expected %0d",
-                       p, tx_data[p][47:40], report, received[8 * p + report] % 256));
+                       p, tx_data[p][47:40], report, (received[8 * p + report] - restart_base[8 * p + report]) % 256));
       end
       if (cycle > 1 && tx_data[p][31:24] != credit_reset_flag[8 * p +: 8]) begin
         fail($sformatf("port %0d: credit reset flags wrong", p));
@@ -180,8 +185,9 @@ module retire_tb;
       burst_chan[p] = 8 * p + int'(tx_data[p][62:60]);
       burst_count[p] = 0;
       responses_since_control[p] = 0;
-      if (in_burst[p] && tx_data[p][39:32] != 8'(received[burst_chan[p]])) begin
-        fail($sformatf("port %0d: burst base %0d, expected %0d", p, tx_data[p][39:32], received[burst_chan[p]] % 256));
+      if (in_burst[p] && tx_data[p][39:32] != 8'(received[burst_chan[p]] - restart_base[burst_chan[p]])) begin
+        fail($sformatf("port %0d: burst base %0d, expected %0d", p, tx_data[p][39:32],
+                       (received[burst_chan[p]] - restart_base[burst_chan[p]]) % 256));
       end
       crc[p] = CRC_INIT;
     end else if (tx_ctl[p] == CTL_DATA) begin
@@ -211,7 +217,7 @@ module retire_tb;
           fail($sformatf("port %0d: response on channel %0d with nothing outstanding", p, g));
         end else begin
           t = order[g].pop_front();
-          if ({tx_data[p], low_word[p]} != result_of[t]) begin
+          if ({tx_data[p], low_word[p]} != expected[g].pop_front()) begin
             fail($sformatf("port %0d: channel %0d tag %0d data mismatch", p, g, t));
           end
         end
@@ -245,6 +251,7 @@ module retire_tb;
           retired[g]++;
           if (chan_state[g] == CHAN_DISABLED) begin
             void'(order[g].pop_front());
+            void'(expected[g].pop_front());
             dropped++;
           end
         end
@@ -286,7 +293,7 @@ module retire_tb;
       // Keep response credit ahead of what was received
       if (auto_credit) begin
         for (int g = 0; g < G; g++) begin
-          grant_total[g] = (chan_state[g] == CHAN_READY) ? 8'(received[g] + credit_lead) : 8'(received[g]);
+          grant_total[g] = 8'(received[g] - restart_base[g] + ((chan_state[g] == CHAN_READY) ? credit_lead : 0));
         end
       end
     end
@@ -347,7 +354,7 @@ module retire_tb;
     auto_credit = 1'b0;
     for (int offset = -8; offset <= 8; offset++) begin
       for (int g = 0; g < G; g++) begin
-        grant_total[g] = 8'(received[g]);
+        grant_total[g] = 8'(received[g] - restart_base[g]);
       end
       first = tail[0];
       issue_next(0, 0);
@@ -361,7 +368,7 @@ module retire_tb;
         send_result(second);
         step(-offset);
       end
-      grant_total[0] = 8'(received[0] + 2);
+      grant_total[0] = 8'(received[0] - restart_base[0] + 2);
       if (offset >= 0) begin
         step(offset);
         send_result(second);
@@ -372,6 +379,7 @@ module retire_tb;
       if (order[0].size() != 0) begin
         fail($sformatf("r7 offset %0d: channel 0 stopped retiring", offset));
         order[0].delete();
+        expected[0].delete();
       end
     end
     auto_credit = 1'b1;
@@ -449,16 +457,27 @@ module retire_tb;
   endtask
 
   // A result for a tag that is not issued is dropped and counted
+  // The second result for a done tag carries other data, and the channel's credit is held back
+  // until it has been dropped, so a write of it would show in the response.
   task automatic test_stale();
     int unsigned stale_before;
-    $display("test stale: results for free and done tags");
+    int unsigned t;
+    $display("test stale: results for a free tag and for a done tag");
     stale_before = stale_seen;
+    auto_credit = 1'b0;
+    for (int g = 0; g < G; g++) begin
+      grant_total[g] = 8'(received[g] - restart_base[g]);
+    end
     port_queue[3].push_back(64 * 5 + 40);
     result_of[64 * 5 + 40] = random_result();
     issue_next(2, 0);
-    send_result(order[2][0]);
-    step(2);
-    port_queue[6].push_back(order[2][0]);
+    t = order[2][0];
+    send_result(t);
+    step(20);
+    result_of[t] = random_result();
+    port_queue[6].push_back(t);
+    step(20);
+    auto_credit = 1'b1;
     wait_drained(200);
     step(20);
     if (stale_seen - stale_before != 2) begin
@@ -480,6 +499,35 @@ module retire_tb;
     end
   endtask
 
+  // A drained channel moved to a short ring wraps its head at the ring's end
+  task automatic test_ring();
+    int unsigned answered;
+    $display("test ring: channel 9 moved to tags 600 to 609, thirty commands");
+    cfg_base[9] = 10'd600;
+    cfg_size[9] = 11'd10;
+    chan_head_init[9] = 1'b1;
+    step();
+    chan_head_init[9] = 1'b0;
+    chan_restart[9] = 1'b1;
+    restart_base[9] = received[9];
+    restart_cycle[9] = cycle;
+    step();
+    chan_restart[9] = 1'b0;
+    tail[9] = 600;
+    answered = received[9];
+    for (int k = 0; k < 30; k++) begin
+      while (in_use[9] >= 10) begin
+        step();
+      end
+      issue_next(9, 4 + $urandom_range(30));
+      step();
+    end
+    wait_drained(500);
+    if (received[9] - answered != 30) begin
+      fail($sformatf("channel 9 answered %0d of 30", received[9] - answered));
+    end
+  endtask
+
   initial begin
     for (int g = 0; g < G; g++) begin
       cfg_base[g] = TAG_WIDTH'(64 * g);
@@ -489,6 +537,8 @@ module retire_tb;
       tail[g] = 64 * g;
       in_use[g] = 0;
       received[g] = 0;
+      restart_base[g] = 0;
+      restart_cycle[g] = 0;
       retired[g] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -513,6 +563,7 @@ module retire_tb;
     test_throughput(3000, 30);
     test_xoff();
     test_disabled();
+    test_ring();
 
     for (int g = 0; g < G; g++) begin
       if (retired[g] != received[g] + (chan_state[g] == CHAN_DISABLED ? dropped : 0)) begin
