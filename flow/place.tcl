@@ -19,9 +19,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 write_db $out_dir/global.odb
 puts "place: saved $out_dir/global.odb"
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, then setup
+# The TX window cannot be met before the forwarded clock has its tree, so its misses stay until
+# the clock tree stage.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # Legalize
 detailed_placement
@@ -57,9 +60,21 @@ report_checks -corner slow -path_delay max -group_path_count 1 -format end > $ou
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/timing_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 1 -format end > $out_dir/hold_groups.rpt
 report_design_area > $out_dir/area.rpt
+
+# Sum the register paths apart from the TX window
+set register_wns 0.0
+set register_tns 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+    if {[string match tx?_* [get_full_name [$path pin]]]} continue
+    set slack [$path slack]
+    set register_wns [expr {min($register_wns, $slack)}]
+    set register_tns [expr {$register_tns + $slack}]
+}
 set figures [open $out_dir/timing.txt w]
 puts $figures "setup_wns_ps [sta::worst_slack -max]"
 puts $figures "setup_tns_ps [sta::total_negative_slack -max]"
+puts $figures "setup_wns_without_tx_window_ps $register_wns"
+puts $figures "setup_tns_without_tx_window_ps $register_tns"
 puts $figures "hold_wns_ps [sta::worst_slack -min]"
 close $figures
 report_wns
