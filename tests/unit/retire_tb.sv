@@ -72,6 +72,7 @@ module retire_tb;
   int unsigned           order [G][$];
   logic [RESULT_WIDTH-1:0] expected [G][$];
   int unsigned           restart_cycle [G];
+  int unsigned           reset_cycle = 0;
   int unsigned           tail [G];
   int unsigned           in_use [G];
   int unsigned           received [G];
@@ -166,7 +167,7 @@ module retire_tb;
         fail($sformatf("port %0d: report channel %0d, expected %0d", p, report, report_next[p]));
       end
       report_next[p] = (report_next[p] + 1) % CHANNELS;
-      if (cycle > 2 && tx_data[p][55:48] != credit_limit[8 * p + report]) begin
+      if (cycle > reset_cycle + 2 && tx_data[p][55:48] != credit_limit[8 * p + report]) begin
         fail($sformatf("port %0d: credit limit field wrong", p));
       end
       if (cycle > restart_cycle[8 * p + report] + 4
@@ -174,7 +175,7 @@ module retire_tb;
         fail($sformatf("port %0d: resp_sent_total %0d of channel %0d, expected %0d",
                        p, tx_data[p][47:40], report, (received[8 * p + report] - restart_base[8 * p + report]) % 256));
       end
-      if (cycle > 1 && tx_data[p][31:24] != credit_reset_flag[8 * p +: 8]) begin
+      if (cycle > reset_cycle + 1 && tx_data[p][31:24] != credit_reset_flag[8 * p +: 8]) begin
         fail($sformatf("port %0d: credit reset flags wrong", p));
       end
       xoff_field[p] = tx_data[p][59];
@@ -296,6 +297,13 @@ module retire_tb;
           grant_total[g] = 8'(received[g] - restart_base[g] + ((chan_state[g] == CHAN_READY) ? credit_lead : 0));
         end
       end
+    end
+  end
+
+  // Hold every valid and ready output low in reset
+  always @(negedge clk) begin
+    if (!rst_n && cycle != 0 && (res_ready != '0 || tx_valid != '0)) begin
+      fail("res_ready or tx_valid high during reset");
     end
   end
 
@@ -528,6 +536,56 @@ module retire_tb;
     end
   endtask
 
+  // A core reset in mid-traffic drops all work, then a command right after it is answered
+  task automatic test_reset();
+    $display("test reset: core reset under traffic, then a command in the first cycle after it");
+    for (int k = 0; k < 60; k++) begin
+      issue_next(8 * (k % 2) + k % 8, 4 + $urandom_range(30));
+      step();
+    end
+    #300;
+    rst_n = 1'b0;
+    #10;
+    if (res_ready != '0 || tx_valid != '0) begin
+      fail("res_ready or tx_valid still high after reset asserted");
+    end
+    step(4);
+    engine.delete();
+    for (int r = 0; r < RESULT_PORTS; r++) begin
+      port_queue[r].delete();
+    end
+    for (int g = 0; g < G; g++) begin
+      order[g].delete();
+      expected[g].delete();
+      tail[g] = 64 * g;
+      in_use[g] = 0;
+      retired[g] = received[g];
+      restart_base[g] = received[g];
+      cfg_base[g] = TAG_WIDTH'(64 * g);
+      cfg_size[g] = 11'd64;
+      chan_state[g] = CHAN_READY;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      crc[p] = CRC_INIT;
+      in_burst[p] = 1'b0;
+      half[p] = 1'b0;
+      report_next[p] = 0;
+      xoff_field[p] = 1'b0;
+    end
+    dropped = 0;
+    restart_cycle = '{default: cycle + 2};
+    reset_cycle = cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    issue_next(3, 6);
+    step();
+    for (int k = 0; k < 40; k++) begin
+      issue_next(8 + k % 8, 4 + $urandom_range(30));
+      step();
+    end
+    wait_drained(1000);
+  endtask
+
   initial begin
     for (int g = 0; g < G; g++) begin
       cfg_base[g] = TAG_WIDTH'(64 * g);
@@ -564,6 +622,7 @@ module retire_tb;
     test_xoff();
     test_disabled();
     test_ring();
+    test_reset();
 
     for (int g = 0; g < G; g++) begin
       if (retired[g] != received[g] + (chan_state[g] == CHAN_DISABLED ? dropped : 0)) begin
