@@ -20,7 +20,7 @@ package terrapin_pkg;
   localparam int SCAN_CHAINS = 20;
 
   // Queues
-  localparam int WQ_DEPTH = 3;
+  localparam int WQ_DEPTH = 2;
   localparam int CQ_DEPTH = 32;
   localparam int XOFF_ON = 8;
   localparam int XOFF_OFF = 4;
