@@ -48,6 +48,8 @@ module reorder_bank
   logic [2:0]        output_chan;
 
   // Pick the read of this cycle
+  // A held read goes first and no new read can meet it, because each arbiter grants at most
+  // every other cycle, so the wait is never longer than one cycle.
   always_comb begin
     conflict = read_valid[0] && read_valid[1];
     read_now = waiting_valid || (|read_valid);

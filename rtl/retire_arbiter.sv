@@ -89,6 +89,7 @@ module retire_arbiter
   // Pick the held channel, else the next ready one after the last grant
   // A disabled channel retires its heads without credit and sends no response. A head_init
   // needs no mask here, because it only comes to a drained channel, whose head is never ready.
+  // No grant follows a grant directly. The banks rely on it to serve a held read in the next cycle.
   always_comb begin
     eligible = head_ready & (credit_ok | disabled);
     may_grant = slot_free && !retire_valid;
