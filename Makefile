@@ -54,7 +54,7 @@ endef
 
 SYNTH_INPUTS = rtl/files.f $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
-PLACE_INPUTS = $(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl constraints/func.sdc
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl constraints/func.sdc
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(FLOW_THREADS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(FLOW_THREADS)))

@@ -9,6 +9,9 @@ read_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# Swap in the scan flops
+source flow/scan_swap.tcl
+
 # Buffer the ports
 buffer_ports
 
@@ -18,6 +21,9 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $out_dir/global.odb
 puts "place: saved $out_dir/global.odb"
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
 
 # Repair slew, capacitance and fanout, then setup
 # The TX window cannot be met before the forwarded clock has its tree, so its misses stay until
