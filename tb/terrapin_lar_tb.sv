@@ -50,11 +50,11 @@ module terrapin_lar_tb;
 
   // Design ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic rxa_clk = 1'b0;
   logic rxb_clk = 1'b0;
-  logic rxa_rst_n = 1'b0;
-  logic rxb_rst_n = 1'b0;
+  logic rxa_rst_n = 1'b1;
+  logic rxb_rst_n = 1'b1;
   logic [63:0] rxa_data = '0;
   logic [63:0] rxb_data = '0;
   logic [2:0] rxa_ctl = '0;
@@ -79,7 +79,7 @@ module terrapin_lar_tb;
   logic [1023:0] res_data = '0;
   logic [79:0] res_tag = '0;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
   wire ring_out_valid;
@@ -570,7 +570,7 @@ module terrapin_lar_tb;
       end
       word = rx_queue[p].pop_front();
       if (word.valid && word.ctl == CTL_CONTROL) begin
-        foreach (burst_ids[p][i]) begin
+        for (int i = 0; i < burst_ids[p].size(); i++) begin
           close_time[burst_ids[p][i]] = $realtime + rx_period[p] / 2.0;
         end
         burst_ids[p].delete();
@@ -603,7 +603,7 @@ module terrapin_lar_tb;
       lose_responses(g, lost);
     end
     queue = resend[g];
-    foreach (pending[g][i]) begin
+    for (int i = 0; i < pending[g].size(); i++) begin
       queue.push_back(pending[g][i]);
       doomed[pending[g][i]] = 1'b0;
     end
@@ -925,7 +925,7 @@ module terrapin_lar_tb;
           stale_pending[e] = 1'b0;
         end else begin
           id = res_id[e];
-          foreach (engine_queue[e][i]) begin
+          for (int i = 0; i < engine_queue[e].size(); i++) begin
             if (engine_queue[e][i] == id) begin
               engine_queue[e].delete(i);
               break;
@@ -951,7 +951,7 @@ module terrapin_lar_tb;
           res_tag[10 * e +: 10] = stale_tag[e];
           res_data[128 * e +: 128] = {random64(), random64()};
         end else if (core_rst_n === 1'b1) begin
-          foreach (engine_queue[e][i]) begin
+          for (int i = 0; i < engine_queue[e].size(); i++) begin
             if (release_cycle[engine_queue[e][i]] <= core_cycle) begin
               pick = i;
               if (chance(50)) begin
@@ -981,6 +981,7 @@ module terrapin_lar_tb;
   int ring_frame_count = 0;
   logic [47:0] ring_frame;
   int ring_frame_cycle;
+  bit ring_busy = 1'b0;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -1040,6 +1041,12 @@ module terrapin_lar_tb;
     logic [47:0] returned;
     bit arrived;
     frame = {value[31:24], value[23:16], value[15:8], value[7:0], register, write, 1'b0, NODE_ADDR};
+
+    // Take the ring, one master process at a time
+    while (ring_busy) begin
+      @(negedge ring_clk);
+    end
+    ring_busy = 1'b1;
     for (int attempt = 0; attempt < 400; attempt++) begin
       ring_exchange(frame, returned, arrived);
       if (!arrived) begin
@@ -1053,11 +1060,13 @@ module terrapin_lar_tb;
           fail($sformatf("ring write frame %h came back as %h", frame, returned));
         end
         data = returned[47:16];
+        ring_busy = 1'b0;
         return;
       end
     end
     fail($sformatf("ring access to register %h never completed", register));
     data = 32'd0;
+    ring_busy = 1'b0;
   endtask
 
   task automatic ring_write(input logic [7:0] register, input logic [31:0] value);
@@ -1112,6 +1121,7 @@ module terrapin_lar_tb;
     end
     $display("[%0.3f ns] core reset for %0d cycles", $realtime, cycles);
     core_rst_n = 1'b0;
+    cycles_out_of_reset = 0;
 
     // Engines drop their work, and the block forgets every tag and setting
     for (int e = 0; e < ENGINES; e++) begin
@@ -1125,7 +1135,7 @@ module terrapin_lar_tb;
     end
     config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
-      foreach (pending[g][i]) begin
+      for (int i = 0; i < pending[g].size(); i++) begin
         executions[pending[g][i]] = 0;
       end
       next_tag[g] = cfg_base[g];
@@ -1251,10 +1261,20 @@ module terrapin_lar_tb;
       end
     end
     if (waiting_total() > 0) begin
+      fail($sformatf("%0d commands unanswered after draining for %0d cycles", waiting_total(), limit));
       for (int g = 0; g < CHANNELS; g++) begin
         if (waiting(g) > 0) begin
-          fail($sformatf("channel %0d: %0d commands unanswered at the end (ready %0d flag %0d credit %0d sent %0d)", g,
-                         waiting(g), host_ready[g], host_flag[g], credit_limit[g], sent_total[g]));
+          logic [31:0] status;
+          ring_read(REG_CHAN_STATUS + 8'(g), status);
+          $display("[%0.3f ns] channel %0d: %0d commands unanswered, block reports state %0d with %0d tags in use",
+                   $realtime, g, waiting(g), status[17:16], status[10:0]);
+          $display("  host: %0d received, block reports %0d sent, %0d granted, next tag %0d", accounted[g],
+                   reported_sent[g], grant_sent[g], next_tag[g]);
+          for (int i = 0; i < pending[g].size() && i < 4; i++) begin
+            $display("  command %0d: executed %0d times, tag %0d, engine %0d, result returned %0d", pending[g][i],
+                     executions[pending[g][i]], command_tag[pending[g][i]], commands[pending[g][i]].engine,
+                     tag_owner[command_tag[pending[g][i]]] != pending[g][i]);
+          end
         end
       end
     end else begin
@@ -1417,6 +1437,9 @@ module terrapin_lar_tb;
     budget[p] = 8;
     traffic_on[p] = 1'b1;
     wait_cycles(40);
+    if (command_count != first + 8) begin
+      fail($sformatf("port %0d: the latency burst was not sent", p));
+    end
     drain(2000);
   endtask
 
@@ -1452,6 +1475,9 @@ module terrapin_lar_tb;
       end
     end
     $display("[%0.3f ns] %0d commands measured", $realtime, latency_samples);
+    if (latency_samples != 2 * (6 * 8 + 4 * 7)) begin
+      fail($sformatf("%0d commands measured, expected %0d", latency_samples, 2 * (6 * 8 + 4 * 7)));
+    end
     $display("FIGURE dispatch_latency_slack_ps %0d", int'(worst_slack_ps));
     check_counters(0, 0, 0, 0);
   endtask
@@ -1756,9 +1782,15 @@ module terrapin_lar_tb;
     $display("[%0.3f ns] ring reset during a frame", $realtime);
     fork
       begin
-        logic [47:0] returned;
-        bit arrived;
-        ring_exchange({32'd0, REG_CHAN_CFG + 8'd6, 1'b0, 1'b0, NODE_ADDR}, returned, arrived);
+        logic [47:0] frame;
+        frame = {32'd0, REG_CHAN_CFG + 8'd6, 1'b0, 1'b0, NODE_ADDR};
+        for (int i = 0; i < 6; i++) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b1;
+          ring_in_data = frame[8 * i +: 8];
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
       end
       begin
         repeat (3) @(negedge ring_clk);
@@ -1916,6 +1948,13 @@ module terrapin_lar_tb;
       res_id[e] = -1;
     end
 
+    // Assert every reset with an edge, so asynchronous resets act before the first clock
+    #0.01;
+    core_rst_n = 1'b0;
+    rxa_rst_n = 1'b0;
+    rxb_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+
     fork
       run_core_clock();
       run_rx_clock(0);
@@ -1937,6 +1976,9 @@ module terrapin_lar_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (answered_count == 0) begin
+      fail("no command was answered");
+    end
     $display("[%0.3f ns] %0d commands, %0d answered, %0d lost on the link, %0d failures", $realtime, command_count,
              answered_count, lost_count, failures);
     $display("FIGURE cycles %0d", core_cycle);
