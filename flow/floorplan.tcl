@@ -77,7 +77,7 @@ puts $figures [format "side_um %.2f" $side]
 puts $figures [format "core_area_um2 %.1f" [core_area $side]]
 puts $figures [format "expected_utilization_pct %.1f" [expr {100 * ($placed_area + $macro_area) / [core_area $side]}]]
 close $figures
-puts "floorplan: side $side um, core [format %.0f [core_area $side]] um2 for [format %.0f $needed_core] um2 needed"
+puts [format "floorplan: side %.2f um, core %.0f um2 for %.0f um2 needed" $side [core_area $side] $needed_core]
 
 # Draw the L
 set die [list $half 0 $side 0 $side $side 0 $side 0 $half $half $half]

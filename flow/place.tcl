@@ -72,7 +72,7 @@ set register_wns 0.0
 set register_tns 0.0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -corner slow] {
     if {[string match tx?_* [get_full_name [$path pin]]]} continue
-    set slack [$path slack]
+    set slack [sta::time_sta_ui [$path slack]]
     set register_wns [expr {min($register_wns, $slack)}]
     set register_tns [expr {$register_tns + $slack}]
 }
