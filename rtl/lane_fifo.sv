@@ -80,19 +80,19 @@ module lane_fifo
     end
   end
 
-  // Write pointer and flush state. The handshake flops take no reset of their own: the
-  // write reset works through write_pending, because clearing a request by reset could
-  // release the read half before the pointer is zero.
+  // Write pointer and flush state. A reset never clears the request, because that could
+  // release the read half before the pointer is zero. It clears the acknowledge instead,
+  // which gives the loop a known state. A low acknowledge only makes the read half wait,
+  // and one raised after the reset again means that the read request was seen here and
+  // the pointer is zero. The request is written as a sum, so an unknown start value
+  // settles as soon as the acknowledge copy is low.
   always_ff @(posedge wr_clk) begin
     write_address <= write_address_next;
     write_gray <= write_address_next ^ (write_address_next >> 1);
     write_pending <= write_reset | (write_pending & !write_request_done);
-    if (write_request) begin
-      write_request <= !write_request_done;
-    end else begin
-      write_request <= (write_reset | write_pending) & !read_acknowledge_sync;
-    end
-    write_acknowledge <= read_request_sync & write_zero;
+    write_request <= (write_request & !write_request_done)
+                     | ((write_reset | write_pending) & !read_acknowledge_sync);
+    write_acknowledge <= read_request_sync & write_zero & !write_reset;
   end
 
   // Write a word
@@ -102,8 +102,9 @@ module lane_fifo
     end
   end
 
-  // Synchronizers into the write half. These and the ones below are kept out of reset, so
-  // that a reset of one half cannot fake a request or acknowledge of the other.
+  // Synchronizers into the write half. These and the ones below are kept out of reset.
+  // Clearing a copy of an acknowledge would let a new request rise while the old
+  // acknowledge is still up, and the old one would then be taken for the new.
   sync_bit u_read_request_sync (
     .clk(wr_clk),
     .rst_n(1'b1),
@@ -157,12 +158,9 @@ module lane_fifo
       read_address <= read_address + 1'b1;
     end
     read_pending <= read_reset | (read_pending & !read_request_done);
-    if (read_request) begin
-      read_request <= !read_request_done;
-    end else begin
-      read_request <= (read_reset | read_pending) & !write_acknowledge_sync;
-    end
-    read_acknowledge <= write_request_sync;
+    read_request <= (read_request & !read_request_done)
+                    | ((read_reset | read_pending) & !write_acknowledge_sync);
+    read_acknowledge <= write_request_sync & !read_reset;
   end
 
   // Load the read register. The memory reaches it through the read mux alone, because the
