@@ -46,7 +46,10 @@ module burst_parser
   logic                  command_done;
   logic                  format_error;
 
+  logic                  flush_start;
+
   logic [CRC_WIDTH-1:0]  crc;
+  logic                  flush_seen;
   logic                  resync;
   logic                  burst_open;
   logic                  burst_doomed;
@@ -81,6 +84,15 @@ module burst_parser
   assign key_high_taken = burst_word & is_data & expected == EXPECT_KEY_HIGH;
   assign command_done = key_high_taken | (key_low_taken & !two_keys);
   assign format_error = burst_word & !header_taken & !key_low_taken & !key_high_taken;
+
+  // Find the start of a flush. A flush that is already on when the parser leaves reset
+  // comes from that same reset, and the reset has already returned every channel to its
+  // default, so only a flush that starts later counts as a discard.
+  assign flush_start = lane_flush & !flush_seen;
+
+  always_ff @(posedge clk) begin
+    flush_seen <= !rst_n | lane_flush;
+  end
 
   // Restart the CRC after every control word
   always_ff @(posedge clk) begin
@@ -142,12 +154,13 @@ module burst_parser
       report_valid <= 1'b0;
     end else begin
       cmd_valid <= command_done;
-      close_valid <= burst_open & (lane_flush | control_taken);
+      close_valid <= flush_start | (burst_open & control_taken);
       report_valid <= word_valid & is_control & crc_ok;
     end
   end
 
-  // Judge the closed burst. A flush closes it with a discard.
+  // Judge the closed burst. Every flush that starts out of reset closes with a discard,
+  // open burst or not, because the RX words lost in it may have held a whole burst.
   always_ff @(posedge clk) begin
     close_commit <= !lane_flush & crc_ok & !burst_doomed & expected == EXPECT_HEADER;
   end
