@@ -187,9 +187,10 @@ module burst_parser
 
   assign cmd_key = {key_high, key_low};
 
-  // Keep the credit fields of a good control word
+  // Keep the credit fields of every control word. They are read only with report_valid,
+  // so the load leaves the CRC compare out of its enable, which is the parser's longest path.
   always_ff @(posedge clk) begin
-    if (word_valid & is_control & crc_ok) begin
+    if (word_valid & is_control) begin
       report_chan <= word_data[59:57];
       report_sent <= word_data[56:49];
       report_grant <= word_data[48:41];
