@@ -354,6 +354,21 @@ module lane_tb;
     control_in_register = word_valid && word_ctl == CTL_CONTROL;
   end
 
+  // Control outputs must be known once both resets have acted. This only bites in a
+  // four-state simulator, where the flops start unknown.
+  always @(posedge core_clk) begin
+    if (checking && core_rst_n && rx_rst_n) begin
+      if ($isunknown({word_valid, lane_flush, cmd_valid, close_valid, report_valid})) begin
+        $error("unknown control output: word_valid %b lane_flush %b cmd_valid %b close_valid %b report_valid %b",
+               word_valid, lane_flush, cmd_valid, close_valid, report_valid);
+        errors++;
+      end else if (close_valid && $isunknown(close_commit)) begin
+        $error("unknown close_commit");
+        errors++;
+      end
+    end
+  end
+
   task automatic drain();
     wait (pin_queue.size() == 0);
     repeat (40) @(posedge core_clk);
@@ -407,12 +422,15 @@ module lane_tb;
     check_phase(name, first, -1, discards_start, -1);
   endtask
 
-  // Reset one or both sides in mid-traffic, then start a burst in the first cycle after
+  // Reset one or both sides in mid-traffic, then start a burst in the first cycle after.
+  // The discards are counted from the reset to the end of the burst after it.
   task automatic reset_in_traffic(input string name, input bit reset_rx, input bit reset_core,
-                                  input int hold_cycles);
+                                  input int hold_cycles, input int expected_discards);
+    int discards_start;
     background_traffic(12);
     repeat ($urandom_range(20, 60)) @(posedge rx_clk);
     repeat ($urandom_range(0, 900)) #1;
+    discards_start = discards;
     if (reset_rx) begin
       rx_rst_pin_n = 1'b0;
     end
@@ -433,7 +451,52 @@ module lane_tb;
     push_burst($urandom_range(1, 8), EITHER, 1'b0);
     background_traffic(4);
     drain();
+    check_discards(name, discards_start, expected_discards);
     recovery(name);
+  endtask
+
+  task automatic check_discards(input string name, input int discards_start, input int expected);
+    if (expected >= 0 && discards - discards_start != expected) begin
+      $error("%s: %0d discards counted after the reset, expected %0d", name,
+             discards - discards_start, expected);
+      errors++;
+    end
+  endtask
+
+  // Reset one side while the lane is idle or while a whole burst goes by. An RX reset
+  // must count exactly one discard, open burst or not. A core reset must add none once
+  // it has ended, because it already returns every channel to its default.
+  task automatic reset_quiet(input string name, input bit reset_rx, input bit burst_in_reset,
+                             input int expected_discards);
+    int discards_start;
+    int first;
+    logic [2:0] channel;
+    drain();
+    repeat ($urandom_range(0, 900)) #1;
+    discards_start = discards;
+    first = burst_count;
+    if (reset_rx) begin
+      rx_rst_pin_n = 1'b0;
+    end else begin
+      core_rst_pin_n = 1'b0;
+    end
+    if (burst_in_reset) begin
+      begin_burst(DISCARD, channel);
+      push_control(1'b1, channel, 1'b0);
+      push_command(burst_count, channel, 1'b0);
+      push_control(1'b0, 3'd0, 1'b0);
+      burst_count++;
+      wait (pin_queue.size() == 0);
+    end
+    repeat ($urandom_range(2, 6)) @(posedge rx_clk);
+    rx_rst_pin_n = 1'b1;
+    core_rst_pin_n = 1'b1;
+    wait (rx_rst_n && core_rst_n);
+    repeat (40) @(posedge core_clk);
+    reports_sent = reports_seen;
+    report_queue.delete();
+    push_burst($urandom_range(1, 8), COMMIT, 1'b0);
+    check_phase(name, first, expected_discards, discards_start, -1);
   endtask
 
   // Watchdog
@@ -537,15 +600,23 @@ module lane_tb;
 
     // Resets
     $display("lane_tb: RX reset alone");
-    reset_in_traffic("rx reset", 1'b1, 1'b0, 3);
+    reset_in_traffic("rx reset", 1'b1, 1'b0, 3, 1);
     $display("lane_tb: core reset alone");
-    reset_in_traffic("core reset", 1'b0, 1'b1, 3);
+    reset_in_traffic("core reset", 1'b0, 1'b1, 3, 0);
     $display("lane_tb: both resets");
-    reset_in_traffic("both resets", 1'b1, 1'b1, 5);
+    reset_in_traffic("both resets", 1'b1, 1'b1, 5, -1);
     $display("lane_tb: short resets at random phases");
     for (int i = 0; i < 12; i++) begin
-      reset_in_traffic("rx pulse", 1'b1, 1'b0, 1);
-      reset_in_traffic("core pulse", 1'b0, 1'b1, 1);
+      reset_in_traffic("rx pulse", 1'b1, 1'b0, 1, 1);
+      reset_in_traffic("core pulse", 1'b0, 1'b1, 1, 0);
+    end
+
+    $display("lane_tb: resets of an idle lane");
+    for (int i = 0; i < 4; i++) begin
+      reset_quiet("rx reset, idle", 1'b1, 1'b0, 1);
+      reset_quiet("rx reset over a whole burst", 1'b1, 1'b1, 1);
+      reset_quiet("core reset, idle", 1'b0, 1'b0, 0);
+      reset_quiet("core reset over a whole burst", 1'b0, 1'b1, 0);
     end
 
     $display("lane_tb: reset in the tail of a flush");

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build and run the lane unit testbench, once with the synchronizer wrapper and
-# once with the random-delay synchronizer model from a random start state.
+# once with the random-delay synchronizer model from random and all-ones starts.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/lane}
@@ -31,4 +31,13 @@ for seed in 1 2 3 4 5 6 7 8; do
     exit 1
   fi
 done
+
+echo "lane unit: random-delay synchronizer from all ones"
+"$work/jitter/lane_tb" +verilator+rand+reset+1 +verilator+seed+9 > "$work/jitter_ones.log"
+if grep -q "BENCH PASS" "$work/jitter_ones.log"; then
+  echo "all ones: pass"
+else
+  echo "all ones: FAIL"
+  exit 1
+fi
 echo "lane unit: all runs passed"
