@@ -72,6 +72,7 @@ module tag_allocator
   logic [CHANNELS-1:0][7:0] grant_q;
   logic [CHANNELS-1:0] restart_q;
   logic [CHANNELS-1:0] head_init_q;
+  logic [CHANNELS-1:0] flag_q;
 
   // Port registers
   logic resync_q;
@@ -283,8 +284,19 @@ module tag_allocator
       end
     end
 
+    // Show the flag a cycle after the state. The framer registers its report fields a cycle ahead
+    // and the back end clears its response total on the restart pulse, so the first control word
+    // without the flag must wait for both, or it reports the old total of responses sent.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flag_q[c] <= 1'b0;
+      end else begin
+        flag_q[c] <= state_q[c] == CHAN_FLAG;
+      end
+    end
+
     assign credit_limit[c] = credit_q[c];
-    assign credit_reset_flag[c] = state_q[c] == CHAN_FLAG;
+    assign credit_reset_flag[c] = flag_q[c];
     assign grant_total[c] = grant_q[c];
     assign chan_restart[c] = restart_q[c];
     assign chan_head_init[c] = head_init_q[c];

@@ -97,6 +97,32 @@ module dispatch_tb;
     end
   end
 
+  // Check the flag against the values that the framer and the retire arbiter see a cycle ahead
+  // The first control word without the flag reports the restarted totals only if the restart
+  // pulse came in the flag's last cycle, and a word with the flag reports a limit of zero.
+  logic [GLOBAL_CHANNELS-1:0] flag_before = '0;
+  logic [GLOBAL_CHANNELS-1:0] restart_before = '0;
+  logic [GLOBAL_CHANNELS-1:0][7:0] limit_before = '0;
+  int flag_drops = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+        if (credit_reset_flag[g] && limit_before[g] != 0) begin
+          fail($sformatf("channel %0d: credit limit %0d beside its flag", g, limit_before[g]));
+        end
+        if (flag_before[g] && !credit_reset_flag[g] && chan_state[g] == CHAN_READY) begin
+          flag_drops++;
+          if (!restart_before[g]) fail($sformatf("channel %0d: flag dropped before the restart pulse", g));
+        end
+        if (chan_restart[g] && !credit_reset_flag[g]) fail($sformatf("channel %0d: restart pulse without the flag", g));
+      end
+    end
+    flag_before <= credit_reset_flag;
+    restart_before <= chan_restart;
+    limit_before <= credit_limit;
+  end
+
   // Retire tags in engine-transfer order, one per port and cycle, when enabled
   logic retire_enable = 1'b1;
 
@@ -198,6 +224,7 @@ module dispatch_tb;
     send_report(p, 0, 0, 0, 8'hFF);
     for (int c = 0; c < CHANNELS; c++) expect_state(p*8+c, CHAN_QUIET, "echo in QUIET ignored");
     while (chan_state[p*8] == CHAN_QUIET) @(negedge clk);
+    @(negedge clk);
     for (int c = 0; c < CHANNELS; c++) begin
       expect_state(p*8+c, CHAN_FLAG, "after QUIET");
       if (!credit_reset_flag[p*8+c]) fail("no credit-reset flag in FLAG");
@@ -440,6 +467,8 @@ module dispatch_tb;
 
     // Finish
     wait_cycles(4);
+    $display("%0d flag drops checked against the restart pulse", flag_drops);
+    if (flag_drops < 2 * GLOBAL_CHANNELS) fail("too few flag drops checked");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

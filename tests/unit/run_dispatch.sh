@@ -3,7 +3,7 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/dispatch/unit
+build=${BUILD:-$root/build/dispatch/unit}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 cd "$root"
