@@ -207,23 +207,28 @@ foreach {chain domain points} $chains {
         $out_port connect $out_net
     }
 
-    # Remove a tie cell that drives nothing now
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    # Remove the tie cell and buffers that now drive nothing
+    set dead_net $tie_net
+    while {$dead_net ne "NULL" && [llength [$dead_net getBTerms]] == 0} {
+        set drivers {}
         set loads 0
-        set tie_cells {}
-        foreach iterm [$tie_net getITerms] {
+        foreach iterm [$dead_net getITerms] {
             if {[$iterm isOutputSignal]} {
-                lappend tie_cells [$iterm getInst]
+                lappend drivers [$iterm getInst]
             } else {
                 incr loads
             }
         }
-        if {$loads == 0} {
-            foreach tie_cell $tie_cells {
-                odb::dbInst_destroy $tie_cell
-            }
-            odb::dbNet_destroy $tie_net
+        if {$loads > 0 || [llength $drivers] != 1 || \
+                ![regexp {^(BUF|TIE)} [[[lindex $drivers 0] getMaster] getName]]} {
+            break
         }
+        set dead_cell [lindex $drivers 0]
+        set input [$dead_cell findITerm A]
+        set next_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $dead_cell
+        odb::dbNet_destroy $dead_net
+        set dead_net $next_net
     }
 
     puts $report [format "%d\t%s\t%d\t%s\t%s\t%.0f" $chain $domain [llength $points] \

@@ -1,0 +1,73 @@
+# Terrapin-LAR back end: clock trees, routing, ECO, fill, GDS and pictures
+#
+# Included by the Makefile after the placement stage, whose variables and stamp macro it uses.
+
+export FLOW_HOOKS := tools/hooks
+
+CTS_DB := $(FLOW_DIR)/cts/$(TOP).odb
+ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
+ECO_DB := $(FLOW_DIR)/eco/$(TOP).odb
+FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
+FINAL_DEF := $(FLOW_DIR)/final/$(TOP).def
+FINAL_GDS := $(FLOW_DIR)/final/$(TOP).gds
+PICTURES := $(FLOW_DIR)/pictures
+
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+CTS_INPUTS = $(PLACE_DB) flow/settings.tcl flow/hooks.tcl flow/cts.tcl constraints/func.sdc \
+	$(wildcard tools/hooks/cts_*.tcl)
+ROUTE_INPUTS = $(CTS_DB) flow/settings.tcl flow/hooks.tcl flow/route.tcl constraints/func.sdc \
+	$(wildcard tools/hooks/route_*.tcl)
+ECO_INPUTS = $(ROUTE_DB) flow/settings.tcl flow/hooks.tcl flow/eco.tcl constraints/func.sdc \
+	$(wildcard tools/hooks/eco_*.tcl)
+FINAL_INPUTS = $(ECO_DB) flow/settings.tcl flow/final.tcl constraints/func.sdc
+
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(FLOW_THREADS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
+
+.PHONY: cts route eco final gds pictures
+
+# Clock trees, then setup and hold repair on the built trees
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(call check_constraints,$(LOGS)/cts.log,cts)
+
+# Global route, which stops on overflow, repair and detailed route
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(STAMPS)/route
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	$(call check_constraints,$(LOGS)/route.log,route)
+
+# Repair of the last violations on the routed design
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Fill, the sign-off DEF and netlist, and the GDS
+final: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+$(FINAL_DB) $(FINAL_DEF): $(STAMPS)/final
+	@mkdir -p $(@D) $(LOGS)
+	$(ROUTER) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(FINAL_DEF) -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
+		-rd empty='fakeram_256x64' 2>&1 | tee $(LOGS)/gds.log
+
+# Pictures of the placed and routed layouts, about 800 pixels wide
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
+$(PICTURES)/placed.png: $(PLACE_DB) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
+$(PICTURES)/routed.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl

@@ -1,0 +1,26 @@
+# Terrapin-LAR final database
+
+source flow/settings.tcl
+set out_dir $flow_dir/final
+file mkdir $out_dir
+
+# Read the design after the ECO
+set ::clock_tree_built 1
+read_stage eco
+
+# Fill every row
+# Each threshold has its own fillers, so that a gap is filled with its neighbours' implant, and the
+# half-site filler closes the one-site gaps, which no other cell fits.
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save the database, the DEF for sign-off and the netlist
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
+write_verilog $out_dir/$top.v
+puts "final: saved $out_dir/$top.odb"
