@@ -109,8 +109,36 @@ lint:
 	@{ echo '`verilator_config'; \
 	   for rule in SPECIFYIGN TIMESCALEMOD UNUSEDSIGNAL DECLFILENAME; do \
 	     echo "lint_off -rule $$rule -file \"$(PLATFORM)/verilog/stdcell/*\""; done; \
-	   echo 'lint_off -rule DECLFILENAME -file "*/fakeram_256x64_model.sv"'; } > build/lint/kit.vlt
+	   echo 'lint_off -rule DECLFILENAME -file "*/fakeram_256x64_model.sv"'; \
+	   echo 'lint_off -rule UNUSEDPARAM -file "*/terrapin_pkg.sv"'; } > build/lint/kit.vlt
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module $(TOP) build/lint/kit.vlt -f rtl/files.f \
 		tb/fakeram_256x64_model.sv $(LINT_CELLS)
 
 FORCE:
+
+# Clock trees, routing, ECO and GDS; the project's own sign-off checks
+include flow/backend.mk
+include scripts/checks.mk
+
+# Sign-off runs, each in its own folder
+SIGNOFF = signoff run signoff/$(TOP).toml
+SIGNOFF_OUT = build/signoff_runs
+
+.PHONY: ci ci-bench ci-early ci-equivalence signoff
+
+# Continuous integration: bench and mutants, the flow through placement, its early sign-off and equivalence
+ci: lint ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+ci-early: $(PLACE_DB)
+	$(SIGNOFF) --early $(FLOW_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
+
+ci-equivalence: $(PLACE_DB)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/place/$(TOP).v
+
+# Full sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks
+signoff: final
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory checks
