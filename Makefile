@@ -107,7 +107,7 @@ LINT_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 lint:
 	@mkdir -p build/lint
 	@{ echo '`verilator_config'; \
-	   for rule in SPECIFYIGN TIMESCALEMOD UNUSEDSIGNAL DECLFILENAME; do \
+	   for rule in SPECIFYIGN TIMESCALEMOD UNUSEDSIGNAL DECLFILENAME BLKSEQ UNDRIVEN; do \
 	     echo "lint_off -rule $$rule -file \"$(PLATFORM)/verilog/stdcell/*\""; done; \
 	   echo 'lint_off -rule DECLFILENAME -file "*/fakeram_256x64_model.sv"'; \
 	   echo 'lint_off -rule UNUSEDPARAM -file "*/terrapin_pkg.sv"'; } > build/lint/kit.vlt
