@@ -59,6 +59,7 @@ module tag_allocator
   localparam int COUNT_WIDTH = $clog2(MAX_BURST_COMMANDS + 1);
   localparam int SIZE_WIDTH = TAG_WIDTH + 1;
   localparam logic [SIZE_WIDTH-1:0] DEFAULT_SIZE = SIZE_WIDTH'(TAGS / GLOBAL_CHANNELS);
+  localparam logic [6:0] WINDOW_MAX = 7'd127;
 
   // Channel registers
   logic [CHANNELS-1:0][1:0] state_q;
@@ -70,6 +71,7 @@ module tag_allocator
   logic [CHANNELS-1:0][SIZE_WIDTH-1:0] free_q;
   logic [CHANNELS-1:0][7:0] credit_q;
   logic [CHANNELS-1:0][7:0] grant_q;
+  logic [CHANNELS-1:0][7:0] sent_q;
   logic [CHANNELS-1:0] restart_q;
   logic [CHANNELS-1:0] head_init_q;
   logic [CHANNELS-1:0] flag_q;
@@ -254,22 +256,46 @@ module tag_allocator
       end
     end
 
-    // Keep the credit limit and grant totals, zero unless READY
+    // Cap the credit window at 127, the most that a signed 8-bit difference can show
+    logic [6:0] free_capped;
+    logic [6:0] window;
+    logic [7:0] window_grown;
+    logic [6:0] window_next;
+
+    assign free_capped = (free_next > SIZE_WIDTH'(WINDOW_MAX)) ? WINDOW_MAX : free_next[6:0];
+    assign window = 7'(credit_q[c] - sent_q[c]);
+    assign window_grown = {1'b0, window} + 8'(freed);
+    assign window_next = window_grown[7] ? WINDOW_MAX : window_grown[6:0];
+
+    // Keep the credit limit, grant and reported totals
+    // Outside READY the limit equals the last reported sent total, so a host that has not yet
+    // restarted its counts sees no credit. In FLAG that total is zero, as the host restarts on the flag.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[c] <= '0;
         grant_q[c] <= '0;
-      end else if (state_next != CHAN_READY) begin
+        sent_q[c] <= '0;
+      end else if (echo_seen && state_next == CHAN_READY) begin
+        credit_q[c] <= {1'b0, free_capped};
+        grant_q[c] <= '0;
+        sent_q[c] <= '0;
+      end else if (state_next == CHAN_READY && report) begin
+        credit_q[c] <= report_sent + {1'b0, free_capped};
+        grant_q[c] <= report_grant;
+        sent_q[c] <= report_sent;
+      end else if (state_next == CHAN_READY) begin
+        credit_q[c] <= sent_q[c] + {1'b0, window_next};
+      end else if (state_next == CHAN_FLAG) begin
         credit_q[c] <= '0;
         grant_q[c] <= '0;
-      end else if (echo_seen) begin
-        credit_q[c] <= (report ? report_sent : 8'd0) + free_next[7:0];
-        grant_q[c] <= '0;
+        sent_q[c] <= '0;
       end else if (report) begin
-        credit_q[c] <= report_sent + free_next[7:0];
-        grant_q[c] <= report_grant;
+        credit_q[c] <= report_sent;
+        grant_q[c] <= '0;
+        sent_q[c] <= report_sent;
       end else begin
-        credit_q[c] <= credit_q[c] + 8'(freed);
+        credit_q[c] <= sent_q[c];
+        grant_q[c] <= '0;
       end
     end
 

@@ -465,6 +465,46 @@ module dispatch_tb;
     if (cfg_base[2] != 960 || cfg_size[2] != 64) fail("ring not loaded");
     if (head_inits[2] != 2) fail("no head-init pulse");
 
+    // Credit limit outside READY, the echoing word's report, and the window of a ring over 127 tags
+    $display("credit limit outside READY and window cap");
+    send_report(0, 4, 33, 12, 8'h00);
+    @(negedge clk);
+    if (credit_limit[4] != 8'd97) fail($sformatf("credit %0d after report, expected 97", credit_limit[4]));
+    cfg_write(4, 0, 0, 1'b0);
+    @(negedge clk);
+    expect_state(4, CHAN_DISABLED, "disable");
+    if (credit_limit[4] != 8'd33) fail($sformatf("disabled channel reports credit %0d, expected 33", credit_limit[4]));
+    if (grant_total[4] != 0) fail("grant total kept after disable");
+    send_report(0, 4, 40, 50, 8'h00);
+    @(negedge clk);
+    if (credit_limit[4] != 8'd40) fail($sformatf("disabled channel reports credit %0d, expected 40", credit_limit[4]));
+    cfg_write(4, 256, 200, 1'b1);
+    @(negedge clk);
+    expect_state(4, CHAN_QUIET, "enable with 200 tags");
+    if (credit_limit[4] != 8'd40) fail($sformatf("quiet channel reports credit %0d, expected 40", credit_limit[4]));
+    while (chan_state[4] == CHAN_QUIET) @(negedge clk);
+    @(negedge clk);
+    if (!credit_reset_flag[4] || credit_limit[4] != 0) fail("flag or zero limit missing in FLAG");
+    send_report(0, 4, 77, 5, 8'h10);
+    @(negedge clk);
+    expect_state(4, CHAN_READY, "echo");
+    if (credit_limit[4] != 8'd127) fail($sformatf("credit %0d on READY with 200 free tags, expected 127", credit_limit[4]));
+    if (grant_total[4] != 0) fail("echoing word's grant taken");
+    send_report(0, 4, 10, 30, 8'h00);
+    @(negedge clk);
+    if (credit_limit[4] != 8'd137) fail($sformatf("credit %0d after report, expected 137", credit_limit[4]));
+    if (grant_total[4] != 8'd30) fail("grant total after report");
+    for (int i = 0; i < 3; i++) send_cmd(0, 4, 5, n++);
+    close_burst(0, 1'b1, close_cycle);
+    wait_cycles(10);
+    if (tags_in_use[4] != 0) fail("commands on the large ring not retired");
+    if (credit_limit[4] != 8'd137) fail($sformatf("credit %0d after retires, window past 127", credit_limit[4]));
+    for (int i = 0; i < 4; i++) send_cmd(0, 4, 5, n++);
+    close_burst(0, 1'b0, close_cycle);
+    wait_cycles(4);
+    expect_state(4, CHAN_QUIET, "RESYNC after a discard");
+    if (credit_limit[4] != 8'd10) fail($sformatf("credit %0d after RESYNC, expected the reported 10", credit_limit[4]));
+
     // Finish
     wait_cycles(4);
     $display("%0d flag drops checked against the restart pulse", flag_drops);
