@@ -187,6 +187,27 @@ module terrapin_lar_tb;
     return {high, low ^ key[127:64]};
   endfunction
 
+  // Check the CRC function against the interface's worked example
+  function automatic void crc_self_check();
+    logic [23:0] crc;
+    crc = crc_word(CRC_INIT, CTL_CONTROL, 64'hA4204000_00000000);
+    if (crc != 24'hFB78AD) begin
+      fail($sformatf("CRC of the example's opening word is %h", crc));
+    end
+    crc = crc_word(CRC_INIT, CTL_HEADER, 64'hA048D140_00000000);
+    if (crc != 24'h6BD5B4) begin
+      fail($sformatf("CRC after the example's header is %h", crc));
+    end
+    crc = crc_word(crc, CTL_DATA, 64'h01234567_89ABCDEF);
+    if (crc != 24'hEF10BF) begin
+      fail($sformatf("CRC after the example's key word is %h", crc));
+    end
+    crc = crc_word(crc, CTL_CONTROL, 64'h04224000_00000000);
+    if (crc != 24'h742A6D) begin
+      fail($sformatf("CRC of the example's closing word is %h", crc));
+    end
+  endfunction
+
   // Commands
   typedef struct packed {
     logic [127:0] key;
@@ -203,6 +224,7 @@ module terrapin_lar_tb;
   int executions [MAX_COMMANDS];
   logic [9:0] command_tag [MAX_COMMANDS];
   int release_cycle [MAX_COMMANDS];
+  int send_order [MAX_COMMANDS];
   real close_time [MAX_COMMANDS];
   int command_count = 0;
 
@@ -284,6 +306,7 @@ module terrapin_lar_tb;
   logic [63:0] tx_buffer [2][$];
   int tx_channel [2];
   bit tx_dirty [2];
+  bit tx_xoff_burst [2];
   int tx_corrupt_permille [2];
   bit tx_corrupt_xoff [2];
   bit tx_loss [2];
@@ -308,6 +331,12 @@ module terrapin_lar_tb;
   bit stale_pending [ENGINES];
   logic [9:0] stale_tag [ENGINES];
   int stale_accepted = 0;
+  int duplicate_percent = 0;
+  bit repeat_allowed [CHANNELS];
+  int last_order [2][ENGINES];
+  bit held_valid [ENGINES];
+  logic [159:0] held_command [ENGINES];
+  int sent_words [2];
 
   // Cycle bookkeeping
   int core_cycle = 0;
@@ -577,6 +606,8 @@ module terrapin_lar_tb;
       end
       if (word.valid && word.ctl == CTL_HEADER && word.id >= 0) begin
         sent_once[word.id] = 1'b1;
+        sent_words[p]++;
+        send_order[word.id] = sent_words[p];
         burst_ids[p].push_back(word.id);
       end
     end
@@ -606,7 +637,11 @@ module terrapin_lar_tb;
     for (int i = 0; i < pending[g].size(); i++) begin
       queue.push_back(pending[g][i]);
       doomed[pending[g][i]] = 1'b0;
+      if (repeat_allowed[g]) begin
+        executions[pending[g][i]] = 0;
+      end
     end
+    repeat_allowed[g] = 1'b0;
     if (pending[g].size() > 0) begin
       $display("[%0.3f ns] channel %0d: credit reset, %0d commands to resend", $realtime, g, pending[g].size());
     end
@@ -710,6 +745,9 @@ module terrapin_lar_tb;
       if (words == 0 || words % 2 != 0 || words > 16) begin
         fail($sformatf("port %0d: TX burst of %0d words", p, words));
       end
+      if (tx_xoff_burst[p] && words > 2) begin
+        fail($sformatf("port %0d: TX burst of %0d responses opened with xoff set", p, words / 2));
+      end
       for (int i = 0; i + 1 < words; i += 2) begin
         take_response(p, 8 * p + tx_channel[p], {tx_buffer[p][i + 1], tx_buffer[p][i]});
       end
@@ -758,6 +796,7 @@ module terrapin_lar_tb;
     end
 
     // Opening of the next burst
+    tx_xoff_burst[p] = data[59];
     if (data[63]) begin
       tx_channel[p] = data[62:60];
       g = 8 * p + tx_channel[p];
@@ -860,6 +899,11 @@ module terrapin_lar_tb;
       fail($sformatf("engine %0d: tag %0d issued to command %0d while command %0d holds it", e, tag, id,
                      tag_owner[tag]));
     end
+    if (send_order[id] <= last_order[command.channel / 8][e]) begin
+      fail($sformatf("engine %0d: command %0d of port %0d overtook an earlier command to the same engine", e, id,
+                     command.channel / 8));
+    end
+    last_order[command.channel / 8][e] = send_order[id];
     executions[id]++;
     command_tag[id] = 10'(tag);
     tag_owner[tag] = id;
@@ -889,8 +933,14 @@ module terrapin_lar_tb;
       fail($sformatf("unknown control output after reset: eng_valid %b res_ready %b", eng_valid, res_ready));
     end
 
-    // Commands at the engine ports
+    // Commands at the engine ports, which must hold until taken
     for (int e = 0; e < ENGINES; e++) begin
+      if (held_valid[e] && (eng_valid[e] !== 1'b1
+                            || {eng_key[128 * e +: 128], eng_profile[22 * e +: 22], eng_tag[10 * e +: 10]} !== held_command[e])) begin
+        fail($sformatf("engine %0d: command withdrawn or changed before eng_ready", e));
+      end
+      held_valid[e] = eng_valid[e] === 1'b1 && !eng_ready[e];
+      held_command[e] = {eng_key[128 * e +: 128], eng_profile[22 * e +: 22], eng_tag[10 * e +: 10]};
       if (eng_valid[e] === 1'b1) begin
         id = int'(eng_key[128 * e + 32 +: 32]);
         if (id != shown_id[e] && id >= 0 && id < command_count) begin
@@ -932,6 +982,12 @@ module terrapin_lar_tb;
             end
           end
           tag_owner[command_tag[id]] = -1;
+
+          // Send a second result for the same tag now and then, which the block must drop
+          if (chance(duplicate_percent)) begin
+            stale_tag[e] = command_tag[id];
+            stale_pending[e] = 1'b1;
+          end
         end
       end
     end
@@ -1008,11 +1064,14 @@ module terrapin_lar_tb;
   end
 
   // Send one frame and wait for it to come round; returns 0 when it was lost
-  task automatic ring_exchange(input logic [47:0] frame, output logic [47:0] returned, output bit arrived);
+  task automatic ring_exchange(input logic [47:0] frame, output logic [47:0] returned, output bit arrived,
+                               input bit at_once = 1'b0);
     int count;
     int sent_cycle;
     count = ring_frame_count;
-    @(negedge ring_clk);
+    if (!at_once) begin
+      @(negedge ring_clk);
+    end
     for (int i = 0; i < 6; i++) begin
       ring_in_valid = 1'b1;
       ring_in_data = frame[8 * i +: 8];
@@ -1129,6 +1188,9 @@ module terrapin_lar_tb;
       shown_id[e] = -1;
       res_busy[e] = 1'b0;
       stale_pending[e] = 1'b0;
+      held_valid[e] = 1'b0;
+      last_order[0][e] = 0;
+      last_order[1][e] = 0;
     end
     for (int t = 0; t < TAGS; t++) begin
       tag_owner[t] = -1;
@@ -1541,7 +1603,29 @@ module terrapin_lar_tb;
     wait_cycles(2000);
     drain(6000);
     check_counter(REG_STALE_RESULTS, "STALE_RESULTS", 0, 0);
+
+    // Restart port A while every channel's response total stands between 64 and 191
+    traffic(0, 1'b1, 8, 0, 0);
+    for (int waited = 0; waited < 8000 && !totals_between(0, 64, 191); waited++) begin
+      @(posedge core_clk);
+    end
+    if (!totals_between(0, 64, 191)) begin
+      fail("port A response totals did not reach 64 to 191");
+    end
+    $display("[%0.3f ns] port A: fault with large response totals", $realtime);
+    fault_and_recover(0, FAULT_CRC_CLOSE);
+    wait_cycles(1500);
+    drain(4000);
   endtask
+
+  function automatic bit totals_between(int p, int low, int high);
+    for (int c = 0; c < 8; c++) begin
+      if (int'(accounted[8 * p + c]) < low || int'(accounted[8 * p + c]) > high) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic test_stall();
     int epoch;
@@ -1709,6 +1793,7 @@ module terrapin_lar_tb;
   task automatic test_ring();
     logic [31:0] value;
     int epoch;
+    bit first_after;
     watchdog_us = 60.0;
     start_up();
     for (int p = 0; p < 2; p++) begin
@@ -1778,6 +1863,26 @@ module terrapin_lar_tb;
     wait_ready(16'hFF7F, 4000);
     channel_on[13] = 1'b1;
 
+    // Disable channel 2 with commands in flight, wait for its tags to drain, and enable it again
+    latency_min = 20;
+    latency_max = 80;
+    wait_cycles(100);
+    channel_on[2] = 1'b0;
+    repeat_allowed[2] = 1'b1;
+    ring_write(REG_CHAN_CFG + 8'd2, 32'd0);
+    $display("[%0.3f ns] channel 2 disabled with %0d commands waiting", $realtime, waiting(2));
+    latency_min = 4;
+    latency_max = 40;
+    value = 32'd1;
+    for (int i = 0; i < 20 && value[10:0] != 11'd0; i++) begin
+      ring_read(REG_CHAN_STATUS + 8'd2, value);
+    end
+    if (value[10:0] != 11'd0 || value[17:16] != 2'd0) begin
+      fail($sformatf("disabled channel 2 did not drain: status %h", value));
+    end
+    reconfigure(2, 128, 64);
+    channel_on[2] = 1'b1;
+
     // Ring reset in mid-frame, then an access in its first cycle after
     $display("[%0.3f ns] ring reset during a frame", $realtime);
     fork
@@ -1793,14 +1898,19 @@ module terrapin_lar_tb;
         ring_in_valid = 1'b0;
       end
       begin
+        logic [47:0] returned;
         repeat (3) @(negedge ring_clk);
         #(0.3 * ring_period);
         ring_rst_n = 1'b0;
         repeat (4) @(negedge ring_clk);
         ring_rst_n = 1'b1;
+        ring_exchange({32'd0, REG_CHAN_CFG + 8'd6, 1'b0, 1'b0, NODE_ADDR}, returned, first_after, 1'b1);
         ring_read(REG_CHAN_CFG + 8'd6, value);
       end
     join
+    if (!first_after) begin
+      fail("the first frame after the ring reset did not come round");
+    end
     if (value != {1'b1, 4'd0, 11'd128, 6'd0, 10'd384}) begin
       fail($sformatf("channel 6 configuration reads %h after the ring reset", value));
     end
@@ -1893,8 +2003,28 @@ module terrapin_lar_tb;
       end
       drain(400);
     end
+
+    // Fill channel 0 of each port to its last tag, then let every result go at once
+    $display("[%0.3f ns] filling both channel 0 rings", $realtime);
+    for (int p = 0; p < 2; p++) begin
+      burst_max[p] = 8;
+      random_bursts[p] = 1'b1;
+      budget[p] = 64;
+      traffic_on[p] = 1'b1;
+    end
+    wait_cycles(400);
+    for (int p = 0; p < 2; p++) begin
+      if (pending[8 * p].size() != 64) begin
+        fail($sformatf("channel %0d: %0d commands taken while its ring was filled", 8 * p, pending[8 * p].size()));
+      end
+      for (int i = 0; i < pending[8 * p].size(); i++) begin
+        release_cycle[pending[8 * p][i]] = core_cycle + random_range(1, 30);
+      end
+    end
+    drain(2000);
     hold_results = 1'b0;
-    $display("[%0.3f ns] retire sweep done, now random traffic", $realtime);
+    $display("[%0.3f ns] retire sweep done, now random traffic with duplicate results", $realtime);
+    duplicate_percent = 5;
     for (int g = 0; g < CHANNELS; g++) begin
       channel_on[g] = 1'b1;
     end
@@ -1903,7 +2033,9 @@ module terrapin_lar_tb;
     traffic(0, 1'b0, 8, 2, 0);
     traffic(1, 1'b0, 8, 2, 0);
     wait_cycles(3000);
+    duplicate_percent = 0;
     drain(4000);
+    $display("[%0.3f ns] %0d duplicate results sent", $realtime, stale_accepted);
     check_counters(0, 0, 0, 0);
   endtask
 
@@ -1926,6 +2058,7 @@ module terrapin_lar_tb;
              rx_period[0], rx_period[1]);
 
     // Host and engine defaults
+    crc_self_check();
     config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
       channel_on[g] = 1'b1;
