@@ -72,7 +72,8 @@ set root_y [expr {$sum_y / (3.0 * $area) / $dbu}]
 
 # Build the core_clk trunk
 # Buffers run east from the pin at its own height, then north or south to the root at the
-# centroid. The horizontal leg is meant for M6 and the vertical one for M7.
+# centroid. The horizontal leg is meant for M6 and the vertical one for M7. The first buffer
+# stands at the pin, so that the port's driver sees no long wire.
 set pin_box [$core_pin getBBox]
 set pin_x [expr {[$pin_box xMax] / double($dbu) + 2.0}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -82,7 +83,7 @@ set stops {}
 set east [expr {$root_x - $pin_x}]
 set north [expr {$root_y - $pin_y}]
 set legs [expr {int(ceil((abs($east) + abs($north)) / $trunk_step))}]
-for {set step 1} {$step <= $legs} {incr step} {
+for {set step 0} {$step <= $legs} {incr step} {
     set distance [expr {$step * (abs($east) + abs($north)) / $legs}]
     if {$distance <= abs($east)} {
         lappend stops [list [expr {$pin_x + $distance}] $pin_y]
@@ -201,8 +202,8 @@ foreach net [concat $trunk_nets $leaf_nets] {
 # The tree builder starts core_clk at the trunk's root, which it may not touch, and balances the
 # clock gates' branches against the rest. The RX lanes and the ring get small trees from their
 # pins. Clock buffers are SLVT, because the 350 ps insertion leaves no room for slower ones.
-set cts_args [list -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40]
+set cts_args [list -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 50]
 source_hook cts_build
 clock_tree_synthesis {*}$cts_args
 source_hook cts_built
@@ -281,7 +282,8 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_clock_skew > $out_dir/skew.rpt
-report_clock_latency > $out_dir/latency.rpt
+report_clock_latency -corner slow > $out_dir/latency_slow.rpt
+report_clock_latency -corner fast > $out_dir/latency_fast.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold.rpt
 report_tns > $out_dir/summary.rpt
