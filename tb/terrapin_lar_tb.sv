@@ -2061,6 +2061,11 @@ module terrapin_lar_tb;
     crc_self_check();
     config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
+      sent_total[g] = 8'd0;
+      credit_limit[g] = 8'd0;
+      accounted[g] = 8'd0;
+      reported_sent[g] = 8'd0;
+      grant_sent[g] = 8'd0;
       channel_on[g] = 1'b1;
       grant_window[g] = 64;
       next_tag[g] = cfg_base[g];
