@@ -258,6 +258,7 @@ module dispatch_tb;
 
   int close_cycle;
   int n = 0;
+  int mark_random_discards;
 
   initial begin
     int engines [8];
@@ -504,6 +505,68 @@ module dispatch_tb;
     wait_cycles(4);
     expect_state(4, CHAN_QUIET, "RESYNC after a discard");
     if (credit_limit[4] != 8'd10) fail($sformatf("credit %0d after RESYNC, expected the reported 10", credit_limit[4]));
+
+    // Random commands on port 1 with engines stalling at random, so that moves from the queue meet
+    // bypasses and appends in every order; each engine must get its commands once, in order
+    $display("random traffic with stalls");
+    clear_records();
+    mark_random_discards = discards[1];
+    begin
+      logic [KEY_WIDTH-1:0] wanted [ENGINES][$];
+      int engine;
+      int stall_seed;
+      stall_seed = 11;
+      fork
+        begin : stall_engines
+          forever begin
+            @(negedge clk);
+            for (int e = 0; e < ENGINES; e++) begin
+              stall_seed = (stall_seed * 1103515245 + 12345) & 32'h7fffffff;
+              eng_ready[e] = stall_seed[20:19] != 2'b00;
+            end
+          end
+        end
+      join_none
+      for (int b = 0; b < 40; b++) begin
+        while (xoff[1]) @(negedge clk);
+        for (int i = 0; i < 1 + (b % 8); i++) begin
+          engine = (b * 5 + i * 3 + i * i) % ENGINES;
+          wanted[engine].push_back(make_key(1, n));
+          @(negedge clk);
+          cmd_valid[1] = 1'b1;
+          cmd_chan[1] = 3'(b % 8);
+          cmd_engine[1] = 3'(engine);
+          cmd_key[1] = make_key(1, n);
+          cmd_profile[1] = PROFILE_WIDTH'(n);
+          n++;
+          if ((b + i) % 3 == 0) begin
+            @(negedge clk);
+            cmd_valid[1] = 1'b0;
+          end
+        end
+        @(negedge clk);
+        cmd_valid[1] = 1'b0;
+        close_valid[1] = 1'b1;
+        close_commit[1] = 1'b1;
+        @(negedge clk);
+        close_valid[1] = 1'b0;
+        close_commit[1] = 1'b0;
+      end
+      wait_cycles(100);
+      disable fork;
+      eng_ready = '1;
+      wait_cycles(20);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (sent_key[e].size() != wanted[e].size()) begin
+          fail($sformatf("random traffic: engine %0d got %0d commands, expected %0d", e, sent_key[e].size(), wanted[e].size()));
+        end else begin
+          for (int i = 0; i < wanted[e].size(); i++) begin
+            if (sent_key[e][i] != wanted[e][i]) fail($sformatf("random traffic: engine %0d command %0d out of order", e, i));
+          end
+        end
+      end
+      if (discards[1] != mark_random_discards) fail("random traffic discarded a burst");
+    end
 
     // Finish
     wait_cycles(4);
