@@ -3,7 +3,7 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb/verilator
+build=${BUILD:-$root/build/tb/verilator}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 jobs=${JOBS:-4}
 mkdir -p "$build"
@@ -27,10 +27,12 @@ echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> "$build/files.f"
 # Build once
 echo "building in $build"
 verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --threads 1 --top-module terrapin_lar_tb --Mdir "$build/obj" \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$jobs" --threads 1 \
+  --top-module terrapin_lar_tb --Mdir "$build/obj" \
   -o bench -f "$build/files.f" > "$build/build.log" 2>&1 || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
 
-# Run up to four at a time, each on one thread
+# Run up to four at a time, each on one thread. FILL=2 starts every register and variable at random.
+fill=${FILL:-0}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 number=0
 while read -r args; do
@@ -40,7 +42,7 @@ while read -r args; do
   (
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    "$build/obj/bench" $args +period_ns="$period" > "$build/run$number.log" 2>&1 || true
+    "$build/obj/bench" +verilator+rand+reset+"$fill" $args +period_ns="$period" > "$build/run$number.log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/run$number.log" | tail -n 1)
     figures=$(grep '^FIGURE' "$build/run$number.log" | sed 's/^FIGURE //' | tr '\n' ' ')

@@ -43,9 +43,9 @@ module terrapin_lar_tb;
   string test_name = "workload";
   int seed = 1;
   real core_period = 0.8889;
-  real rx_period [2];
+  real rx_period [2] = '{default: 0.0};
   real ring_period = 10.0;
-  int ppm [2];
+  int ppm [2] = '{default: 0};
   real watchdog_us = 60.0;
 
   // Design ports
@@ -229,9 +229,9 @@ module terrapin_lar_tb;
   int command_count = 0;
 
   // Channel configuration as last written over the ring
-  int cfg_base [CHANNELS];
-  int cfg_size [CHANNELS];
-  bit cfg_enabled [CHANNELS];
+  int cfg_base [CHANNELS] = '{default: 0};
+  int cfg_size [CHANNELS] = '{default: 0};
+  bit cfg_enabled [CHANNELS] = '{default: 0};
 
   function automatic void config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
@@ -250,21 +250,21 @@ module terrapin_lar_tb;
   endfunction
 
   // Host channel state, by global channel
-  bit host_ready [CHANNELS];
-  bit host_flag [CHANNELS];
-  bit host_echo [CHANNELS];
-  bit echo_hold [CHANNELS];
-  bit echo_force [CHANNELS];
-  bit channel_on [CHANNELS];
-  logic [7:0] sent_total [CHANNELS];
-  logic [7:0] credit_limit [CHANNELS];
-  logic [7:0] accounted [CHANNELS];
-  logic [7:0] reported_sent [CHANNELS];
-  logic [7:0] grant_sent [CHANNELS];
-  int grant_window [CHANNELS];
-  int epochs [CHANNELS];
-  int next_tag [CHANNELS];
-  int last_progress [CHANNELS];
+  bit host_ready [CHANNELS] = '{default: 0};
+  bit host_flag [CHANNELS] = '{default: 0};
+  bit host_echo [CHANNELS] = '{default: 0};
+  bit echo_hold [CHANNELS] = '{default: 0};
+  bit echo_force [CHANNELS] = '{default: 0};
+  bit channel_on [CHANNELS] = '{default: 0};
+  logic [7:0] sent_total [CHANNELS] = '{default: '0};
+  logic [7:0] credit_limit [CHANNELS] = '{default: '0};
+  logic [7:0] accounted [CHANNELS] = '{default: '0};
+  logic [7:0] reported_sent [CHANNELS] = '{default: '0};
+  logic [7:0] grant_sent [CHANNELS] = '{default: '0};
+  int grant_window [CHANNELS] = '{default: 0};
+  int epochs [CHANNELS] = '{default: 0};
+  int next_tag [CHANNELS] = '{default: 0};
+  int last_progress [CHANNELS] = '{default: 0};
   int pending [CHANNELS][$];
   int resend [CHANNELS][$];
 
@@ -280,38 +280,38 @@ module terrapin_lar_tb;
   int burst_ids [2][$];
   int engine_plan [2][$];
   int faults [2][$];
-  logic [23:0] rx_crc [2];
-  bit traffic_on [2];
-  int budget [2];
-  bit full_bursts [2];
-  bit random_bursts [2];
-  int burst_max [2];
-  int key_mode [2];
-  int gap_percent [2];
-  bit hold_bursts [2];
-  bit stream_in_reset [2];
-  int xoff_reaction [2];
-  bit xoff_seen [2];
-  real xoff_since [2];
-  int xoff_words [2];
-  int report_rotation [2];
-  int channel_rotation [2];
+  logic [23:0] rx_crc [2] = '{default: '0};
+  bit traffic_on [2] = '{default: 0};
+  int budget [2] = '{default: 0};
+  bit full_bursts [2] = '{default: 0};
+  bit random_bursts [2] = '{default: 0};
+  int burst_max [2] = '{default: 0};
+  int key_mode [2] = '{default: 0};
+  int gap_percent [2] = '{default: 0};
+  bit hold_bursts [2] = '{default: 0};
+  bit stream_in_reset [2] = '{default: 0};
+  int xoff_reaction [2] = '{default: 0};
+  bit xoff_seen [2] = '{default: 0};
+  real xoff_since [2] = '{default: 0.0};
+  int xoff_words [2] = '{default: 0};
+  int report_rotation [2] = '{default: 0};
+  int channel_rotation [2] = '{default: 0};
   int illegal_rotation = 0;
-  int stall_cycles [2];
+  int stall_cycles [2] = '{default: 0};
   bit count_stalls = 1'b0;
-  int rx_cycle [2];
+  int rx_cycle [2] = '{default: 0};
 
   // Host TX receiver state, by port
-  logic [23:0] tx_crc [2];
+  logic [23:0] tx_crc [2] = '{default: '0};
   logic [63:0] tx_buffer [2][$];
-  int tx_channel [2];
-  bit tx_dirty [2];
-  bit tx_xoff_burst [2];
-  int tx_corrupt_permille [2];
-  bit tx_corrupt_xoff [2];
-  bit tx_loss [2];
-  int tx_dropped_bursts [2];
-  int responses [2];
+  int tx_channel [2] = '{default: 0};
+  bit tx_dirty [2] = '{default: 0};
+  bit tx_xoff_burst [2] = '{default: 0};
+  int tx_corrupt_permille [2] = '{default: 0};
+  bit tx_corrupt_xoff [2] = '{default: 0};
+  bit tx_loss [2] = '{default: 0};
+  int tx_dropped_bursts [2] = '{default: 0};
+  int responses [2] = '{default: 0};
   int lost_count = 0;
   int answered_count = 0;
   bit window_open = 1'b0;
@@ -320,23 +320,23 @@ module terrapin_lar_tb;
   // Engines and result ports
   int engine_queue [ENGINES][$];
   int tag_owner [TAGS];
-  int shown_id [ENGINES];
-  bit engine_hold [ENGINES];
+  int shown_id [ENGINES] = '{default: 0};
+  bit engine_hold [ENGINES] = '{default: 0};
   bit hold_results = 1'b0;
   int stall_percent = 0;
   int latency_min = 4;
   int latency_max = 40;
-  bit res_busy [ENGINES];
-  int res_id [ENGINES];
-  bit stale_pending [ENGINES];
-  logic [9:0] stale_tag [ENGINES];
+  bit res_busy [ENGINES] = '{default: 0};
+  int res_id [ENGINES] = '{default: 0};
+  bit stale_pending [ENGINES] = '{default: 0};
+  logic [9:0] stale_tag [ENGINES] = '{default: '0};
   int stale_accepted = 0;
   int duplicate_percent = 0;
-  bit repeat_allowed [CHANNELS];
-  int last_order [2][ENGINES];
-  bit held_valid [ENGINES];
-  logic [159:0] held_command [ENGINES];
-  int sent_words [2];
+  bit repeat_allowed [CHANNELS] = '{default: 0};
+  int last_order [2][ENGINES] = '{default: '{default: 0}};
+  bit held_valid [ENGINES] = '{default: 0};
+  logic [159:0] held_command [ENGINES] = '{default: '0};
+  int sent_words [2] = '{default: 0};
 
   // Cycle bookkeeping
   int core_cycle = 0;
@@ -1032,11 +1032,11 @@ module terrapin_lar_tb;
 
   // Ring master
   logic [7:0] ring_bytes [$];
-  int ring_first_cycle;
+  int ring_first_cycle = 0;
   int ring_cycle = 0;
   int ring_frame_count = 0;
-  logic [47:0] ring_frame;
-  int ring_frame_cycle;
+  logic [47:0] ring_frame = '0;
+  int ring_frame_cycle = 0;
   bit ring_busy = 1'b0;
 
   always @(posedge ring_clk) begin
@@ -1485,7 +1485,7 @@ module terrapin_lar_tb;
 
   task automatic latency_burst(int p, int plan [8]);
     int first;
-    bit seen [8];
+    bit seen [8] = '{default: 0};
     wait_cycles(random_range(10, 40));
     first = command_count;
     for (int i = 0; i < 8; i++) begin
@@ -2058,6 +2058,17 @@ module terrapin_lar_tb;
              rx_period[0], rx_period[1]);
 
     // Host and engine defaults
+    for (int i = 0; i < MAX_COMMANDS; i++) begin
+      commands[i] = '0;
+      doomed[i] = 0;
+      sent_once[i] = 0;
+      measured[i] = 0;
+      executions[i] = 0;
+      command_tag[i] = '0;
+      release_cycle[i] = 0;
+      send_order[i] = 0;
+      close_time[i] = 0.0;
+    end
     crc_self_check();
     config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
