@@ -1,0 +1,52 @@
+# Sign-off checks of the project's own
+
+# The routed layout, or the placed one until routing has run
+CHECK_STAGE ?= $(if $(wildcard build/flow/final/terrapin_lar.v),final,place)
+CHECK_NETLIST ?= build/flow/$(CHECK_STAGE)/terrapin_lar.v
+CHECK_DEF ?= build/flow/$(CHECK_STAGE)/terrapin_lar.def
+CHECK_SPEF ?= build/checks/parasitics/terrapin_lar.spef
+CHECK_SYNTH_NETLIST ?= build/flow/synth/terrapin_lar.v
+
+CHECK_ENV = SIMULATOR="$(SIMULATOR)" CHECK_THREADS=3
+CHECK_TARGETS = check-scan check-reset-rtl check-reset-netlist check-clocks check-lanes check-usage
+
+.PHONY: checks check-tests parasitics $(CHECK_TARGETS)
+
+# Run every check, and fail at the end if any failed
+checks:
+	@echo "checks: $(CHECK_STAGE) layout"
+	@failed=""; for target in $(CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+check-scan:
+	$(CHECK_ENV) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST)
+
+check-reset-rtl:
+	$(CHECK_ENV) python3 scripts/reset_outputs.py --view rtl
+
+# The final netlist; the synthesized one serves until a layout exists
+check-reset-netlist:
+	$(CHECK_ENV) python3 scripts/reset_outputs.py --view netlist \
+		--netlist $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_SYNTH_NETLIST))
+
+check-clocks: parasitics
+	$(CHECK_ENV) python3 scripts/clock_tree.py --def $(CHECK_DEF) --spef $(CHECK_SPEF)
+
+check-lanes: parasitics
+	$(CHECK_ENV) python3 scripts/lane_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF)
+
+check-usage:
+	$(CHECK_ENV) python3 scripts/cell_usage.py --def $(CHECK_DEF)
+
+# Extract parasitics of the routed layout
+parasitics: $(CHECK_SPEF)
+$(CHECK_SPEF): $(CHECK_DEF)
+	@test "$(CHECK_STAGE)" = final || { echo "parasitics: no routed layout yet"; exit 1; }
+	@mkdir -p $(@D)
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@ openroad -exit -no_splash -threads 3 scripts/extract.tcl \
+		> $(@D)/extract.log 2>&1 || { tail -n 5 $(@D)/extract.log; rm -f $@; exit 1; }
+
+# Each check must fail on its bad case
+check-tests:
+	$(CHECK_ENV) python3 scripts/check_cases.py
