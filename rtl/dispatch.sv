@@ -52,6 +52,7 @@ module dispatch
   output logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] cfg_size,
   output logic [GLOBAL_CHANNELS-1:0][1:0] chan_state,
   output logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] tags_in_use,
+  output logic [GLOBAL_CHANNELS-1:0] chan_draining,
   output logic [PORTS-1:0] discard_count_pulse,
   output logic [PORTS-1:0] drop_count_pulse
 );
@@ -107,6 +108,7 @@ module dispatch
       .cfg_size(cfg_size[p*CHANNELS +: CHANNELS]),
       .chan_state(chan_state[p*CHANNELS +: CHANNELS]),
       .tags_in_use(tags_in_use[p*CHANNELS +: CHANNELS]),
+      .chan_draining(chan_draining[p*CHANNELS +: CHANNELS]),
       .discard_count_pulse(discard_count_pulse[p]),
       .drop_count_pulse(drop_count_pulse[p])
     );

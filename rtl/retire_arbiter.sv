@@ -13,6 +13,7 @@ module retire_arbiter
   input  logic [CHANNELS-1:0]                 chan_restart,
   input  logic [CHANNELS-1:0]                 chan_head_init,
   input  logic [CHANNELS-1:0]                 chan_disabled,
+  input  logic [CHANNELS-1:0]                 chan_draining,
   input  logic [CHANNELS-1:0][TAG_WIDTH-1:0]  cfg_base,
   input  logic [CHANNELS-1:0][TAG_WIDTH:0]    cfg_size,
 
@@ -87,11 +88,12 @@ module retire_arbiter
   end
 
   // Pick the held channel, else the next ready one after the last grant
-  // A disabled channel retires its heads without credit and sends no response. A head_init
+  // A disabled channel retires its heads without credit and sends no response, and only while it
+  // still holds tags: its head may point into a ring that another channel now owns. A head_init
   // needs no mask here, because it only comes to a drained channel, whose head is never ready.
   // No grant follows a grant directly. The banks rely on it to serve a held read in the next cycle.
   always_comb begin
-    eligible = head_ready & (credit_ok | disabled);
+    eligible = head_ready & ((credit_ok & ~disabled) | chan_draining);
     may_grant = slot_free && !retire_valid;
     hold_go = hold_valid && (|(eligible & hold_select)) && (hold_count != BURST_WIDTH'(MAX_TX_BURST));
     rotate_source = (|(eligible & rotate_mask)) ? (eligible & rotate_mask) : eligible;

@@ -51,6 +51,7 @@ module tag_allocator
   output logic [CHANNELS-1:0][TAG_WIDTH:0] cfg_size,
   output logic [CHANNELS-1:0][1:0] chan_state,
   output logic [CHANNELS-1:0][TAG_WIDTH:0] tags_in_use,
+  output logic [CHANNELS-1:0] chan_draining,
   output logic discard_count_pulse,
   output logic drop_count_pulse
 );
@@ -69,6 +70,7 @@ module tag_allocator
   logic [CHANNELS-1:0][TAG_WIDTH-1:0] last_q;
   logic [CHANNELS-1:0][TAG_WIDTH-1:0] tail_q;
   logic [CHANNELS-1:0][SIZE_WIDTH-1:0] free_q;
+  logic [CHANNELS-1:0] draining_q;
   logic [CHANNELS-1:0][7:0] credit_q;
   logic [CHANNELS-1:0][7:0] grant_q;
   logic [CHANNELS-1:0][7:0] sent_q;
@@ -230,8 +232,10 @@ module tag_allocator
         last_q[c] <= TAG_WIDTH'(PORT * CHANNELS + c) * TAG_WIDTH'(DEFAULT_SIZE) + TAG_WIDTH'(DEFAULT_SIZE - 1);
         tail_q[c] <= TAG_WIDTH'(PORT * CHANNELS + c) * TAG_WIDTH'(DEFAULT_SIZE);
         free_q[c] <= DEFAULT_SIZE;
+        draining_q[c] <= 1'b0;
       end else begin
         state_q[c] <= state_next;
+        draining_q[c] <= (state_next == CHAN_DISABLED) && !cfg_load && (free_next != size_q[c]);
 
         if (enter_quiet || state_q[c] != CHAN_QUIET) begin
           quiet_count_q[c] <= '0;
@@ -330,6 +334,7 @@ module tag_allocator
     assign cfg_size[c] = size_q[c];
     assign chan_state[c] = state_q[c];
     assign tags_in_use[c] = size_q[c] - free_q[c];
+    assign chan_draining[c] = draining_q[c];
   end
 
   // Register the scoreboard issue and the counter pulses

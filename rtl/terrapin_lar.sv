@@ -99,6 +99,7 @@ module terrapin_lar
   logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] cfg_size;
   logic [GLOBAL_CHANNELS-1:0][1:0] chan_state;
   logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] tags_in_use;
+  logic [GLOBAL_CHANNELS-1:0] chan_draining;
   logic [PORTS-1:0] discard_count_pulse;
   logic [PORTS-1:0] drop_count_pulse;
   logic [PORTS-1:0] retire_valid;
@@ -277,6 +278,7 @@ module terrapin_lar
     .cfg_size            (cfg_size),
     .chan_state          (chan_state),
     .tags_in_use         (tags_in_use),
+    .chan_draining       (chan_draining),
     .discard_count_pulse (discard_count_pulse),
     .drop_count_pulse    (drop_count_pulse)
   );
@@ -299,6 +301,7 @@ module terrapin_lar
     .chan_restart       (chan_restart),
     .chan_head_init     (chan_head_init),
     .chan_state         (chan_state),
+    .chan_draining      (chan_draining),
     .cfg_base           (cfg_base),
     .cfg_size           (cfg_size),
     .retire_valid       (retire_valid),
