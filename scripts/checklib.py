@@ -142,7 +142,7 @@ def cell_outputs(files):
     """Map each cell module in the model files to its output pins."""
     outputs = {}
     for path in files:
-        for module, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", Path(path).read_text(),
+        for module, body in re.findall(r"^module\s+(\w+)\s*(?:\(.*?\))?\s*;(.*?)^endmodule", Path(path).read_text(),
                                        re.S | re.M):
             pins = set()
             for names in re.findall(r"^\s*output\s+(?:reg\s+|wire\s+|logic\s+)?(?:\[[^]]+\]\s*)?([^;]+);", body, re.M):

@@ -11,5 +11,11 @@ read_def $::env(CHECK_DEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 file mkdir [file dirname $::env(CHECK_SPEF)]
+file delete -force $::env(CHECK_SPEF)
 write_spef $::env(CHECK_SPEF)
+
+# Stop on an empty result, because the writer only warns when nothing was extracted
+if {![file exists $::env(CHECK_SPEF)] || [file size $::env(CHECK_SPEF)] == 0} {
+    error "extract: no parasitics written; the layout may not be routed"
+}
 puts "extract: wrote $::env(CHECK_SPEF)"
