@@ -184,6 +184,7 @@ foreach lane {txa txb} other {txb txa} {
     }
     lappend trunk_cells $leaf
     lappend leaf_nets $leaf_net
+    set forward_cell($lane) [$forward getInst]
     puts "cts: $lane leaf drives [expr {[llength $members] - 1}] flops and the forwarded clock"
     if {[llength $shared]} {
         puts "cts: $lane pins also driven by [llength $shared] flops off the leaf: [lrange $shared 0 4]"
@@ -209,8 +210,9 @@ clock_tree_synthesis {*}$cts_args
 source_hook cts_built
 
 # Hang the SRAM clock pins on the register tree
-# Each macro joins the leaf of the nearest flop that core_clk reaches through buffers alone, so
-# the macro sees the flops' insertion and no clock gate.
+# Each macro gets a leaf buffer of its own beside the leaf buffer of the nearest flop that core_clk
+# reaches through buffers alone, on the same parent net. The macro then sees the flops' insertion
+# and no clock gate, and its large clock pin does not slow the flops' leaf.
 proc ungated {net root} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         if {$net eq $root} {
@@ -240,6 +242,7 @@ foreach inst [$block getInsts] {
         lappend candidates [list $inst {*}[centre $inst]]
     }
 }
+set sram_leaves {}
 foreach pin $sram_pins {
     set macro [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -259,9 +262,22 @@ foreach pin $sram_pins {
         error "cts: no ungated core_clk leaf for [$macro getName]"
     }
     set leaf [[$best findITerm CLK] getNet]
-    $pin connect $leaf
-    puts [format "cts: %s clock on %s, beside %s (%.1f um)" [$macro getName] [$leaf getName] [$best getName] $best_distance]
+    set parent $leaf
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set buffer [place_cell BUFx12f_ASAP7_75t_SL sram_clock_buffer_[llength $sram_leaves] $pin_x $pin_y]
+    set sram_net [odb::dbNet_create $block sram_clock_[llength $sram_leaves]]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    lappend sram_leaves $buffer
+    puts [format "cts: %s clock beside the leaf of %s (%.1f um), on %s" [$macro getName] [$best getName] \
+        $best_distance [$parent getName]]
 }
+detailed_placement
 
 # Time with the built tree
 set ::clock_tree_built 1
@@ -276,6 +292,45 @@ source_hook cts_repair
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+
+# Centre the TX data in its window
+# The TX flops and the clock_forward cell share a leaf, so the data trails the forwarded clock by
+# the flops' clock-to-output time. Buffers after the clock_forward cell delay the forwarded clock
+# until the setup and hold slacks of the lane's data pins are about equal.
+proc tx_slack {lane delay} {
+    set ports [get_ports [list ${lane}_data* ${lane}_ctl*]]
+    set path [lindex [find_timing_paths -to $ports -path_delay $delay -group_path_count 1] 0]
+    return [get_property $path slack]
+}
+foreach lane {txa txb} {
+    set net [[$forward_cell($lane) findITerm Y] getNet]
+    for {set count 0} {$count < 16} {incr count} {
+        estimate_parasitics -placement
+        set setup [tx_slack $lane max]
+        set hold [tx_slack $lane min]
+        puts [format "cts: %s window, setup %.1f ps, hold %.1f ps, %d delay buffers" $lane $setup $hold $count]
+        if {$hold - $setup < 40} {
+            break
+        }
+        lassign [centre $forward_cell($lane)] x y
+        set buffer [place_cell BUFx2_ASAP7_75t_R ${lane}_clock_delay_$count $x $y]
+        set delayed [odb::dbNet_create $block ${lane}_clock_delayed_$count]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        set_dont_touch [get_cells [$buffer getName]]
+        set net $delayed
+    }
+}
 detailed_placement
 check_placement -verbose
 

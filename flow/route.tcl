@@ -13,9 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Reserve routing room
 # M2 loses most of its tracks to pin access under the 0.27 um rows, so it is held back further
 # than the upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # Count the overflowing gcell edges in a congestion report
 proc overflow_edges {path} {
@@ -33,7 +33,7 @@ proc overflow_edges {path} {
 # are read before any detailed routing is spent on it.
 source_hook route_global
 file delete $out_dir/congestion.rpt $out_dir/congestion_repaired.rpt
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt -verbose
 write_guides $out_dir/$top.guide
 set overflow [overflow_edges $out_dir/congestion.rpt]
 puts "route: $overflow gcell edges overflow after global route"
