@@ -74,6 +74,7 @@ module tag_allocator
   logic [CHANNELS-1:0][7:0] credit_q;
   logic [CHANNELS-1:0][7:0] grant_q;
   logic [CHANNELS-1:0][7:0] sent_q;
+  logic [CHANNELS-1:0] refill_q;
   logic [CHANNELS-1:0] restart_q;
   logic [CHANNELS-1:0] head_init_q;
   logic [CHANNELS-1:0] flag_q;
@@ -187,6 +188,7 @@ module tag_allocator
     logic echo_seen;
     logic enter_quiet;
     logic [COUNT_WIDTH:0] freed;
+    logic [SIZE_WIDTH-1:0] free_after_frees;
     logic [SIZE_WIDTH-1:0] free_next;
     logic [1:0] state_next;
 
@@ -203,7 +205,8 @@ module tag_allocator
 
     // Count freed tags, then apply the issue
     assign freed = (rewind ? (COUNT_WIDTH + 1)'(open_count_q) : '0) + (COUNT_WIDTH + 1)'(retire);
-    assign free_next = free_q[c] + SIZE_WIDTH'(freed) - SIZE_WIDTH'(issue);
+    assign free_after_frees = free_q[c] + SIZE_WIDTH'(freed);
+    assign free_next = free_after_frees - SIZE_WIDTH'(issue);
 
     // Select the next state
     always_comb begin
@@ -235,7 +238,7 @@ module tag_allocator
         draining_q[c] <= 1'b0;
       end else begin
         state_q[c] <= state_next;
-        draining_q[c] <= (state_next == CHAN_DISABLED) && !cfg_load && (free_next != size_q[c]);
+        draining_q[c] <= (state_next == CHAN_DISABLED) && !cfg_load && (free_after_frees != size_q[c]);
 
         if (enter_quiet || state_q[c] != CHAN_QUIET) begin
           quiet_count_q[c] <= '0;
@@ -261,12 +264,19 @@ module tag_allocator
     end
 
     // Cap the credit window at 127, the most that a signed 8-bit difference can show
+    // A report or an echo only stores the host's total, and the limit is refilled from the free
+    // tags in the next cycle. The refill then reads the registered free count, which keeps the
+    // command accept path, through this cycle's issue, out of the credit adder.
     logic [6:0] free_capped;
+    logic [7:0] refill_grown;
+    logic [6:0] refill_window;
     logic [6:0] window;
     logic [7:0] window_grown;
     logic [6:0] window_next;
 
-    assign free_capped = (free_next > SIZE_WIDTH'(WINDOW_MAX)) ? WINDOW_MAX : free_next[6:0];
+    assign free_capped = (free_q[c] > SIZE_WIDTH'(WINDOW_MAX)) ? WINDOW_MAX : free_q[c][6:0];
+    assign refill_grown = {1'b0, free_capped} + 8'(freed);
+    assign refill_window = refill_grown[7] ? WINDOW_MAX : refill_grown[6:0];
     assign window = 7'(credit_q[c] - sent_q[c]);
     assign window_grown = {1'b0, window} + 8'(freed);
     assign window_next = window_grown[7] ? WINDOW_MAX : window_grown[6:0];
@@ -279,27 +289,34 @@ module tag_allocator
         credit_q[c] <= '0;
         grant_q[c] <= '0;
         sent_q[c] <= '0;
+        refill_q[c] <= 1'b0;
       end else if (echo_seen && state_next == CHAN_READY) begin
-        credit_q[c] <= {1'b0, free_capped};
         grant_q[c] <= '0;
         sent_q[c] <= '0;
+        refill_q[c] <= 1'b1;
       end else if (state_next == CHAN_READY && report) begin
-        credit_q[c] <= report_sent + {1'b0, free_capped};
         grant_q[c] <= report_grant;
         sent_q[c] <= report_sent;
+        refill_q[c] <= 1'b1;
+      end else if (state_next == CHAN_READY && refill_q[c]) begin
+        credit_q[c] <= sent_q[c] + {1'b0, refill_window};
+        refill_q[c] <= 1'b0;
       end else if (state_next == CHAN_READY) begin
         credit_q[c] <= sent_q[c] + {1'b0, window_next};
       end else if (state_next == CHAN_FLAG) begin
         credit_q[c] <= '0;
         grant_q[c] <= '0;
         sent_q[c] <= '0;
+        refill_q[c] <= 1'b0;
       end else if (report) begin
         credit_q[c] <= report_sent;
         grant_q[c] <= '0;
         sent_q[c] <= report_sent;
+        refill_q[c] <= 1'b0;
       end else begin
         credit_q[c] <= sent_q[c];
         grant_q[c] <= '0;
+        refill_q[c] <= 1'b0;
       end
     end
 

@@ -45,6 +45,7 @@ module dispatch_tb;
   logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] cfg_size;
   logic [GLOBAL_CHANNELS-1:0][1:0] chan_state;
   logic [GLOBAL_CHANNELS-1:0][TAG_WIDTH:0] tags_in_use;
+  logic [GLOBAL_CHANNELS-1:0] chan_draining;
   logic [PORTS-1:0] discard_count_pulse;
   logic [PORTS-1:0] drop_count_pulse;
 

@@ -28,6 +28,10 @@ module retire_tb;
   logic [G-1:0][TAG_WIDTH-1:0]            cfg_base;
   logic [G-1:0][TAG_WIDTH:0]              cfg_size;
   logic [G-1:0][1:0]                      chan_state = {G{CHAN_READY}};
+  logic [G-1:0]                           chan_draining = '0;
+  logic [G-1:0]                           draining_next = '0;
+
+  always @(posedge clk) chan_draining <= draining_next;
   logic [PORTS-1:0]                       retire_valid;
   logic [PORTS-1:0][2:0]                  retire_chan;
   logic                                   stale_result_pulse;
@@ -52,6 +56,7 @@ module retire_tb;
     .chan_restart       (chan_restart),
     .chan_head_init     (chan_head_init),
     .chan_state         (chan_state),
+    .chan_draining      (chan_draining),
     .cfg_base           (cfg_base),
     .cfg_size           (cfg_size),
     .retire_valid       (retire_valid),
@@ -259,6 +264,11 @@ module retire_tb;
       end
       if (stale_result_pulse) begin
         stale_seen++;
+      end
+
+      // Mark disabled channels that still hold tags, as the tag allocator does
+      for (int g = 0; g < G; g++) begin
+        draining_next[g] = chan_state[g] == CHAN_DISABLED && in_use[g] != 0;
       end
 
       // Bound the time until a changed xoff is sent
