@@ -291,7 +291,7 @@ report_worst_slack -min >> $out_dir/slack_before_repair.rpt
 source_hook cts_repair
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 
 # Centre the TX data in its window
 # The TX flops and the clock_forward cell share a leaf, so the data trails the forwarded clock by

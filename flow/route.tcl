@@ -51,7 +51,7 @@ source_hook route_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 set overflow [overflow_edges $out_dir/congestion_repaired.rpt]
