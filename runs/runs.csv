@@ -3,3 +3,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 002-placement-wq2,5d95063,placement,-55.5,-996.7,-5.1,29,,17686,126347,WQ_DEPTH 2; S 267.84 um; utilization 52.9%
 003-clock-tree-trial,30b0f66,cts,-100.4,-137108,1.6,,,,,trial placement of the WQ_DEPTH 3 netlist; core_clk 321 to 356 ps estimated; RX 98 to 106 ps
 004-first-routed-layout,6d59f03,final,-61.6,-63958,6.8,10,556,24153,154084,WQ_DEPTH 2; overflow on M6 only; markers all at notch pins; TX window -49 ps; 23106 hold buffers
+005-hold-margin,d044323,eco,-73.0,-62139,4.4,9,556,23562,146235,hold margin 5 ps at CTS and global route; 14739 hold buffers
