@@ -5,6 +5,7 @@ module backend
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic [PORTS-1:0]                            tx_rst_n,
   input  logic                                        scan_en,
 
   input  logic [RESULT_PORTS-1:0]                     res_valid,
@@ -158,6 +159,7 @@ module backend
     tx_framer u_framer (
       .clk               (clk),
       .rst_n             (rst_n),
+      .lane_rst_n        (tx_rst_n[p]),
       .reserve           (read_valid[p]),
       .slot_free         (slot_free[p]),
       .return_valid      (port_return_valid),

@@ -58,6 +58,7 @@ module terrapin_lar
 );
 
   logic core_reset_n;
+  logic [1:0] tx_reset_n;
   logic rxa_reset_n;
   logic rxb_reset_n;
   logic ring_reset_n;
@@ -125,6 +126,19 @@ module terrapin_lar
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_reset_n)
+  );
+
+  // Give each TX lane its own core reset synchronizer for its valid bit
+  reset_sync u_txa_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tx_reset_n[0])
+  );
+
+  reset_sync u_txb_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tx_reset_n[1])
   );
 
   reset_sync u_rxa_reset (
@@ -287,6 +301,7 @@ module terrapin_lar
   backend u_backend (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .tx_rst_n           (tx_reset_n),
     .scan_en            (scan_en),
     .res_valid          (res_valid),
     .res_ready          (res_ready),

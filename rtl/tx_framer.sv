@@ -5,6 +5,7 @@ module tx_framer
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                lane_rst_n,
 
   input  logic                                reserve,
   output logic                                slot_free,
@@ -249,8 +250,10 @@ module tx_framer
     end
   end
 
-  // Follow the reset directly: the idle word above is valid in the first cycle after it
-  assign tx_valid = rst_n;
+  // Follow the lane's own reset synchronizer, which stands on the lane's clock leaf beside the TX
+  // flops, so that the valid bit meets the same window at the pins as the data. It may release a
+  // cycle before or after the core reset, and the idle word above is valid in either case.
+  assign tx_valid = lane_rst_n;
 
   // Advance the burst, report and CRC state
   always_ff @(posedge clk) begin

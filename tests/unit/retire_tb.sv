@@ -42,6 +42,7 @@ module retire_tb;
   backend dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .tx_rst_n           ({PORTS{rst_n}}),
     .scan_en            (1'b0),
     .res_valid          (res_valid),
     .res_ready          (res_ready),
