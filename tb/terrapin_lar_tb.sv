@@ -289,6 +289,7 @@ module terrapin_lar_tb;
   int key_mode [2] = '{default: 0};
   int gap_percent [2] = '{default: 0};
   bit hold_bursts [2] = '{default: 0};
+  bit burst_open [2] = '{default: 0};
   bit stream_in_reset [2] = '{default: 0};
   int xoff_reaction [2] = '{default: 0};
   bit xoff_seen [2] = '{default: 0};
@@ -333,6 +334,8 @@ module terrapin_lar_tb;
   int stale_accepted = 0;
   int duplicate_percent = 0;
   bit repeat_allowed [CHANNELS] = '{default: 0};
+  int disabled_since [CHANNELS] = '{default: 0};
+  real tx_rise [2] = '{default: 0.0};
   int last_order [2][ENGINES] = '{default: '{default: 0}};
   bit held_valid [ENGINES] = '{default: 0};
   logic [159:0] held_command [ENGINES] = '{default: '0};
@@ -398,6 +401,7 @@ module terrapin_lar_tb;
     end
     data[23:0] = crc;
     rx_crc[p] = CRC_INIT;
+    burst_open[p] = sop;
     push_word(p, CTL_CONTROL, data, -1);
   endfunction
 
@@ -519,7 +523,9 @@ module terrapin_lar_tb;
       if (wants && count_stalls) begin
         stall_cycles[p]++;
       end
-      if (chance(gap_percent[p])) begin
+
+      // Close an open burst soon, even on a lane that mostly idles with valid low
+      if (burst_open[p] ? chance(gap_percent[p] > 50 ? 50 : gap_percent[p]) : chance(gap_percent[p])) begin
         push_gap(p);
       end else begin
         push_control(p, 1'b0, 0, 1'b0);
@@ -774,6 +780,9 @@ module terrapin_lar_tb;
     for (int c = 0; c < 8; c++) begin
       g = 8 * p + c;
       if (flags[c] && !host_flag[g]) begin
+        if (!cfg_enabled[g]) begin
+          fail($sformatf("channel %0d: credit-reset flag while disabled", g));
+        end
         restart_channel(g);
       end else if (!flags[c] && host_flag[g]) begin
         host_echo[g] = 1'b0;
@@ -802,6 +811,10 @@ module terrapin_lar_tb;
       g = 8 * p + tx_channel[p];
       if (!host_ready[g]) begin
         fail($sformatf("port %0d: TX burst for channel %0d before its credit reset completed", p, g));
+      end
+      if (!cfg_enabled[g] && core_cycle - disabled_since[g] > 30) begin
+        fail($sformatf("port %0d: TX burst for channel %0d, disabled %0d cycles ago", p, g,
+                       core_cycle - disabled_since[g]));
       end
       skipped = signed8(data[39:32] - accounted[g]);
       if (skipped < 0) begin
@@ -864,6 +877,21 @@ module terrapin_lar_tb;
 
   always @(negedge txa_clk) tx_sample(0, txa_valid, txa_ctl, txa_data);
   always @(negedge txb_clk) tx_sample(1, txb_valid, txb_ctl, txb_data);
+
+  // Check that TX outputs move only on a rising edge of their forwarded clock
+  task automatic tx_edge_check(int p);
+    real changed;
+    changed = $realtime;
+    #0.001;
+    if (core_rst_n === 1'b1 && cycles_out_of_reset > 2 && tx_rise[p] != changed) begin
+      fail($sformatf("port %0d: TX outputs changed away from a rising edge of the forwarded clock", p));
+    end
+  endtask
+
+  always @(posedge txa_clk) tx_rise[0] = $realtime;
+  always @(posedge txb_clk) tx_rise[1] = $realtime;
+  always @(txa_data or txa_ctl or txa_valid) tx_edge_check(0);
+  always @(txb_data or txb_ctl or txb_valid) tx_edge_check(1);
 
   // Engine accepts a command
   function automatic void engine_accept(int e);
@@ -1365,6 +1393,22 @@ module terrapin_lar_tb;
     check_counter(REG_STALE_RESULTS, "STALE_RESULTS", stale_accepted, 0);
   endtask
 
+  // With nothing in flight, every ready channel's window is its free tags, at most 127
+  task automatic check_idle_credit();
+    int expected;
+    gap_percent[0] = 0;
+    gap_percent[1] = 0;
+    wait_cycles(100);
+    for (int g = 0; g < CHANNELS; g++) begin
+      expected = cfg_size[g] > 127 ? 127 : cfg_size[g];
+      if (cfg_enabled[g] && host_ready[g] && !host_flag[g] && waiting(g) == 0
+          && signed8(credit_limit[g] - sent_total[g]) != expected) begin
+        fail($sformatf("channel %0d: idle credit window %0d, expected %0d", g, signed8(credit_limit[g] - sent_total[g]),
+                       expected));
+      end
+    end
+  endtask
+
   // Progress report and stuck-channel watch
   int progress_limit = 6000;
 
@@ -1374,7 +1418,7 @@ module terrapin_lar_tb;
                core_cycle, command_count, answered_count, lost_count, waiting_total());
     end
     for (int g = 0; g < CHANNELS; g++) begin
-      if (pending[g].size() == 0) begin
+      if (pending[g].size() == 0 || !cfg_enabled[g] || repeat_allowed[g]) begin
         last_progress[g] = core_cycle;
       end else if (core_cycle - last_progress[g] > progress_limit) begin
         fail($sformatf("channel %0d stopped: %0d commands waiting, no response for %0d cycles", g,
@@ -1511,6 +1555,10 @@ module terrapin_lar_tb;
     latency_min = 1;
     latency_max = 3;
     start_up();
+
+    // Idle with valid low, so a word left in a lane FIFO would wait for the next burst
+    gap_percent[0] = 100;
+    gap_percent[1] = 100;
     for (int p = 0; p < 2; p++) begin
       full_bursts[p] = 1'b1;
       random_bursts[p] = 1'b0;
@@ -1790,6 +1838,59 @@ module terrapin_lar_tb;
     wait_epoch(g, epoch, 4000);
   endtask
 
+  // Disable every enabled channel with commands in flight, check each drains without responses, and enable it again
+  task automatic disable_under_load();
+    logic [31:0] value;
+    int epoch [CHANNELS];
+    bit touched [CHANNELS];
+    $display("[%0.3f ns] every channel disabled under load", $realtime);
+    latency_min = 20;
+    latency_max = 80;
+    wait_cycles(200);
+    for (int g = 0; g < CHANNELS; g++) begin
+      touched[g] = cfg_enabled[g];
+      if (!touched[g]) begin
+        continue;
+      end
+      channel_on[g] = 1'b0;
+      repeat_allowed[g] = 1'b1;
+      ring_write(REG_CHAN_CFG + 8'(g), 32'd0);
+      cfg_enabled[g] = 1'b0;
+      disabled_since[g] = core_cycle;
+    end
+    latency_min = 4;
+    latency_max = 40;
+
+    // Wait for each to drain, then enable them all with their old rings
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (!touched[g]) begin
+        continue;
+      end
+      value = 32'd1;
+      for (int i = 0; i < 20 && (value[10:0] != 11'd0 || value[17:16] != 2'd0); i++) begin
+        ring_read(REG_CHAN_STATUS + 8'(g), value);
+      end
+      if (value[10:0] != 11'd0 || value[17:16] != 2'd0) begin
+        fail($sformatf("disabled channel %0d did not drain: status %h", g, value));
+      end
+    end
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (!touched[g]) begin
+        continue;
+      end
+      epoch[g] = epochs[g];
+      ring_write(REG_CHAN_CFG + 8'(g), {1'b1, 4'd0, 11'(cfg_size[g]), 6'd0, 10'(cfg_base[g])});
+      cfg_enabled[g] = 1'b1;
+      next_tag[g] = cfg_base[g];
+    end
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (touched[g]) begin
+        wait_epoch(g, epoch[g], 4000);
+        channel_on[g] = 1'b1;
+      end
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     int epoch;
@@ -1915,7 +2016,9 @@ module terrapin_lar_tb;
       fail($sformatf("channel 6 configuration reads %h after the ring reset", value));
     end
     ring_pass_check();
-    wait_cycles(2000);
+    wait_cycles(1000);
+    disable_under_load();
+    wait_cycles(1500);
     drain(6000);
     check_counters(0, 0, 0, 0);
     ring_read(REG_CHAN_STATUS + 8'd3, value);
@@ -2004,24 +2107,28 @@ module terrapin_lar_tb;
       drain(400);
     end
 
-    // Fill channel 0 of each port to its last tag, then let every result go at once
-    $display("[%0.3f ns] filling both channel 0 rings", $realtime);
+    // Fill every ring to its last tag, check the credit limit stops there, then let every result go at once
+    $display("[%0.3f ns] filling every ring", $realtime);
+    for (int g = 0; g < CHANNELS; g++) begin
+      channel_on[g] = 1'b1;
+    end
     for (int p = 0; p < 2; p++) begin
       burst_max[p] = 8;
       random_bursts[p] = 1'b1;
-      budget[p] = 64;
+      budget[p] = 8 * 64 + 8;
       traffic_on[p] = 1'b1;
     end
-    wait_cycles(400);
-    for (int p = 0; p < 2; p++) begin
-      if (pending[8 * p].size() != 64) begin
-        fail($sformatf("channel %0d: %0d commands taken while its ring was filled", 8 * p, pending[8 * p].size()));
+    wait_cycles(2500);
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (pending[g].size() != 64 || credit_limit[g] != sent_total[g]) begin
+        fail($sformatf("channel %0d: %0d commands taken while its ring was filled, credit window %0d", g,
+                       pending[g].size(), signed8(credit_limit[g] - sent_total[g])));
       end
-      for (int i = 0; i < pending[8 * p].size(); i++) begin
-        release_cycle[pending[8 * p][i]] = core_cycle + random_range(1, 30);
+      for (int i = 0; i < pending[g].size(); i++) begin
+        release_cycle[pending[g][i]] = core_cycle + random_range(1, 60);
       end
     end
-    drain(2000);
+    drain(4000);
     hold_results = 1'b0;
     $display("[%0.3f ns] retire sweep done, now random traffic with duplicate results", $realtime);
     duplicate_percent = 5;
@@ -2124,6 +2231,7 @@ module terrapin_lar_tb;
       "retire": test_retire();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_idle_credit();
 
     if (answered_count == 0) begin
       fail("no command was answered");
