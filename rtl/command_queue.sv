@@ -189,7 +189,9 @@ module command_queue
     end
   end
 
-  assign cmd_space = bypass | (|available);
+  // Ask for a free entry even where the command will bypass: a full queue then dooms its burst,
+  // and the queue search stays out of the tag accept and the credit counters behind it.
+  assign cmd_space = |available;
 
   // Collapse over the removed entry, drop or commit the open burst, then append
   logic [DEPTH-1:0] shift;

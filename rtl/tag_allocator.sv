@@ -126,8 +126,17 @@ module tag_allocator
   assign no_tag_drop = cmd_valid & ~doomed_q & ~resync_q & cmd_ready & ~cmd_has_tag;
 
   // Close the burst
-  assign burst_commit = close_valid & close_commit & ~doomed_q & ~doom_now;
+  // The parser never gives a command and a close in the same cycle, so a doom is always registered
+  // by the time its burst closes.
+  assign burst_commit = close_valid & close_commit & ~doomed_q;
   assign burst_discard = close_valid & ~burst_commit;
+
+  // Check the parser's spacing of commands and closes
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cmd_valid && close_valid));
+    end
+  end
 
   // Track the open burst for a rewind
   always_ff @(posedge clk) begin
