@@ -288,6 +288,8 @@ module terrapin_lar_tb;
   int burst_max [2] = '{default: 0};
   int key_mode [2] = '{default: 0};
   int gap_percent [2] = '{default: 0};
+  int engine_run [2] = '{default: 0};
+  int created [2] = '{default: 0};
   bit hold_bursts [2] = '{default: 0};
   bit burst_open [2] = '{default: 0};
   bit stream_in_reset [2] = '{default: 0};
@@ -415,7 +417,14 @@ module terrapin_lar_tb;
     end
     command_count++;
     command.channel = 4'(g);
-    command.engine = engine_plan[p].size() > 0 ? 3'(engine_plan[p].pop_front()) : 3'(random_range(0, 7));
+    if (engine_plan[p].size() > 0) begin
+      command.engine = 3'(engine_plan[p].pop_front());
+    end else if (engine_run[p] > 0) begin
+      command.engine = 3'((created[p] / engine_run[p]) % 8);
+    end else begin
+      command.engine = 3'(random_range(0, 7));
+    end
+    created[p]++;
     command.two_keys = key_mode[p] == 2 ? 1'(random_range(0, 1)) : 1'(key_mode[p]);
     command.profile = 22'(random64());
     command.key[63:0] = {32'(id), 32'(random64())};
@@ -1698,6 +1707,15 @@ module terrapin_lar_tb;
     $display("[%0.3f ns] random stalls", $realtime);
     stall_percent = 40;
     wait_cycles(1200);
+
+    // Runs of eight commands to one engine, so commands wait in the queue while their slot frees at random
+    $display("[%0.3f ns] runs of commands to one engine", $realtime);
+    engine_run[0] = 8;
+    engine_run[1] = 5;
+    stall_percent = 50;
+    wait_cycles(1500);
+    engine_run[0] = 0;
+    engine_run[1] = 0;
     stall_percent = 0;
     wait_cycles(400);
     $display("[%0.3f ns] XOFF words seen: %0d on A, %0d on B", $realtime, xoff_words[0], xoff_words[1]);
@@ -1732,13 +1750,13 @@ module terrapin_lar_tb;
     wait_cycles(800);
 
     // Each lane reset alone, in mid-burst, with the host streaming throughout
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int p;
       p = i % 2;
-      rx_reset(p, random_range(1, 8), FAULT_NONE);
+      rx_reset(p, i < 4 ? 1 : random_range(1, 12), FAULT_NONE);
       wait_cycles(200);
       wait_ready(16'hFFFF, 4000);
-      wait_cycles(random_range(100, 400));
+      wait_cycles(random_range(20, 400));
     end
 
     // After a flush, a burst opened by a bad control word must be dropped
