@@ -350,7 +350,7 @@ module terrapin_lar_tb;
   real worst_slack_ps = 1.0e9;
   int latency_samples = 0;
 
-  // Lane helpers
+  // Lane words
   function automatic void push_word(int p, logic [2:0] ctl, logic [63:0] data, int id);
     lane_word_t word;
     word.valid = 1'b1;
@@ -1100,7 +1100,7 @@ module terrapin_lar_tb;
     end
   end
 
-  // Send one frame and wait for it to come round; returns 0 when it was lost
+  // Send one frame and wait for it to come round
   task automatic ring_exchange(input logic [47:0] frame, output logic [47:0] returned, output bit arrived,
                                input bit at_once = 1'b0);
     int count;
@@ -2093,7 +2093,7 @@ module terrapin_lar_tb;
     check_counters(0, 0, 0, 0);
   endtask
 
-  // Results of consecutive commands of one channel arrive d cycles apart, d swept
+  // Sweep the gap between the results of consecutive commands of one channel
   task automatic test_retire();
     watchdog_us = 40.0;
     start_up();
