@@ -293,26 +293,29 @@ module tag_allocator
     // Keep the credit limit, grant and reported totals
     // Outside READY the limit equals the last reported sent total, so a host that has not yet
     // restarted its counts sees no credit. In FLAG that total is zero, as the host restarts on the flag.
+    // The branches follow the registered state, a cycle behind it, which keeps the drain compare
+    // and the RESYNC end out of the credit adder. The limit still drops to zero in the last QUIET
+    // cycle, because the framer takes it a cycle before the flag.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[c] <= '0;
         grant_q[c] <= '0;
         sent_q[c] <= '0;
         refill_q[c] <= 1'b0;
-      end else if (echo_seen && state_next == CHAN_READY) begin
+      end else if (echo_seen) begin
         grant_q[c] <= '0;
         sent_q[c] <= '0;
         refill_q[c] <= 1'b1;
-      end else if (state_next == CHAN_READY && report) begin
+      end else if (state_q[c] == CHAN_READY && report) begin
         grant_q[c] <= report_grant;
         sent_q[c] <= report_sent;
         refill_q[c] <= 1'b1;
-      end else if (state_next == CHAN_READY && refill_q[c]) begin
+      end else if (state_q[c] == CHAN_READY && refill_q[c]) begin
         credit_q[c] <= sent_q[c] + {1'b0, refill_window};
         refill_q[c] <= 1'b0;
-      end else if (state_next == CHAN_READY) begin
+      end else if (state_q[c] == CHAN_READY) begin
         credit_q[c] <= sent_q[c] + {1'b0, window_next};
-      end else if (state_next == CHAN_FLAG) begin
+      end else if (state_q[c] == CHAN_FLAG || quiet_done) begin
         credit_q[c] <= '0;
         grant_q[c] <= '0;
         sent_q[c] <= '0;
