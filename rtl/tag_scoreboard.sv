@@ -81,11 +81,17 @@ module tag_scoreboard
     hit_free = '0;
     hit_done = '0;
     for (int p = 0; p < PORTS; p++) begin
-      hit_issue = hit_issue | (TAGS'(issue_valid_q[p]) << issue_tag_q[p]);
-      hit_free = hit_free | (TAGS'(free_valid_q[p]) << free_tag_q[p]);
+      if (issue_valid_q[p]) begin
+        hit_issue = hit_issue | (TAGS'(1) << issue_tag_q[p]);
+      end
+      if (free_valid_q[p]) begin
+        hit_free = hit_free | (TAGS'(1) << free_tag_q[p]);
+      end
     end
     for (int b = 0; b < BANKS; b++) begin
-      hit_done = hit_done | (TAGS'(accept[b]) << {check_row[b], 2'(b)});
+      if (accept[b]) begin
+        hit_done = hit_done | (TAGS'(1) << {check_row[b], 2'(b)});
+      end
     end
   end
 
