@@ -659,11 +659,21 @@ transfer completes on the edge after it. ``core_rst_n`` clears ``eng_valid``,
 ``ring_out_valid``. An RX reset changes no output. The RX words that arrive
 while either side of a lane is in reset are dropped.
 
+Each reset is released through a two-stage synchronizer in its own domain, so
+the logic behind a port leaves reset on the second rising edge of the
+domain's clock after the reset pin rises. That edge ends the reset as seen at
+the pins. A transfer offered before it is not accepted: RX words are dropped,
+and a ring frame whose first byte is sampled on or before that edge is lost
+whole, never passed on as a fragment, so the ring master retries it after its
+own time-out. The first cycle after a reset is the one whose rising edge is
+the third after the pin rises, and a transfer offered then is served
+normally.
+
 After a core reset the engines have dropped their work, every channel is
 QUIET and the framers send idle control words with every flag clear. After a
-ring reset the first frame addressed to the node is served normally. A write
-launched just before a ring reset may or may not be applied, but no write is
-applied twice.
+ring reset the first frame addressed to the node in the first cycle after the
+reset is served normally. A write launched just before a ring reset may or
+may not be applied, but no write is applied twice.
 
 Where requests meet
 -------------------
