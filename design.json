@@ -76,7 +76,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",

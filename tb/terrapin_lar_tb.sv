@@ -2002,7 +2002,7 @@ module terrapin_lar_tb;
     reconfigure(2, 128, 64);
     channel_on[2] = 1'b1;
 
-    // Ring reset in mid-frame, then an access in its first cycle after
+    // Ring reset in mid-frame, then an access in the first cycle after it ends
     $display("[%0.3f ns] ring reset during a frame", $realtime);
     fork
       begin
@@ -2023,6 +2023,8 @@ module terrapin_lar_tb;
         ring_rst_n = 1'b0;
         repeat (4) @(negedge ring_clk);
         ring_rst_n = 1'b1;
+        // Offer the frame in the first cycle after the reset ends, two ring_clk edges after the pin
+        repeat (2) @(negedge ring_clk);
         ring_exchange({32'd0, REG_CHAN_CFG + 8'd6, 1'b0, 1'b0, NODE_ADDR}, returned, first_after, 1'b1);
         ring_read(REG_CHAN_CFG + 8'd6, value);
       end
