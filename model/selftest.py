@@ -6,7 +6,7 @@ from pathlib import Path
 
 from . import crc24
 from .lane import CTL_CONTROL, CTL_DATA, CTL_HEADER, Command, RxControl, TxControl, burst, seal
-from .terrapin_model import FLAG, QUIET, QUIET_CYCLES, READY, Block, XOFF_ON
+from .terrapin_model import QUIET, QUIET_CYCLES, READY, Block, XOFF_ON
 
 failures = 0
 
