@@ -8,12 +8,14 @@ and sends it to one of eight search engines. Results come back out of order on
 eight result ports, are written into four reorder banks by tag, and are
 returned to each host port in channel order.
 
-The block is built flat in ASAP7 at 1.125 GHz, about 48,000 cells and eight
-``fakeram_256x64`` macros, on an L-shaped outline. The top module and the
-only sign-off level is ``terrapin_lar``. The words, fields, ports and registers
-that you see from outside are defined in the interface specification
-(interface.rst). This document gives the structure, the sizes and the reasons
-for them, the floorplan and the clocking.
+The block is built flat in ASAP7 at 1.125 GHz with eight ``fakeram_256x64``
+macros on an L-shaped outline. The top module and the only sign-off level is
+``terrapin_lar``. It was planned at about 48,000 cells. As built it
+synthesizes to 94,177 cells, so the planned size is not met (see section
+Size). The words, fields, ports and registers that you see from outside are
+defined in the Terrapin-LAR interface specification. This document gives the
+structure, the sizes and the reasons for them, the floorplan and the
+clocking.
 
 Data flow
 ---------
@@ -49,8 +51,9 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
    * - ``command_queue``
      - core
      - port
-     - 32 entries of 164 bits (key, profile, engine, tag, committed bit),
-       any entry may leave
+     - 32 payload entries of 160 bits (key, profile, tag) that never move,
+       an age-ordered list of entry index, engine and committed bit, and a
+       registered move into the engine slot
    * - ``tag_allocator``
      - core
      - port
@@ -63,7 +66,7 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
      - core
      - block
      - result input registers and 32 write queues (one per result port and
-       bank) of ``WQ_DEPTH`` entries of 136 bits
+       bank) of ``WQ_DEPTH`` = 2 entries of 136 bits
    * - ``reorder_bank``
      - core
      - bank (4)
@@ -89,8 +92,10 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
        configuration registers
 
 A command moves ahead of its burst's CRC. As soon as it is parsed it takes a
-tag from its channel's ring, enters the command queue and moves into its
-engine's slot for that port. The control word that closes the burst either
+tag from its channel's ring. If its engine's slot for that port is free and
+no older command of the port waits for that engine, it goes straight into the
+slot in the same cycle. Otherwise it waits in the command queue. The control
+word that closes the burst either
 commits every uncommitted command of the port at once (``eng_valid`` then
 shows the committed slots) or discards them, which rewinds the channel's tail
 and frees their tags. This keeps the engine out of the CRC's critical path and
@@ -158,13 +163,85 @@ first, so writes still find at least 60% of a bank's cycles.
 
 Up to eight results can arrive in one cycle, and the write queues absorb them.
 Each of the 32 write queues (result port *r*, bank *k*) receives on average
-0.784/32 = 0.025 results per cycle. Three entries (``WQ_DEPTH`` = 3) hold a
-result port's run of results to one bank while that bank is busy with reads
-and with the other seven ports' writes. A port whose write queue is full
-holds ``res_ready`` low, which slows the engine but loses nothing. Each step
-of ``WQ_DEPTH`` moves 32 x 136 = 4,352 flip-flops and their read multiplexers,
-so the depth is set within 2 to 4 after the first synthesis to bring the
-block nearest 48,000 cells, and the full-rate run confirms the throughput.
+0.784/32 = 0.025 results per cycle. A port whose write queue is full holds
+``res_ready`` low, which slows the engine but loses nothing. Each step of
+``WQ_DEPTH`` moves 32 x 136 = 4,352 flip-flops and their read multiplexers,
+so the depth was left open within 2 to 4 (3 planned) until the first
+synthesis, to bring the block nearest 48,000 cells. Depth 2 came nearest
+(runs/001), and the full-rate workload still returned 785 responses per 1,000
+cycles at that depth, so ``WQ_DEPTH`` is 2.
+
+Size
+~~~~
+
+The plan put the block at about 48,000 cells, half of them flip-flops. The
+storage that the function needs already exceeds that half:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Storage
+     - Flip-flops
+   * - 32 write queues of 2 x 136 bits
+     - 8,704
+   * - two command queues of 32 payloads of 160 bits
+     - 10,240
+   * - 16 engine slots and 8 engine output registers of 160 bits
+     - 3,840
+   * - scoreboard, 2 bits for each of 1,024 tags
+     - 2,048
+   * - total
+     - 24,832
+
+The command queue depth of 32 comes from the XOFF round trip (section XOFF
+and the command queue) and cannot be traded for size. Synthesis then gives
+the following. All runs use the slow-corner libraries with LVT, RVT and SLVT
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 10 14 14
+
+   * - Run
+     - Commit
+     - ``WQ_DEPTH``
+     - ``CQ_DEPTH``
+     - Cells
+     - Flip-flops
+   * - first synthesis (runs/001)
+     - c353f72
+     - 3
+     - 32
+     - 114,326
+     - 38,094
+   * - trial synthesis (runs/001)
+     - c353f72
+     - 2
+     - 32
+     - 108,816
+     - 33,678
+   * - synthesis before the first placement (runs/002)
+     - 5d95063
+     - 2
+     - 32
+     - 110,457
+     - 34,123
+   * - synthesis after the command queue rework
+     - 95bbefd
+     - 2
+     - 32
+     - 94,177
+     - 34,769
+
+Unit syntheses in runs/001 show where the cells go: the result crossbar takes
+24,700 cells (15,000 flip-flops), each command queue 19,500, the scoreboard
+11,700, the engine crossbar 8,000, each tag allocator 4,200 and each TX
+framer 4,100. The command queue then kept its payloads in place instead of
+collapsing them, which took it from 19,546 to 10,660 cells in a synthesis of
+the unit alone (commit 978a125). That accounts for most of the drop to
+94,177 cells. The block stays about twice the planned size, and the outline
+grows with it (section Floorplan).
 
 Command credits
 ~~~~~~~~~~~~~~~
@@ -174,9 +251,19 @@ directions are exchanged as running totals per channel, modulo 256 and
 compared as signed 8-bit differences, so the next good control word repairs
 any control word or burst that was lost. The host reports the commands it has
 sent on a channel, and the block returns a credit limit equal to that count
-plus the channel's free tags, raised by one for every tag freed later. The
-window that the host sees is never more than 127, so rings larger than 127
-tags are credited 127 at a time.
+plus the channel's free tags, raised by one for every tag freed later. A
+window of 128 or more would read as negative in a signed 8-bit difference,
+so the window is capped at 127 and rings larger than 127 tags are credited
+127 at a time.
+
+A report only stores the host's totals. The limit is refilled from the
+registered count of free tags in the next cycle, which keeps the command
+accept path out of the credit adder. Outside READY the limit equals the last
+reported ``sent_total``, a zero window, so a host that has not yet restarted
+its counts gets no credit. It is cleared in the last QUIET cycle and stays 0
+in FLAG, because the host restarts its count at zero when it sees the flag
+(the exact rule is in the interface specification, section Channel
+states).
 
 One channel's fields fit in a control word, so TX control words rotate over
 the eight channels, one step per control word. At full rate control words
@@ -273,21 +360,33 @@ In the full-rate workload every burst addresses eight distinct engines and
 the engines hold ``eng_ready`` high. The slot that a command needs was then
 last used by the previous burst's command to the same engine, which left at
 that burst's commit, before the first word of the new burst arrived. Each
-command passes through the queue in one cycle, the occupancy stays at 1 or
-below, and XOFF is never raised. When a burst repeats an engine, the repeats
-wait in the queue until the first command to that engine has been committed
-and taken, so a burst of eight commands to one engine can hold seven. Such
-traffic can raise XOFF, which is what it is for.
+command finds its slot free and goes straight into it, so XOFF is never
+raised (test=workload sent no control word with ``xoff`` set). When a burst
+repeats an engine, the repeats wait in the queue until the first command to
+that engine has been committed and taken, so a burst of eight commands to
+one engine can hold seven. Such traffic can raise XOFF, which is what it is
+for.
 
-``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does not toggle with every command that leaves. After XOFF clears, the host
-resumes within 32 cycles, while the four remaining entries keep the engines
-busy for part of that time. The cost is a short gap after a stall, never
-after full-rate traffic.
+``XOFF_OFF`` = 4 gives hysteresis, so that XOFF does not toggle with every
+command that leaves. After XOFF clears, the host resumes within 32 cycles,
+while the four remaining entries keep the engines busy for part of that
+time. The cost is a short gap after a stall, never after full-rate
+traffic.
 
-The queue sends, each cycle, its oldest command whose engine slot for the
-port is free. A command that waits for a busy engine therefore never holds
-back a later command to a free engine, and commands of one port to one
-engine stay in order.
+Each cycle the queue selects its oldest command whose engine slot for the
+port is free into a move register, and loads it into the slot in the next
+cycle. The engine of the move in flight counts as taken. A command that
+waits for a busy engine therefore never holds back a later command to a free
+engine, and commands of one port to one engine stay in order. A new command
+that goes straight to its slot has the slot load first, and a move waits a
+cycle behind it. The payloads stay in their entries, and only the list of
+entries collapses, which keeps the 160-bit payloads free of shift
+multiplexers.
+
+A command asks for a free queue entry even when it goes straight to its slot.
+If none is free, its burst is doomed, like a burst that finds the queue full.
+This keeps the queue search out of the tag accept path, and it is reached
+only past the peak of 31 entries derived above.
 
 Credit reset and QUIET time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,13 +455,18 @@ command whose engine slot is free.
 
 Three core cycles (2,667 ps) are spare. They cover a synchronizer sample
 that resolves one cycle late, which the crossing adds at worst (Sending data
-from slow clock domain to fast, accepted answer), and the last command of a
-burst, which may still be in the command queue when the commit arrives and
-then reaches its slot a cycle later. The testbench measures every command of
-bursts to distinct engines after idle, and of bursts with repeated engines
-(0, 0, 1 to 6), for which every command but the second one to engine 0 must
-meet the limit. The least slack is reported as
-``bench_dispatch_latency_slack_ps``.
+from slow clock domain to fast, accepted answer). The parser passes the last
+command of a burst at least one cycle before the burst's close, so every
+command whose slot is free already sits in its slot when the commit arrives.
+
+A command that has to wait in the queue for its slot is outside the budget.
+Because the move from the queue to the slot is registered, it reaches the
+slot a cycle later than it would have in the planned queue. The testbench
+measures every command of bursts to distinct engines after idle, and of
+bursts with repeated engines (0, 0, 1 to 6), in which every command but the
+second one to engine 0 must meet the limit. test=latency at commit 171c724
+measured a least slack of 4,661 ps (``dispatch_latency_slack_ps``), in both
+the two-state and the four-state simulator.
 
 Errors and recovery
 -------------------
@@ -388,35 +492,87 @@ the port through QUIET and the credit-reset flag. The host resends every
 command that was not answered. Discarding only the one burst would not be
 enough, because the host cannot tell which later commands the block accepted.
 
-Protocol model
-~~~~~~~~~~~~~~
+Protocol models
+~~~~~~~~~~~~~~~
 
-The ordering and credit rules of the link are model-checked before the retire
-RTL, in a Murphi model of the messages (``make model``). It holds one port
-with two channels, rings of two tags, running totals modulo 8, bursts of up
-to two commands, a command queue of two entries with XOFF at two, and lanes
-that hold three RX words and two TX words in flight. Every word can be lost or
-corrupted, and the model has core and RX resets and the ring master's
-disable and enable. The model's host numbers every command and checks that
-each response answers the command in its position on the channel, so a
-result matched to the wrong command or returned twice is an error. The model
-also checks that the ring count matches the tags, that a READY channel's
-credit limit never exceeds its ring, and that each channel keeps returning
-results.
+The ordering and credit rules of the link, and the head-ready bypass of the
+retire loop, are model-checked in two Murphi models, which ``make model``
+runs. Their sizes, what they check and what they leave out are given in the
+model documentation (Reference model and protocol models, section Murphi
+models). In short, ``link`` holds one port with two channels of one tag each
+(one of them sending), totals modulo 4 and up to two faults or resets,
+``link_deep`` one channel of two tags with totals modulo 6, and ``retire``
+the retire pipeline of one bank cycle by cycle with two channels of three
+tags. All three end without an error (7,190,182, 2,754,092 and 851,976
+states).
 
-Each recovery rule of this section can be switched off in the model, and the
-model must then fail, which shows that the rule is needed. The rules are the
-CRC check of the opening control word, RESYNC after a discard and after an RX
-reset, the responses-sent totals, the discard of a burst that finds the queue
-full, the QUIET time and the drain of a disabled channel. Writing the model
-settled two points that the specification now states. A disabled channel
-frees its finished tags without sending their responses, so it drains without
-grants. The host restarts its counts only on a rising credit-reset flag.
+Every rule below can be switched off in the model, and the model then finds
+the counterexample shown, so each rule is needed.
 
-The model leaves out the second port, the ring handshake and the retire
-pipeline. It reduces a CRC to a good or bad mark on each word, and the QUIET
-timer to its purpose. A channel leaves QUIET only once every word sent before
-has arrived and the host has seen the flag clear.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Counterexample without it
+   * - the opening control word's CRC judges its burst
+     - a burst's opening word is corrupted into another channel, the
+       closing word is good, and the command is answered on the wrong
+       channel
+   * - RESYNC after a discard
+     - an RX reset inside a burst discards its command, and the host
+       matches the next response to the discarded command
+   * - RESYNC after every RX-reset flush
+     - an RX reset between bursts drops a whole burst, nothing is
+       discarded, and the next response is matched to the lost command
+   * - responses-sent totals in TX control words
+     - a lost TX burst leaves the host's grant one response short for ever,
+       and the channel stops
+   * - the QUIET time
+     - after a core reset an echo of the old flag is taken for the new one,
+       and the host counts the next response in the wrong epoch
+   * - a disabled channel drains without grants
+     - a channel disabled with a tag in use never drains, can never be
+       enabled again, and a RESYNC of its port never ends
+   * - discard of a burst that finds the queue full
+     - a lost TX word with ``xoff`` set lets the host open a burst into a
+       full queue
+   * - head-ready bypass
+     - the new head's result is written in the grant cycle, the scoreboard
+       read misses it, and the channel never retires again
+   * - done write no later than the match
+     - a result for the next head written in the cycle before the grant is
+       seen neither by the compare nor by the scoreboard read
+
+Writing the models settled the following rules, which this specification
+and the interface specification state: a disabled channel frees its finished
+tags without responses and without grants; every lane flush from an RX reset
+starts RESYNC; the QUIET time must exceed the longest round trip including a
+TX control word with the flag clear (section Credit reset and QUIET time);
+the XOFF threshold must leave room for every command in flight and the rest
+of the burst in progress, and a lost XOFF word is covered only by the
+full-queue discard; the host takes a responses-sent total ahead of its own
+count as the count of responses sent and ignores one behind it.
+
+The block differs from the models in three points, and the models have not
+been run again with the block's rules:
+
+* The models restart a channel's responses-sent total when it enters FLAG.
+  The block restarts it on entry to READY and drops the flag a cycle later,
+  so a control word with the flag set can still carry the old total. The
+  host ignores the channel's totals from the rising flag until it sees the
+  flag clear, and the first control word without the flag carries the
+  restarted total.
+* The models treat every control word that fails its CRC as the opening of a
+  burst, so that even an idle one counts a discard. The block opens a burst
+  only on a set ``sop`` bit or a stray header or key word. A burst whose
+  opening word lost its ``sop`` bit is therefore still discarded, as its
+  first header arrives outside a burst.
+* The link model takes the grant of the control word that echoes the flag.
+  The block ignores that word's totals for the channel it moves to READY.
+
+The testbench holds a directed case for each counterexample, and the design
+review names the runs.
 
 Resets
 ------
@@ -437,15 +593,17 @@ at any time.
      - Cleared
      - Kept
    * - ``rxa_rst_n`` or ``rxb_rst_n``
-     - the lane's capture flops and FIFO (flushed from both sides), the open
-       burst of that port, which is discarded and counted, then RESYNC of the
-       port. RX words that arrive during the flush are dropped.
+     - the lane's FIFO (flushed from both sides) and the open burst of that
+       port. The flush counts one discard and starts RESYNC of the port,
+       whether or not a burst was open. RX words that arrive during the
+       flush are dropped.
      - committed commands, tags, credits, configuration, the TX lane and the
        other port
    * - ``core_rst_n``
      - every tag, queue, slot, credit, counter and configuration register
-       (to its default), both lane FIFOs (flushed from both sides), a pending
-       ring handshake. Every channel then enters QUIET.
+       (to its default), both lane FIFOs (flushed from both sides, with no
+       discard counted), a pending ring handshake. Every channel then enters
+       QUIET.
      - the ring node's own state, the RX capture flops
    * - ``ring_rst_n``
      - the ring node and the frame in flight (``ring_out_valid`` low), the
@@ -455,9 +613,25 @@ at any time.
 A lane flush holds each half of the FIFO while its own reset or the other
 side's synchronized flush request stands, and releases it only after it has
 seen the other half held. The Gray pointers therefore move only while
-neither side reads them, and no stale entry is ever read again. An RX reset
-always puts the port into RESYNC, even when no burst was open, because
-commands that the host sent during the reset are lost without a trace.
+neither side reads them, and no stale entry is ever read again. Each side's
+reset clears its own acknowledge flop, so the handshake also starts from a
+known state in a four-state simulation. The synchronizers themselves are not
+reset, because clearing a copy of the other side's acknowledge would let a
+late acknowledge pass for a new one.
+
+An RX reset always puts the port into RESYNC and counts one discard, even
+when no burst was open, because commands that the host sent during the reset
+are lost without a trace. The flush that a core reset causes counts none,
+since the reset has already returned every channel to its default. An RX
+reset that begins while the flush of a core reset is still on extends that
+flush and also counts none.
+
+Each TX lane's valid bit follows a core reset synchronizer of its own, which
+stands on the lane's clock leaf beside the TX flops, so that the valid bit
+meets the same window at the pins as the data. From the shared core
+synchronizer it missed the TX window by 57 to 62 ps. The lane's synchronizer
+can release a cycle before or after the core's, and the TX flops hold a valid
+idle control word in either case.
 
 The engines are reset by ``core_rst_n`` together with the block and drop
 their work, so no result from before a core reset can meet a reissued tag.
@@ -466,8 +640,29 @@ and counted.
 
 While the core is in reset, or while a handshake is pending, the ring node
 passes frames addressed to it on marked not done, so the ring master
-retries. A core reset cancels a pending handshake. A ring reset never
-applies a write twice and never applies a write that was not launched.
+retries.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring node and the configuration registers exchange a four-phase
+handshake on levels. The node raises ``request`` at a launch, with the
+access fields held until the next launch, and lowers it once it sees
+``acknowledge``. The core side carries out the access only while it sees the
+request up and its own acknowledge down, raises ``acknowledge`` with the
+response flag after the access, and lowers it when it sees the request low.
+The node launches nothing while the request or the synchronized acknowledge
+is up. A round trip takes 5 to 6 ring cycles.
+
+A ring reset forces the request low. The acknowledge stays up until the
+core sees that, so the core can never carry out a second access, and the node
+launches nothing new until the acknowledge has fallen. A launched write is
+therefore applied at most once, and no write is applied that was not
+launched. During a core reset the acknowledge follows the request with the
+response flag clear, so a pending request is answered as cancelled and never
+carried out after the reset. Toggles were not used, because each side would
+have to realign to the other after either reset, and the two tracking flops
+would stay unknown at power-up in a four-state simulation.
 
 Clocks and modes
 ----------------
@@ -559,12 +754,13 @@ maximum delay.
    * - flush request and flush status, each side
      - both
      - single bits through ``sync_bit``
-   * - ring request toggle and write data
+   * - ring request level and access fields
      - ring to core
-     - the data is held stable from the toggle until the acknowledge returns
-   * - ring acknowledge toggle and read data
+     - the fields are held from the launch until the next launch, which
+       waits for the acknowledge to fall
+   * - ring acknowledge level, response flag and read data
      - core to ring
-     - as above, against a 10 ns clock
+     - held from the access until the next access, against a 10 ns clock
    * - core reset status
      - core to ring
      - single bit through ``sync_bit``
@@ -576,12 +772,14 @@ Floorplan
 ---------
 
 The outline is a square of side *S* with its south-west quarter notched out
-for the two PCS macros. The standard cells take about 12,000 um\ :sup:`2`
-after scan and repair (about 48,000 cells, half of them flip-flops) and the
-eight macros 8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`. At the specification's
-utilization of 53%, the core needs (12,000 + 5,618)/0.53 = 33,240
-um\ :sup:`2`, three quarters of *S*\ :sup:`2`, so *S* is about 211 um. *S* is
-set from the first synthesis's area and then joins the limits.
+for the two PCS macros. The plan sized it at about 211 um from about
+12,000 um\ :sup:`2` of standard cells (48,000 cells) and the eight macros'
+8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`, at the specification's utilization
+of 53%. *S* is set from the synthesized area instead. For the netlist of
+runs/002 (17,686 um\ :sup:`2` of standard cells before scan and repair) it
+is 267.84 um, with an L-shaped core of 51,508 um\ :sup:`2`, and the placed
+design fills 52.9% of it with cells, taps and macros. The region plan below
+scales with *S*.
 
 Pins
 ~~~~
@@ -679,4 +877,6 @@ inverts. There are 20 chains of at most 2,000 flops. Chains 0 to 16 run on
 ``core_clk``, chain 17 on ``rxa_clk``, 18 on ``rxb_clk`` and 19 on ``ring_clk``.
 Synchronizer and ``reset_sync`` flops are not scanned, and no chain ends on a
 synchronizer's first stage. Flops are swapped after the floorplan and
-stitched by location after the first global placement.
+stitched by location after the first global placement. In the layout of
+runs/004 each ``core_clk`` chain holds 1,935 or 1,936 flops, each RX chain
+613 and the ring chain 103.
