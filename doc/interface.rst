@@ -4,7 +4,7 @@ Terrapin-LAR interface
 This is what you see at the ports and registers of ``terrapin_lar``. It gives
 the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
-for the sizes and margins are in the specification (plan.rst).
+for the sizes and margins are in the Terrapin-LAR specification.
 
 Ports
 -----
@@ -72,7 +72,8 @@ Ports
      - out
      - 1
      - tx
-     - TX word present, 1 in every cycle outside a core reset
+     - TX word present, 1 in every cycle outside a core reset (see section
+       Resets at the ports)
    * - ``eng_valid``
      - out
      - 8
@@ -378,9 +379,10 @@ control words failed its CRC.
    * - 6
      - it was opened by a header or key word outside a burst
    * - 7
-     - one of its commands finds the command queue full
+     - one of its commands finds no free command queue entry, even where its
+       engine slot is free
    * - 8
-     - a lane flush closes it
+     - a lane flush from an RX reset closes it
 
 A control word that fails its CRC is ignored apart from closing the burst in
 progress. Its ``sop``, report and echoes are not used. After a lane flush the
@@ -388,7 +390,10 @@ port ignores every word until a control word passes its CRC, and the words it
 ignores are not counted.
 
 Each discarded burst adds one to the port's ``DISCARDS`` register and puts
-the port into RESYNC. A command that is not discarded with its burst but
+the port into RESYNC. Every lane flush that an RX reset causes counts as
+exactly one discard, whether or not a burst was open, and a flush caused by
+a core reset counts none. An RX reset that begins while the flush of a core
+reset is still on counts none either. A command that is not discarded with its burst but
 still not accepted is dropped and adds one to the port's ``DROPS`` register
 when it is parsed. A command is dropped when its channel is not READY, when
 the channel has no free tag, or while the port is in RESYNC. A drop for lack
@@ -413,11 +418,12 @@ All totals are running totals per channel, modulo 256, compared as signed
        ``credit_limit`` - ``sent_total`` > 0.
    * - ``credit_limit``
      - block
-     - Set to the reported ``sent_total`` plus the channel's free tags (after
-       the commit or discard of that control word) by each good RX control
-       word that reports *c*, then raised by one for every tag of *c* freed
-       later. It is never more than 127 above the last reported
-       ``sent_total``.
+     - In READY, each good RX control word that reports *c* stores its
+       ``sent_total``. In the next cycle the limit is refilled to that total
+       plus the channel's free tags (the commit or discard of that control
+       word included), at most 127. After that every tag of *c* freed raises
+       the limit by one while it stays at most 127 above the stored
+       ``sent_total``. Outside READY see section Channel states.
    * - ``grant_total``
      - host
      - The block retires a response on *c* only while ``grant_total`` -
@@ -456,13 +462,13 @@ Each of the 16 channels is in one of four states, which you can read in
      - dropped
      - ignored
      - ignored
-     - 0
+     - last reported ``sent_total``
    * - QUIET
      - 0
      - dropped
      - ignored
      - ignored
-     - 0
+     - last reported ``sent_total``, 0 in the last cycle
    * - FLAG
      - 1
      - dropped
@@ -474,25 +480,37 @@ Each of the 16 channels is in one of four states, which you can read in
      - accepted
      - taken
      - ignored
-     - as above
+     - section Credits
 
 After a core reset every channel is QUIET. A channel stays QUIET for 512 core
-cycles, then moves to FLAG and sends its credit-reset flag set in every TX
-control word. The first good RX control word with its ``reset_echo`` bit set
-moves it to READY. At that moment its ``sent_total``, ``grant_total`` and
-``resp_sent_total`` restart at zero and its ``credit_limit`` becomes its free
-tags, because the host restarted its own counts when it saw the flag. A
-grant that the echoing word reports for the same channel is not taken.
+cycles, then moves to FLAG. The flag bit in TX control words follows the
+state one cycle late, so it is set from the second FLAG cycle until the first
+READY cycle. The first good RX control word with its ``reset_echo`` bit set
+moves the channel to READY. At that moment its ``sent_total``,
+``grant_total`` and ``resp_sent_total`` restart at zero and its
+``credit_limit`` is refilled in the next cycle from its free tags, at most
+127, because the host restarted its own counts when it saw the flag. The
+totals that the echoing word reports for the same channel are not taken.
+
+Outside READY the ``credit_limit`` of a channel equals the last
+``sent_total`` reported for it, which is a window of zero. The limit is
+cleared in the last QUIET cycle and stays 0 in FLAG, so every TX control word
+that shows a channel's flag set reports a limit of 0 for it. While the flag
+is set, ``resp_sent_total`` and ``burst_resp_base`` of that channel may
+still carry the count from before the restart. The first control word that
+shows the flag clear carries the restarted count, and its limit may still be
+0.
 
 The host restarts its counts for a channel on the first good TX control word
 with the channel's flag set after one with it clear, and echoes the flag it
-last saw in every RX control word. Between the restart and its first credit
-the host has no credit on that channel, since the block reports a credit
-limit of 0 until the channel is READY.
+last saw in every RX control word. It ignores the channel's reported totals
+until it sees the flag clear again.
 
 A channel in DISABLED still frees the tags it holds, in ring order as their
 results arrive, but sends no response for them and needs no grant. It
-therefore always drains and can be enabled again. Commands that a host sends on a channel that is not
+therefore always drains and can be enabled again. Once it holds no tag it
+retires nothing, even where its head points into a ring that another channel
+now owns. Commands that a host sends on a channel that is not
 READY are dropped and counted. They are never answered, and the host resends
 them after the channel's next restart.
 
@@ -556,7 +574,9 @@ separated by at least one cycle with ``ring_in_valid`` = 0.
 
 The node's address is 0x21. It passes every byte on exactly 7 ``ring_clk``
 cycles later. Frames with ``done`` = 1 or another address pass unchanged.
-For a frame addressed to it with ``done`` = 0 the node acts as follows.
+The node acts only on six valid bytes that follow a cycle with
+``ring_in_valid`` = 0. A longer run is acted on by its first six bytes. For a
+frame addressed to it with ``done`` = 0 the node acts as follows.
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +594,12 @@ For a frame addressed to it with ``done`` = 0 the node acts as follows.
    * - handshake pending, or core in reset
      - the frame leaves not done, and the ring master retries
 
-Launching a read or a write discards any stored read result. A read returns
-the register's value at the time the core served the handshake.
+A write is marked done when it is launched, before the core has applied it.
+A read is answered on its first retry when the master sends it again 7 or
+more ring cycles later, since the handshake takes 5 to 6 ring cycles. A read
+returns the register's value at the time the core served the handshake. The
+stored read result is discarded when it is sent, when any read or write is
+launched, and while the node sees the core in reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -645,9 +669,11 @@ A ``CHAN_CFG`` write takes effect as follows.
      - ignored
 
 A read of ``CHAN_CFG`` returns the current base and size, with enable 1 in
-every state but DISABLED. The rings of enabled channels must not overlap.
-The block does not check this, and overlapping rings return results to the
-wrong channel.
+every state but DISABLED. A channel's ring must not overlap the ring of
+another channel that is enabled or still holds tags (``CHAN_STATUS`` tags in
+use nonzero). The block does not check this, and overlapping rings return
+results to the wrong channel. A disabled channel that holds no tag may
+overlap.
 
 Resets at the ports
 -------------------
@@ -658,6 +684,13 @@ transfer completes on the edge after it. ``core_rst_n`` clears ``eng_valid``,
 ``res_ready`` and both ``tx?_valid``. ``ring_rst_n`` clears
 ``ring_out_valid``. An RX reset changes no output. The RX words that arrive
 while either side of a lane is in reset are dropped.
+
+Each ``tx?_valid`` follows a core reset synchronizer of its own lane. It
+rises on the second ``core_clk`` edge after ``core_rst_n`` rises, like the
+rest of the core, but a synchronizer that resolves late or early can move it
+by one cycle. The lane then carries an idle control word with every flag
+clear and a good CRC, so the host can take every word that is marked
+valid.
 
 Each reset is released through a two-stage synchronizer in its own domain, so
 the logic behind a port leaves reset on the second rising edge of the
@@ -670,10 +703,17 @@ the third after the pin rises, and a transfer offered then is served
 normally.
 
 After a core reset the engines have dropped their work, every channel is
-QUIET and the framers send idle control words with every flag clear. After a
-ring reset the first frame addressed to the node in the first cycle after the
-reset is served normally. A write launched just before a ring reset may or
-may not be applied, but no write is applied twice.
+QUIET and the framers send idle control words with every flag clear.
+
+``ring_out_valid`` is 0 from the moment ``ring_rst_n`` falls, and the frame
+in flight is lost whole, including the part that still arrives after the
+reset ends. After a ring reset the first frame addressed to the node in the
+first cycle after the reset is served normally, and so is the master's retry
+of a frame that was lost. A write launched just before a ring reset may or
+may not be applied, but no write is applied twice and none is applied that
+was not launched. A core reset that asserts before a launched write reaches
+the core cancels it, and the reset returns that register to its default in
+any case.
 
 Where requests meet
 -------------------
@@ -689,6 +729,10 @@ Where requests meet
    * - two commands of one port for one engine
      - in order, the second waits for its slot, and later commands for other
        engines pass it
+   * - a new command to a free slot and a waiting command to another engine
+       in one cycle
+     - the new command enters its slot first, and the waiting one follows a
+       cycle later
    * - both retire arbiters read one bank in one cycle
      - one read waits one cycle. Which one is free.
    * - a read and a write on one bank in one cycle
