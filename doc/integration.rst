@@ -2,9 +2,9 @@ Terrapin-LAR integration notes
 ==============================
 
 These notes list what the chip around ``terrapin_lar`` must provide and what
-it can rely on. The port and register definitions are in the interface
-specification (interface.rst), and the sizes and margins behind the numbers
-below in the specification (plan.rst).
+it can rely on. The port and register definitions are in the Terrapin-LAR
+interface specification, and the sizes and margins behind the numbers below
+in the Terrapin-LAR specification.
 
 Engines and result ports
 ------------------------
@@ -49,7 +49,13 @@ The block checks none of them beyond what the interface specification says.
   pins. It may finish the burst in progress.
 * It restarts its counts for a channel on the first good TX control word
   with the channel's credit-reset flag set after one with it clear, and
-  echoes the last flag it saw in every RX control word.
+  echoes the last flag it saw in every RX control word. It ignores the
+  channel's ``credit_limit`` and ``resp_sent_total`` from that word until it
+  sees the flag clear, because the block restarts its own totals only when
+  the echo arrives.
+* It takes a ``resp_sent_total`` that is ahead of its own count of received
+  responses as the number sent, and counts the responses in between as lost.
+  It ignores a total that is behind its own count.
 * From a TX control word at the block's pins to the first RX control word at
   the block's RX pins that reflects it, at most 448 core cycles (398 ns) may
   pass, including the PCS and SerDes on both sides.
@@ -88,10 +94,12 @@ Clocks and resets
      - 100 MHz, asynchronous
 
 Each reset is active low, asserted asynchronously and released
-synchronously inside the block. Any reset can be asserted alone at any time,
-and no port accepts a transfer while the logic behind it is in reset. The
-chip needs no reset order, apart from resetting the engines with
-``core_rst_n``.
+synchronously inside the block, on the second rising edge of its clock after
+the pin rises. Any reset can be asserted alone at any time, and no port
+accepts a transfer while the logic behind it is in reset. The chip needs no
+reset order, apart from resetting the engines with ``core_rst_n``. A ring
+frame that starts before the ring reset has ended is lost whole, so the ring
+master must retry a frame that does not come back done.
 
 Pins
 ----
@@ -133,3 +141,9 @@ Views
 The hand-off views are the GDS, the netlist, the LEF and Liberty abstracts,
 the extracted parasitics and the SDC for both modes. Figures that rest on the
 abstract SRAM model are estimates.
+
+The block is about twice its planned size (94,177 cells at commit 95bbefd
+against about 48,000). The outline side of the first placement (runs/002)
+is 267.84 um instead of the planned 211 um, and it is set again from each
+synthesis until the outline joins the limits, so the chip floorplan must
+not assume the planned outline.
