@@ -3,16 +3,27 @@ Terrapin-LAR design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. A second review took
-the plan with its first fixes. Each finding below gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. A third group lists faults found while the specification was written.
+the plan with its first fixes. Further faults were found while the
+specification was written, and by the top-level testbench once the RTL ran.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the run that covers it with its result.
+
+Unless a row says otherwise, a testbench run is named by its ``test=``
+argument and was run at commit 171c724 with the seed listed in the
+testbench's run list. All eleven runs pass there in the two-state simulator.
+test=latency, test=rx_reset, test=core_reset and test=ring also pass in the
+four-state simulator at that commit. The unit testbench of the ring node and
+the configuration registers (the ring unit testbench) passes at that commit
+in the two-state simulator. The Murphi runs (``link``, ``link_deep``,
+``retire``) are those of the model documentation (Reference model and
+protocol models). Layout runs are named by their record in runs/.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 8 28 29
 
    * - Id
      - Failing case
@@ -26,8 +37,7 @@ First review
      - serious
      - Commands take their tag and move into their engine slot as they are
        parsed. The closing control word sets the committed bits or discards.
-       Every command to a free slot arrives at 2 RX + 6 core.
-     - latency run, ``bench_dispatch_latency_slack_ps``
+     - test=latency: pass, least slack 4,661 ps
    * - R2
      - One engine holding ``eng_ready`` low stopped the only queue, filled it
        in about 41 cycles and then the lane FIFO, losing RX words on every
@@ -35,9 +45,9 @@ First review
      - serious
      - The tag allocator never waits and drops such a command. A per-port
        XOFF bit is raised at a queue threshold derived from the host's
-       reaction time, and the full-rate workload never raises it.
-     - engine-stall run, in which no RX word is lost, XOFF is seen and the
-       queue never overflows
+       reaction time.
+     - test=stall: pass, XOFF seen (2,209 and 1,850 words), no discard or
+       drop while XOFF was obeyed. test=workload: no XOFF at full rate
    * - R3
      - Credits returned only at retire and grants were increments. Eight
        discarded bursts left a channel with 64 free tags and no credit, and
@@ -45,8 +55,8 @@ First review
      - serious
      - Running totals per channel in both directions, so the next good
        control word repairs any loss.
-     - message model with lost words and discards, CRC-error run followed
-       by full-rate traffic
+     - ``link``: no error. test=errors (faults, eight bad bursts, then full
+       rate): pass
    * - R4
      - A one-cycle core reset reset the read pointer at once and the RX write
        pointer nanoseconds later. Stale entries were read again and an old
@@ -54,14 +64,16 @@ First review
      - serious
      - Two-sided flush. Each half is held while either side's reset or flush
        request stands and released only after seeing the other held.
-     - reset runs with a command in the first cycle after each reset
+     - test=rx_reset (twelve lane resets from one cycle long, host streaming)
+       and test=core_reset (resets of one to six cycles): pass
    * - R5
      - After a core reset a reissued tag met a stale result from an engine
        that still held the old command.
      - serious
      - The engines are reset with ``core_rst_n`` and drop their work. The
        integration notes require it.
-     - core-reset run with engines holding work
+     - test=core_reset (reset during a result transfer, engines holding work,
+       ``STALE_RESULTS`` checked): pass
    * - R6
      - After a ring resize or a core reset the host's credit counts were
        never restarted, so a shrunk ring was overrun and a grown one never
@@ -70,7 +82,8 @@ First review
      - Per-channel credit-reset flag at every enable and after a core reset,
        with the host's echo. Disable at any time, resize only while disabled
        and drained.
-     - ring reconfiguration run under traffic, core-reset run
+     - test=ring (shrink to five tags, growth to 128, enable twice, every
+       channel disabled under load) and test=core_reset: pass
    * - R7
      - The head-ready refresh read the new head's scoreboard entry in the
        cycle its result was written and overwrote the match, so the channel
@@ -79,61 +92,65 @@ First review
      - Head ready after an advance is the done state OR a bank-write match in
        the read or refresh cycle, and the done write is never later than the
        match.
-     - retire-pipeline model, directed test with the next head's result one
-       cycle after a retire
+     - ``retire``: no error, and counterexamples without the bypass or with
+       a late done write. test=retire (result spacing 0 to 15 cycles): pass
    * - R8
      - The NE quadrant had to hold about 15,000 flops while the NW arm sat at
        16 to 25%.
      - serious
      - Port B's command core and the scoreboard moved into the NW arm. The NE
-       quadrant keeps the write queues and both bands at about 55%.
-     - first placement, region utilization in the run records
+       quadrant keeps the write queues and both bands.
+     - runs/002: 52.9% overall, the hottest gcell (95%) at the inner corner.
+       Region utilization was not reported, so this stays open
    * - R9
      - The 445 ps output delay counted from the clock pin left the engine
        outputs 4 to 73 ps short after a 350 ps insertion.
      - none
      - Not adopted. The budgets count from the mean clock arrival at the
        registers, so only a launch flop's offset counts.
-     - sign-off SDC and slack on the first routed layout
+     - runs/004 and runs/005 time the ports with these budgets, but no
+       sign-off ran on them, so this stays open
    * - R10
      - A hold-only exception on a crossing looks like a false path.
      - minor
      - Not adopted. ``set_max_delay`` bounds every crossing, and the
        hold-only companion is the prescribed form.
-     - sign-off constraint and exception checks
+     - no recorded run of the sign-off constraint and exception checks yet
    * - R11
      - The whole ``core_clk`` trunk was on M7, which is vertical in the kit.
      - minor
      - East-west on M6, north-south on M7.
-     - clock-tree run record
+     - runs/003 and runs/004: trunk built on M6 and M7. The routed tree of
+       runs/004 misses its limits (insertion up to 369 ps, skew 87 ps)
    * - R12
      - ``res_ready`` stayed high at the edge after ``core_rst_n`` asserted,
        so a result transferred into logic in reset.
      - minor
      - Every valid and ready output drops as soon as its domain's reset
        asserts.
-     - reset runs with a reset asserted during a transfer
+     - test=core_reset (reset asserted during a result transfer): pass
    * - R13
      - A header announcing two key words, one key word and a control word with
        a good CRC committed a stale upper key half.
      - minor
      - Such a burst is discarded and counted, as is a control word between a
        header and its keys.
-     - error run with malformed bursts
+     - test=errors (short key): pass
    * - R14
      - A ring write during a core reset landed when the reset ended, and a
        second frame was lost while the first waited.
      - minor
      - While the core is in reset or a handshake is pending, frames pass on
        not done and the master retries. A core reset cancels the handshake.
-     - ring access during a core reset in the reset runs
+     - test=core_reset (disable written during the reset, read just after):
+       pass. Ring unit testbench (core reset cancels a pending read): pass
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 8 28 29
 
    * - Id
      - Failing case
@@ -146,61 +163,123 @@ Second review
      - serious
      - A control word that fails its CRC also dooms the burst it opens. After
        a flush no burst is accepted until a control word passes its CRC.
-       This closes the case, because the opening word's fields are never
-       trusted.
-     - error run with corrupted opening words, message model
+     - ``link``: counterexample without the rule. test=errors (bad opening
+       word) and test=rx_reset (bad opening word after a flush): pass
    * - S2
      - After a discarded burst the host cannot tell which later commands were
-       accepted, and since a response carries no command identity it matches
-       later results to the wrong commands.
+       accepted, and it matches later results to the wrong commands.
      - serious
      - RESYNC. After a discard the port accepts no command, answers those
        already accepted, then restarts its channels with the credit-reset
-       flag. The host resends every unanswered command. This closes the case,
-       because the accepted commands are always a prefix of those sent on
-       each channel.
-     - CRC-error run checking every response against its command, message
-       model
+       flag. The host resends every unanswered command.
+     - ``link``: counterexample without RESYNC. test=errors, every response
+       checked against its command: pass
    * - S3
      - Responses lost on the TX link are never received, so grants based on
        received responses leak until the channel stops.
      - serious
-     - The block sends each channel's running total of responses sent, in the
-       rotating fields and in the control word that opens each TX burst. The
-       host grants against it and learns which responses it lost.
-     - TX-corruption run at full rate, message model
+     - The block sends each channel's running total of responses sent, and
+       the host grants against it.
+     - ``link``: counterexample without the totals. test=tx_loss: pass
    * - S4
      - One corrupted control word carrying XOFF let the host keep sending,
        the command queue overflowed and a channel hung.
      - serious
-     - A command that finds the queue full discards its whole burst and
-       rewinds the tags. The XOFF margin includes one lost control word:
-       peak occupancy 31 of 32.
-     - engine-stall run with a corrupted XOFF word
+     - A command that finds no free queue entry discards its whole burst. The
+       XOFF margin includes one lost control word: peak 31 of 32.
+     - ``link_deep``: counterexample without the discard. test=stall (XOFF
+       words lost while every engine stalls): pass
    * - S5
      - An echo sent for an earlier credit-reset flag arrived after a core
-       reset and was taken for the new flag, so the totals restarted at
-       different points.
+       reset and was taken for the new flag.
      - serious
      - After a core reset or an enable the flag stays low for 512 cycles,
-       with echoes, commands and grants ignored, which is longer than the
-       longest link round trip (496 cycles). Then the flag rises and its echo
-       is awaited.
-     - core-reset run during FLAG, message model
+       longer than the longest link round trip (496 cycles).
+     - ``link``: counterexample without the QUIET time. test=core_reset (two
+       resets as the host echoes) and test=ring (echo in QUIET): pass
    * - S6
      - In a burst for engines 0, 0, 1 to 6 the second engine-0 command held
        the queue, and the commands for engines 1 to 6 missed the latency
        limit.
      - serious
      - The queue sends its oldest command whose engine slot is free.
-     - latency run with bursts of repeated engines
+     - test=latency (bursts with repeated engines): pass
 
 Found in the specification
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The host sends a whole one-command burst while its RX lane is in
+       reset. No burst is open at the flush, so nothing is discarded, and the
+       host matches that channel's next response to the lost command.
+     - serious
+     - Every flush from an RX reset counts one discard and starts RESYNC,
+       open burst or not. A core-reset flush counts none.
+     - ``link``: counterexample without the rule. test=rx_reset: pass
+   * - P2
+     - A channel disabled with tags in use has its grant total cleared, so
+       it either retires without grants or never drains.
+     - serious
+     - A disabled channel frees its tags as their results arrive and sends
+       no response for them.
+     - ``link``: counterexample without the drain. test=ring (disable with
+       commands in flight, every channel disabled under load): pass
+   * - P3
+     - A ring of more than 127 tags gives a credit window that reads as
+       negative in 8-bit arithmetic, and the channel hangs.
+     - serious
+     - The credit limit is never more than 127 above the last reported
+       sent total.
+     - test=ring (128-tag ring) and test=retire (every ring filled, windows
+       checked exactly): pass
+   * - P4
+     - A ring reset that clears the ring side's request toggle after the core
+       side saw it flip makes the core apply a second write with cleared
+       data, which disables a channel.
+     - serious
+     - The handshake runs on levels. The core acts only on a request with
+       its acknowledge down and holds the acknowledge until the request
+       falls, so no launched write is applied twice.
+     - test=ring (ring reset in mid-frame): pass. Ring unit testbench
+       (ring reset with the request up, just after it rises and while the
+       core still acknowledges): pass
+   * - P5
+     - On entry to READY the credit limit was recomputed only at the next
+       report of the channel, up to 163 cycles later.
+     - minor
+     - On entry to READY the limit is refilled from the free tags, and the
+       echoing word's totals for that channel are ignored.
+     - every run's start-up, in which all 16 channels reach READY: pass
+   * - P6
+     - A limit of 0 outside READY gave a host whose sent count stood at 200
+       a window of +56 in QUIET, and its commands were dropped.
+     - minor
+     - Outside READY the limit equals the last reported sent total, and 0
+       in FLAG.
+     - test=errors (port A restarted with response totals between 64 and
+       191): pass
+   * - P7
+     - It was not said what became of a stored read result when another
+       access was launched first.
+     - minor
+     - Any launched handshake discards a stored read result.
+     - no run checks the discard alone
+
+Found by the testbench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
 
    * - Id
      - Failing case
@@ -208,32 +287,57 @@ Found in the specification
      - Fix
      - Covered by
    * - F1
-     - The host sends a whole one-command burst while its RX lane is in
-       reset. No burst is open at the flush, so nothing is discarded, and the
-       host matches that channel's next response to the lost command.
+     - After a ring reset the node sent bytes 1 to 5 of a frame whose first
+       byte it missed as a frame of their own, which a downstream node would
+       act on.
      - serious
-     - An RX reset always puts its port into RESYNC and counts a discard.
-     - RX reset run between bursts, message model
+     - The node drops the rest of a frame whose first byte it missed
+       (commit c373444).
+     - test=ring: pass
    * - F2
-     - A channel disabled with tags in use has its grant total cleared, so
-       it either retires without grants or never drains and can never be
-       enabled again.
+     - In a four-state simulation the lane FIFO's flush handshake never left
+       the unknown state, so no echo was taken and no channel left FLAG.
      - serious
-     - A disabled channel frees its tags as their results arrive and sends
-       no response for them, so it drains without grants.
-     - ring reconfiguration run, message model
+     - Each FIFO acknowledge is cleared in its own side's reset (commit
+       eb9d39d).
+     - test=latency, test=rx_reset, test=core_reset and test=ring in the
+       four-state simulator: pass
    * - F3
-     - A ring of more than 127 tags gives a credit window that reads as
-       negative in 8-bit arithmetic, and the channel hangs.
+     - The first TX control word without a channel's flag reported the
+       responses-sent total from before the restart. The host granted against
+       it, the block's difference read as -95, and port B deadlocked.
      - serious
-     - The credit limit is never more than 127 above the last reported
-       sent total.
-     - ring reconfiguration run with a 256-tag ring
+     - The flag is raised and dropped a cycle after the channel state, so
+       that word carries the restarted total (commit e4f863d).
+     - test=errors (restart with large response totals): pass
    * - F4
-     - A ring reset that clears the ring side's request toggle after the core
-       side saw it flip makes the core apply a second write with cleared
-       data, which disables a channel.
+     - The first ring frame after a ring reset was lost, although the
+       interface said it was served.
+     - minor
+     - The interface defines the end of a reset at the pins (second edge
+       after the pin rises), and a frame before it is lost whole
+       (commit b5dfe52).
+     - test=ring (frame in the first cycle after the reset): pass
+   * - F5
+     - A drained disabled channel whose head pointed into a ring since given
+       to another channel retired that channel's result, and the other
+       channel hung.
      - serious
-     - The core side ignores the request while the ring reset stands and
-       realigns when it ends. No launched write is applied twice.
-     - ring-reset run during a write
+     - A disabled channel retires only while it still holds tags (commit
+       c0baf05). The interface forbids a ring over a channel that holds tags.
+     - test=ring (channel 6 grown over channel 7's tags): pass
+   * - F6
+     - In a four-state simulation the scoreboard's write masks were unknown
+       for an idle port, and all 1,024 entries went unknown, so nothing
+       retired.
+     - serious
+     - Each mask is built only for a valid write (commit d91ca00).
+     - test=latency in the four-state simulator: pass
+
+Open points
+-----------
+
+The block synthesizes to 94,177 cells at commit 95bbefd against about 48,000
+planned (see the Terrapin-LAR specification, section Size). The clock tree
+and the TX window of the routed layout (runs/004, runs/005) miss their
+limits, and no sign-off check has run on a layout yet.
