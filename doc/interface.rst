@@ -385,7 +385,8 @@ control words failed its CRC.
      - a lane flush from an RX reset closes it
 
 A control word that fails its CRC is ignored apart from closing the burst in
-progress. Its ``sop``, report and echoes are not used. After a lane flush the
+progress and, with ``sop`` = 1, opening a burst that will be discarded. Its
+channel, report and echoes are not used. After a lane flush the
 port ignores every word until a control word passes its CRC, and the words it
 ignores are not counted.
 
