@@ -4,3 +4,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 003-clock-tree-trial,30b0f66,cts,-100.4,-137108,1.6,,,,,trial placement of the WQ_DEPTH 3 netlist; core_clk 321 to 356 ps estimated; RX 98 to 106 ps
 004-first-routed-layout,6d59f03,final,-61.6,-63958,6.8,10,556,24153,154084,WQ_DEPTH 2; overflow on M6 only; markers all at notch pins; TX window -49 ps; 23106 hold buffers
 005-hold-margin,d044323,eco,-73.0,-62139,4.4,9,556,23562,146235,hold margin 5 ps at CTS and global route; 14739 hold buffers
+006-rtl-paths-at-placement,95bbefd,placement,-3.4,-3.4,-5.2,,,20379,93900,register paths only; from -78.2 ps at c0baf05 by three RTL changes
