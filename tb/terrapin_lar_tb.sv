@@ -267,6 +267,10 @@ module terrapin_lar_tb;
   int last_progress [CHANNELS] = '{default: 0};
   int pending [CHANNELS][$];
   int resend [CHANNELS][$];
+  bit silent [CHANNELS] = '{default: 0};
+  bit limit_fixed [CHANNELS] = '{default: 0};
+  logic [7:0] fixed_limit [CHANNELS] = '{default: '0};
+  bit hold_channel [CHANNELS] = '{default: 0};
 
   // Host lane state, by port
   typedef struct packed {
@@ -293,6 +297,7 @@ module terrapin_lar_tb;
   bit hold_bursts [2] = '{default: 0};
   bit burst_open [2] = '{default: 0};
   bit stream_in_reset [2] = '{default: 0};
+  bit lane_manual [2] = '{default: 0};
   int xoff_reaction [2] = '{default: 0};
   bit xoff_seen [2] = '{default: 0};
   real xoff_since [2] = '{default: 0.0};
@@ -605,6 +610,9 @@ module terrapin_lar_tb;
     lane_word_t word;
     logic reset_n;
     rx_cycle[p]++;
+    if (lane_manual[p]) begin
+      return;
+    end
     reset_n = p == 0 ? rxa_rst_n : rxb_rst_n;
     if (reset_n !== 1'b1 && !stream_in_reset[p]) begin
       word = '0;
@@ -806,6 +814,9 @@ module terrapin_lar_tb;
       fail($sformatf("port %0d: credit limit %0d reported for channel %0d while its flag is set", p, data[55:48],
                      report));
     end
+    if (limit_fixed[g] && host_ready[g] && !flags[report] && data[55:48] != fixed_limit[g]) begin
+      fail($sformatf("channel %0d: credit limit %0d reported, expected exactly %0d", g, data[55:48], fixed_limit[g]));
+    end
     if (host_ready[g]) begin
       credit_limit[g] = data[55:48];
       if (signed8(data[47:40] - reported_sent[g]) > 0) begin
@@ -820,6 +831,9 @@ module terrapin_lar_tb;
       g = 8 * p + tx_channel[p];
       if (!host_ready[g]) begin
         fail($sformatf("port %0d: TX burst for channel %0d before its credit reset completed", p, g));
+      end
+      if (silent[g]) begin
+        fail($sformatf("port %0d: TX burst for channel %0d, which is disabled and must drain without responses", p, g));
       end
       if (!cfg_enabled[g] && core_cycle - disabled_since[g] > 30) begin
         fail($sformatf("port %0d: TX burst for channel %0d, disabled %0d cycles ago", p, g,
@@ -944,7 +958,8 @@ module terrapin_lar_tb;
     executions[id]++;
     command_tag[id] = 10'(tag);
     tag_owner[tag] = id;
-    release_cycle[id] = hold_results ? NEVER : core_cycle + random_range(latency_min, latency_max);
+    release_cycle[id] = hold_results || hold_channel[command.channel] ? NEVER
+                                                                      : core_cycle + random_range(latency_min, latency_max);
     engine_queue[e].push_back(id);
   endfunction
 
@@ -995,6 +1010,7 @@ module terrapin_lar_tb;
               fail($sformatf("command %0d reached engine %0d %0.1f ps after its burst closed", id, e,
                              latency * 1000.0));
             end
+
           end
         end
         if (eng_ready[e]) begin
@@ -1740,6 +1756,126 @@ module terrapin_lar_tb;
     check_counter(REG_DISCARDS_A + 8'd1, "DISCARDS_B", 0, 0);
   endtask
 
+  // Drive one word straight onto a lane
+  function automatic void lane_put(int p, logic valid, logic [2:0] ctl, logic [63:0] data);
+    if (p == 0) begin
+      rxa_valid = valid;
+      rxa_ctl = ctl;
+      rxa_data = data;
+    end else begin
+      rxb_valid = valid;
+      rxb_ctl = ctl;
+      rxb_data = data;
+    end
+  endfunction
+
+  function automatic logic [63:0] report_word(int p, int c, logic [7:0] sent);
+    logic [63:0] data;
+    data = {1'b0, 3'd0, 3'(c), sent, grant_sent[8 * p + c], 8'd0, 9'd0, 24'd0};
+    data[23:0] = crc_word(CRC_INIT, CTL_CONTROL, data);
+    return data;
+  endfunction
+
+  task automatic lane_edge(int p);
+    if (p == 0) begin
+      @(negedge rxa_clk);
+    end else begin
+      @(negedge rxb_clk);
+    end
+  endtask
+
+  // Reset one lane and offer a report in each of the first three cycles after the pin rises. The
+  // two before the end of the reset must be dropped and the third must be served. One command
+  // with its result held keeps the port in RESYNC, so its channels stay READY and show the reports.
+  task automatic rx_reset_edges(int p);
+    int keeper;
+    int early;
+    int first;
+    logic [63:0] early_word;
+    logic [63:0] first_word;
+    int epoch [8];
+    keeper = 8 * p;
+    early = 8 * p + 1;
+    first = 8 * p + 2;
+    $display("[%0.3f ns] port %0d: reports around the end of a lane reset", $realtime, p);
+
+    // Leave one command of the keeper channel in flight
+    hold_channel[keeper] = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      channel_on[8 * p + c] = 8 * p + c == keeper;
+    end
+    budget[p] = 1;
+    traffic_on[p] = 1'b1;
+    for (int waited = 0; waited < 400 && (pending[keeper].size() == 0 || executions[pending[keeper][0]] == 0);
+         waited++) begin
+      @(posedge core_clk);
+    end
+    traffic_on[p] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      channel_on[8 * p + c] = 1'b1;
+    end
+    if (pending[keeper].size() != 1 || executions[pending[keeper][0]] == 0) begin
+      fail($sformatf("port %0d: the command that keeps the port busy did not reach its engine", p));
+    end
+    wait_cycles(100);
+    for (int g = early; g <= first; g++) begin
+      if (signed8(credit_limit[g] - sent_total[g]) != 64 || waiting(g) != 0) begin
+        fail($sformatf("channel %0d: credit window %0d before the lane reset, expected 64", g,
+                       signed8(credit_limit[g] - sent_total[g])));
+      end
+    end
+    early_word = report_word(p, 1, sent_total[early] + 8'd100);
+    first_word = report_word(p, 2, sent_total[first] - 8'd20);
+
+    // Hold the early channel's limit, take the lane over and reset it for ten cycles
+    limit_fixed[early] = 1'b1;
+    fixed_limit[early] = credit_limit[early];
+    lane_edge(p);
+    lane_manual[p] = 1'b1;
+    lane_put(p, 1'b0, 3'b000, 64'd0);
+    lane_edge(p);
+    if (p == 0) begin
+      rxa_rst_n = 1'b0;
+    end else begin
+      rxb_rst_n = 1'b0;
+    end
+    repeat (10) lane_edge(p);
+
+    // Release the pin half a cycle before the first edge
+    if (p == 0) begin
+      rxa_rst_n = 1'b1;
+    end else begin
+      rxb_rst_n = 1'b1;
+    end
+    lane_put(p, 1'b1, CTL_CONTROL, early_word);
+    lane_edge(p);
+    lane_put(p, 1'b1, CTL_CONTROL, early_word);
+    lane_edge(p);
+    lane_put(p, 1'b1, CTL_CONTROL, first_word);
+    lane_edge(p);
+    lane_put(p, 1'b0, 3'b000, 64'd0);
+
+    // The third word alone moves the first channel's limit
+    wait_cycles(40);
+    limit_fixed[first] = 1'b1;
+    fixed_limit[first] = sent_total[first] + 8'd44;
+    wait_cycles(150);
+    limit_fixed[early] = 1'b0;
+    limit_fixed[first] = 1'b0;
+    rx_crc[p] = CRC_INIT;
+    lane_manual[p] = 1'b0;
+
+    // Return the held result, which ends RESYNC and restarts the port
+    for (int c = 0; c < 8; c++) begin
+      epoch[c] = epochs[8 * p + c];
+    end
+    hold_channel[keeper] = 1'b0;
+    release_cycle[pending[keeper][0]] = core_cycle + 5;
+    for (int c = 0; c < 8; c++) begin
+      wait_epoch(8 * p + c, epoch[c], 4000);
+    end
+  endtask
+
   task automatic test_rx_reset();
     watchdog_us = 60.0;
     start_up();
@@ -1770,6 +1906,12 @@ module terrapin_lar_tb;
     wait_ready(16'hFFFF, 4000);
     wait_cycles(800);
     drain(6000);
+
+    // A report at each edge around the end of a lane reset
+    stream_in_reset = '{default: 1'b0};
+    for (int p = 0; p < 2; p++) begin
+      rx_reset_edges(p);
+    end
     check_counter(REG_STALE_RESULTS, "STALE_RESULTS", 0, 0);
   endtask
 
@@ -1856,15 +1998,27 @@ module terrapin_lar_tb;
     wait_epoch(g, epoch, 4000);
   endtask
 
-  // Disable every enabled channel with commands in flight, check each drains without responses, and enable it again
+  // Release every result that the engines hold
+  function automatic void release_held();
+    for (int e = 0; e < ENGINES; e++) begin
+      foreach (engine_queue[e][i]) begin
+        if (release_cycle[engine_queue[e][i]] == NEVER) begin
+          release_cycle[engine_queue[e][i]] = core_cycle + random_range(1, 60);
+        end
+      end
+    end
+  endfunction
+
+  // Disable every enabled channel while the engines hold its results, check each one drains without
+  // a response once its results come back, and enable it again
   task automatic disable_under_load();
     logic [31:0] value;
     int epoch [CHANNELS];
     bit touched [CHANNELS];
-    $display("[%0.3f ns] every channel disabled under load", $realtime);
-    latency_min = 20;
-    latency_max = 80;
-    wait_cycles(200);
+    int holding [2];
+    $display("[%0.3f ns] every channel disabled with its results held", $realtime);
+    hold_results = 1'b1;
+    wait_cycles(300);
     for (int g = 0; g < CHANNELS; g++) begin
       touched[g] = cfg_enabled[g];
       if (!touched[g]) begin
@@ -1876,8 +2030,28 @@ module terrapin_lar_tb;
       cfg_enabled[g] = 1'b0;
       disabled_since[g] = core_cycle;
     end
-    latency_min = 4;
-    latency_max = 40;
+
+    // Read back each state, and from then on allow the channel no response
+    holding = '{default: 0};
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (!touched[g]) begin
+        continue;
+      end
+      ring_read(REG_CHAN_STATUS + 8'(g), value);
+      if (value[17:16] != 2'd0) begin
+        fail($sformatf("channel %0d: state %0d after its disable", g, value[17:16]));
+      end
+      if (value[10:0] != 11'd0) begin
+        holding[g / 8]++;
+      end
+      silent[g] = 1'b1;
+    end
+    $display("[%0.3f ns] channels disabled with tags in flight: %0d on A, %0d on B", $realtime, holding[0], holding[1]);
+    if (holding[0] < 4 || holding[1] < 4) begin
+      fail("too few disabled channels hold tags, so the drain proves little");
+    end
+    hold_results = 1'b0;
+    release_held();
 
     // Wait for each to drain, then enable them all with their old rings
     for (int g = 0; g < CHANNELS; g++) begin
@@ -1896,6 +2070,7 @@ module terrapin_lar_tb;
       if (!touched[g]) begin
         continue;
       end
+      silent[g] = 1'b0;
       epoch[g] = epochs[g];
       ring_write(REG_CHAN_CFG + 8'(g), {1'b1, 4'd0, 11'(cfg_size[g]), 6'd0, 10'(cfg_base[g])});
       cfg_enabled[g] = 1'b1;
@@ -2127,10 +2302,24 @@ module terrapin_lar_tb;
       drain(400);
     end
 
-    // Fill every ring to its last tag, check the credit limit stops there, then let every result go at once
+    // Give channel 14 a ring of 128 tags over channel 15's, one more than a credit window shows
+    $display("[%0.3f ns] channel 14 to 128 tags, channel 15 off", $realtime);
+    channel_on[14] = 1'b0;
+    channel_on[15] = 1'b0;
+    ring_write(REG_CHAN_CFG + 8'd14, 32'd0);
+    ring_write(REG_CHAN_CFG + 8'd15, 32'd0);
+    cfg_enabled[14] = 1'b0;
+    cfg_enabled[15] = 1'b0;
+    reconfigure(14, 896, 128);
+    wait_cycles(100);
+
+    // Fill every ring to its last tag. No result returns meanwhile, so a limit within one window
+    // must stay exactly where it stood, whatever the host sends.
     $display("[%0.3f ns] filling every ring", $realtime);
     for (int g = 0; g < CHANNELS; g++) begin
-      channel_on[g] = 1'b1;
+      channel_on[g] = cfg_enabled[g];
+      limit_fixed[g] = cfg_enabled[g] && cfg_size[g] <= 127;
+      fixed_limit[g] = accounted[g] + 8'(cfg_size[g]);
     end
     for (int p = 0; p < 2; p++) begin
       burst_max[p] = 8;
@@ -2140,10 +2329,14 @@ module terrapin_lar_tb;
     end
     wait_cycles(2500);
     for (int g = 0; g < CHANNELS; g++) begin
-      if (pending[g].size() != 64 || credit_limit[g] != sent_total[g]) begin
-        fail($sformatf("channel %0d: %0d commands taken while its ring was filled, credit window %0d", g,
-                       pending[g].size(), signed8(credit_limit[g] - sent_total[g])));
+      if (!cfg_enabled[g]) begin
+        continue;
       end
+      if (pending[g].size() != cfg_size[g] || credit_limit[g] != sent_total[g]) begin
+        fail($sformatf("channel %0d: %0d commands taken while its ring of %0d was filled, credit window %0d", g,
+                       pending[g].size(), cfg_size[g], signed8(credit_limit[g] - sent_total[g])));
+      end
+      limit_fixed[g] = 1'b0;
       for (int i = 0; i < pending[g].size(); i++) begin
         release_cycle[pending[g][i]] = core_cycle + random_range(1, 60);
       end
@@ -2153,7 +2346,7 @@ module terrapin_lar_tb;
     $display("[%0.3f ns] retire sweep done, now random traffic with duplicate results", $realtime);
     duplicate_percent = 5;
     for (int g = 0; g < CHANNELS; g++) begin
-      channel_on[g] = 1'b1;
+      channel_on[g] = cfg_enabled[g];
     end
     latency_min = 1;
     latency_max = 6;
