@@ -221,6 +221,7 @@ module terrapin_lar_tb;
   bit doomed [MAX_COMMANDS];
   bit sent_once [MAX_COMMANDS];
   bit measured [MAX_COMMANDS];
+  bit burst_end [MAX_COMMANDS];
   int executions [MAX_COMMANDS];
   logic [9:0] command_tag [MAX_COMMANDS];
   int release_cycle [MAX_COMMANDS];
@@ -301,6 +302,9 @@ module terrapin_lar_tb;
   int xoff_reaction [2] = '{default: 0};
   bit xoff_seen [2] = '{default: 0};
   real xoff_since [2] = '{default: 0.0};
+  real xoff_rise_pins [2] = '{default: 0.0};
+  real xoff_fall_pins [2] = '{default: 0.0};
+  real key_capture [2] = '{default: 0.0};
   int xoff_words [2] = '{default: 0};
   int report_rotation [2] = '{default: 0};
   int channel_rotation [2] = '{default: 0};
@@ -330,6 +334,8 @@ module terrapin_lar_tb;
   int tag_owner [TAGS];
   int shown_id [ENGINES] = '{default: 0};
   bit engine_hold [ENGINES] = '{default: 0};
+  int engine_allow [ENGINES] = '{default: 0};
+  real take_time [ENGINES] = '{default: 0.0};
   bit hold_results = 1'b0;
   int stall_percent = 0;
   int latency_min = 4;
@@ -627,6 +633,9 @@ module terrapin_lar_tb;
         end
         burst_ids[p].delete();
       end
+      if (word.valid && word.ctl == CTL_DATA) begin
+        key_capture[p] = $realtime + rx_period[p] / 2.0;
+      end
       if (word.valid && word.ctl == CTL_HEADER && word.id >= 0) begin
         sent_once[word.id] = 1'b1;
         sent_words[p]++;
@@ -786,6 +795,10 @@ module terrapin_lar_tb;
     // XOFF
     if (data[59] && !xoff_seen[p]) begin
       xoff_since[p] = $realtime;
+      xoff_rise_pins[p] = $realtime - core_period / 2.0;
+    end
+    if (!data[59] && xoff_seen[p]) begin
+      xoff_fall_pins[p] = $realtime - core_period / 2.0;
     end
     xoff_seen[p] = data[59];
     if (data[59]) begin
@@ -955,6 +968,10 @@ module terrapin_lar_tb;
                      command.channel / 8));
     end
     last_order[command.channel / 8][e] = send_order[id];
+    if (engine_allow[e] > 0) begin
+      engine_allow[e]--;
+    end
+    take_time[e] = $realtime;
     executions[id]++;
     command_tag[id] = 10'(tag);
     tag_owner[tag] = id;
@@ -968,6 +985,7 @@ module terrapin_lar_tb;
     int id;
     real latency;
     real slack;
+    real stages;
     real now;
     now = $realtime;
     core_cycle++;
@@ -1011,6 +1029,13 @@ module terrapin_lar_tb;
                              latency * 1000.0));
             end
 
+            // Count the stages of the latency table: FIFO write one RX cycle after the capture, then the
+            // first synchronizer edge and four more core edges. A burst's last command may take one more.
+            stages = (latency - rx_period[commands[id].channel / 8]) / core_period;
+            if (stages < 4.001 || stages > (burst_end[id] ? 6.0 : 5.0) + 0.001) begin
+              fail($sformatf("command %0d reached engine %0d %0.2f core cycles after the FIFO write of its closing word",
+                             id, e, stages));
+            end
           end
         end
         if (eng_ready[e]) begin
@@ -1051,7 +1076,7 @@ module terrapin_lar_tb;
   function automatic void core_drive();
     int pick;
     for (int e = 0; e < ENGINES; e++) begin
-      eng_ready[e] = !engine_hold[e] && !chance(stall_percent);
+      eng_ready[e] = (!engine_hold[e] && !chance(stall_percent)) || engine_allow[e] > 0;
       if (!res_busy[e]) begin
         pick = -1;
         if (stale_pending[e]) begin
@@ -1564,6 +1589,7 @@ module terrapin_lar_tb;
       measured[first + i] = !seen[plan[i]];
       seen[plan[i]] = 1'b1;
     end
+    burst_end[first + 7] = 1'b1;
     key_mode[p] = random_range(0, 2);
     budget[p] = 8;
     traffic_on[p] = 1'b1;
@@ -1656,6 +1682,8 @@ module terrapin_lar_tb;
     injected += 2;
     check_counter(REG_DISCARDS_A, "DISCARDS_A", injected, 0);
     check_counter(REG_DISCARDS_A + 8'd1, "DISCARDS_B", 0, 0);
+    check_counter(REG_DROPS_A, "DROPS_A", 0, 0);
+    check_counter(REG_DROPS_A + 8'd1, "DROPS_B", 0, 0);
 
     // Faults while traffic goes on, then eight bad bursts in a row and full rate
     $display("[%0.3f ns] faults under traffic on both ports", $realtime);
@@ -1700,10 +1728,76 @@ module terrapin_lar_tb;
     return 1'b1;
   endfunction
 
+  // Queue commands behind one held engine, then let it take them one at a time, and time XOFF at the
+  // TX pins against the queue. Engine 0 keeps one command in its output register and one in the
+  // port's slot, so ten commands leave eight in the queue.
+  task automatic xoff_timing(int p);
+    int first;
+    real raised;
+    real cleared;
+    int words;
+    $display("[%0.3f ns] port %0d: XOFF against a queue behind engine 0", $realtime, p);
+    engine_hold[0] = 1'b1;
+    first = command_count;
+    for (int i = 0; i < 10; i++) begin
+      engine_plan[p].push_back(0);
+    end
+    full_bursts[p] = 1'b0;
+    random_bursts[p] = 1'b0;
+    burst_max[p] = 8;
+    key_mode[p] = 0;
+    budget[p] = 9;
+    traffic_on[p] = 1'b1;
+    words = xoff_words[p];
+    wait_cycles(150);
+    if (command_count != first + 9 || xoff_words[p] != words) begin
+      fail($sformatf("port %0d: XOFF raised with seven commands queued", p));
+    end
+
+    // The tenth makes eight: XOFF at the pins 8 cycles at most after the parser writes it
+    budget[p] = 1;
+    wait_cycles(100);
+    traffic_on[p] = 1'b0;
+    // The queue write follows the FIFO write of the last key word by more than 4 and at most 5 core cycles
+    raised = (xoff_rise_pins[p] - key_capture[p] - rx_period[p]) / core_period;
+    $display("[%0.3f ns] port %0d: XOFF at the pins %0.2f core cycles after the FIFO write of the tenth command",
+             $realtime, p, raised);
+    if (command_count != first + 10 || !xoff_seen[p] || raised <= 4.0 || raised > 13.0) begin
+      fail($sformatf("port %0d: XOFF at the pins %0.2f cycles after the FIFO write of the eighth queued command, expected 4 to 13",
+                     p, raised));
+    end
+
+    // Four takes leave four queued and XOFF stands, the fifth leaves three and clears it
+    for (int take = 1; take <= 10; take++) begin
+      engine_allow[0] = 1;
+      while (engine_allow[0] > 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(25);
+      if (take < 5 && !xoff_seen[p]) begin
+        fail($sformatf("port %0d: XOFF cleared with %0d commands queued", p, 8 - take));
+      end
+      if (take == 5) begin
+        cleared = (xoff_fall_pins[p] - take_time[0]) / core_period;
+        $display("[%0.3f ns] port %0d: XOFF cleared at the pins %0.2f core cycles after the fifth take", $realtime, p,
+                 cleared);
+        if (xoff_seen[p] || cleared <= 0.0 || cleared > 10.0) begin
+          fail($sformatf("port %0d: XOFF cleared %0.2f cycles after the queue fell to three, expected within 10", p,
+                         cleared));
+        end
+      end
+    end
+    engine_hold[0] = 1'b0;
+    drain(2000);
+  endtask
+
   task automatic test_stall();
     int epoch;
     watchdog_us = 60.0;
     start_up();
+    for (int p = 0; p < 2; p++) begin
+      xoff_timing(p);
+    end
     for (int p = 0; p < 2; p++) begin
       traffic(p, 1'b1, 8, 0, 0);
       xoff_reaction[p] = 14;
@@ -2383,6 +2477,7 @@ module terrapin_lar_tb;
       doomed[i] = 0;
       sent_once[i] = 0;
       measured[i] = 0;
+      burst_end[i] = 0;
       executions[i] = 0;
       command_tag[i] = '0;
       release_cycle[i] = 0;
