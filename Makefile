@@ -119,6 +119,7 @@ FORCE:
 # Clock trees, routing, ECO and GDS; the project's own sign-off checks
 include flow/backend.mk
 include scripts/checks.mk
+include tools/equivalence.mk
 
 # Sign-off runs, each in its own folder
 SIGNOFF = signoff run signoff/$(TOP).toml
