@@ -122,7 +122,8 @@ include scripts/checks.mk
 include tools/equivalence.mk
 
 # Sign-off runs, each in its own folder
-SIGNOFF = signoff run signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
 .PHONY: ci ci-bench ci-early ci-equivalence signoff
