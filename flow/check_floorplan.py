@@ -148,7 +148,8 @@ def main(def_path):
     check(not kept_out, f"no cell within the {halo} um macro halo ({len(kept_out)} inside, such as {kept_out[:3]})")
 
     core_area = (side - 2 * margin) ** 2 - half ** 2
-    placed = sum(sizes[cell[1]][0] * sizes[cell[1]][1] for cell in standard)
+    fill = [cell for cell in standard if "SPACER" in kinds.get(cell[1], "")]
+    placed = sum(sizes[cell[1]][0] * sizes[cell[1]][1] for cell in standard if "SPACER" not in kinds.get(cell[1], ""))
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
     growth = 0.0
     for cell in standard:
@@ -160,7 +161,13 @@ def main(def_path):
     scanned = 100 * (placed + growth + macro_area) / core_area
     print(f"check_floorplan: core {core_area:.0f} um2, cells {placed:.0f} um2, macros {macro_area:.0f} um2, "
           f"utilization {utilization:.1f}% as placed, {scanned:.1f}% with scan flops")
-    check(abs(scanned - target) <= 2.0, f"utilization with scan flops {scanned:.1f}% within 2 points of {target:.0f}%")
+    if fill:
+        check(abs(utilization - target) <= 1.0, f"utilization of the filled layout {utilization:.1f}% within 1 point of {target:.0f}%")
+    else:
+        # The clock trees, repair and hold cells add about 2.4 points after placement, and the
+        # floorplan sizes the outline for the final layout.
+        check(target - 4.0 <= scanned <= target + 1.0,
+              f"utilization with scan flops {scanned:.1f}% from 4 points below {target:.0f}% to 1 above")
 
     # Taps
     by_row = {}

@@ -47,11 +47,17 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 # Size the outline
 # The die is a square of side S with its south-west quarter notched out, and the core is the
 # same L drawn a margin m inside it, so the core area is (S - 2m)^2 - (S/2)^2.
-# The standard cells are counted as they will stand after scan and placement: every DFFHQN or
-# DFFLQN becomes its SDFH or SDFL twin, and repair buffers and taps add 5%. S is the smallest
-# multiple of 4.32 um (eight rows, so that S/2 stays on the row and M4 track grid) at which
-#   (1.05 * (A_synth + A_scan) + A_macros) / core area <= 53%.
-set placed_area [expr {1.05 * ($std_area + $scan_growth)}]
+# The standard cells are counted as they will stand in the final layout: every DFFHQN or DFFLQN
+# becomes its SDFH or SDFL twin, and the clock trees, repair buffers, hold cells and taps then
+# grow the scanned area by the factor g. S is the multiple of 4.32 um (eight rows, so that S/2
+# stays on the row and M4 track grid) at which
+#   (g * (A_synth + A_scan) + A_macros) / core area
+# comes nearest to 53%. One step of S moves that figure by about 1.8 points.
+# g is measured as the final layout's cells and taps over A_synth + A_scan on a routed run of
+# the same flow. The run with scan chains in leaf order and the kit's delay cells for hold gave
+# (21,335 + 200) / (16,586 + 2,534) = 1.126.
+set growth 1.126
+set placed_area [expr {$growth * ($std_area + $scan_growth)}]
 set needed_core [expr {($placed_area + $macro_area) / $target_utilization}]
 set m $core_margin
 proc core_area {side} {
@@ -60,6 +66,10 @@ proc core_area {side} {
 set side [expr {4.32 * floor(sqrt($needed_core / 0.75) / 4.32)}]
 while {[core_area $side] < $needed_core} {
     set side [expr {$side + 4.32}]
+}
+set smaller [expr {$side - 4.32}]
+if {abs($needed_core / [core_area $smaller] - 1.0) < abs($needed_core / [core_area $side] - 1.0)} {
+    set side $smaller
 }
 if {[info exists ::env(OUTLINE_SIDE)]} {
     set side $::env(OUTLINE_SIDE)
@@ -70,7 +80,8 @@ set figures [open $out_dir/outline.rpt w]
 puts $figures [format "synthesized_std_cell_area_um2 %.1f" $std_area]
 puts $figures [format "flops %d" $flops]
 puts $figures [format "scan_growth_um2 %.1f" $scan_growth]
-puts $figures [format "placed_std_cell_area_um2 %.1f" $placed_area]
+puts $figures [format "layout_growth_factor %.3f" $growth]
+puts $figures [format "final_std_cell_area_um2 %.1f" $placed_area]
 puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "needed_core_area_um2 %.1f" $needed_core]
 puts $figures [format "side_um %.2f" $side]
@@ -156,6 +167,12 @@ set pin_pitch 0.24
 set pin_depth 0.3
 set corner_gap 0.96
 
+# Keep the lane pins off the notch
+# The router takes the notch for an obstruction, and a pin that ends on it breaks the M4 and M5
+# end-of-line rules (0.04 um end to end, 0.048 um keep-out). Each pin therefore starts two
+# tracks inside the die.
+set pin_inset 0.096
+
 proc on_track {value offset pitch} {
     return [expr {$offset + $pitch * round(($value - $offset) / $pitch)}]
 }
@@ -164,7 +181,8 @@ proc on_track {value offset pitch} {
 set x [expr {$half - $corner_gap}]
 foreach pin [concat [lane_order rxa rx] [lane_order txa tx]] {
     set pin_x [on_track $x 0.012 0.048]
-    place_pin -pin_name $pin -layer M5 -location [list $pin_x [expr {$half + $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+    place_pin -pin_name $pin -layer M5 -location [list $pin_x [expr {$half + $pin_inset + $pin_depth / 2}]] \
+        -pin_size [list 0.024 $pin_depth]
     set x [expr {$x - $pin_pitch}]
 }
 
@@ -172,7 +190,8 @@ foreach pin [concat [lane_order rxa rx] [lane_order txa tx]] {
 set y [expr {$half - $corner_gap}]
 foreach pin [concat [lane_order rxb rx] [lane_order txb tx]] {
     set pin_y [on_track $y 0.012 0.048]
-    place_pin -pin_name $pin -layer M4 -location [list [expr {$half + $pin_depth / 2}] $pin_y] -pin_size [list $pin_depth 0.024]
+    place_pin -pin_name $pin -layer M4 -location [list [expr {$half + $pin_inset + $pin_depth / 2}] $pin_y] \
+        -pin_size [list $pin_depth 0.024]
     set y [expr {$y - $pin_pitch}]
 }
 

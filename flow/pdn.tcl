@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Space the stack cuts
 # pdngen's default arrays put V6 and V8 cuts closer than the deck allows, so these connections
 # give a cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full stack from an M5 strap to a 1.6 um M8 strap leaves a 1.5 um pad on M6 every 4.32 um,
+# which cut the M6 tracks under each M8 strap and overflowed them by the engine band. Two rows
+# of cuts keep the pad to about 0.15 um, so a stack takes about three M6 tracks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
@@ -34,6 +37,6 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen -failed_via_report $flow_dir/floorplan/failed_vias.rpt
