@@ -16,7 +16,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-CTS_INPUTS = $(PLACE_DB) flow/settings.tcl flow/hooks.tcl flow/cts.tcl constraints/func.sdc \
+CTS_INPUTS = $(PLACE_DB) flow/settings.tcl flow/hooks.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc \
 	$(wildcard tools/hooks/cts_*.tcl)
 ROUTE_INPUTS = $(CTS_DB) flow/settings.tcl flow/hooks.tcl flow/route.tcl constraints/func.sdc \
 	$(wildcard tools/hooks/route_*.tcl)
@@ -63,11 +63,14 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
 		-rd empty='fakeram_256x64' 2>&1 | tee $(LOGS)/gds.log
 
-# Pictures of the placed and routed layouts, about 800 pixels wide
+# Pictures of the placed and routed layouts, 800 pixels wide in 64 colours
+SHRINK = magick - -resize 800x800 -colors 64 -strip
 pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
 $(PICTURES)/placed.png: $(PLACE_DB) flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/place/$(TOP).def PICTURE_PNG=$(@D)/placed_large.png $(PICTURE) flow/picture.tcl
+	$(SHRINK) PNG8:$@ < $(@D)/placed_large.png
 $(PICTURES)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(@D)/routed_large.png $(PICTURE) flow/picture.tcl
+	$(SHRINK) PNG8:$@ < $(@D)/routed_large.png

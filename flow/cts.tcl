@@ -33,6 +33,15 @@ proc place_cell {master name x y} {
     return $inst
 }
 
+# Lift the placement's hold on the TX cells while their clocks are rewired
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held_cells $inst
+    }
+}
+
 # Find the clock nets
 set core_net [[$block findBTerm core_clk] getNet]
 set core_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
@@ -192,6 +201,9 @@ foreach lane {txa txb} other {txb txa} {
 }
 
 # Keep the trunk and the TX leaves as built
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
 foreach inst $trunk_cells {
     set_dont_touch [get_cells [$inst getName]]
 }
@@ -277,6 +289,10 @@ foreach pin $sram_pins {
     puts [format "cts: %s clock beside the leaf of %s (%.1f um), on %s" [$macro getName] [$best getName] \
         $best_distance [$parent getName]]
 }
+
+# Order the scan chains by leaf
+# Hops between flops on two leaves see the leaves' skew, and most of them needed a hold buffer.
+source flow/scan_reorder.tcl
 detailed_placement
 
 # Time with the built tree
@@ -291,7 +307,7 @@ report_worst_slack -min >> $out_dir/slack_before_repair.rpt
 source_hook cts_repair
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 0
 
 # Centre the TX data in its window
 # The TX flops and the clock_forward cell share a leaf, so the data trails the forwarded clock by
@@ -317,8 +333,7 @@ foreach lane {txa txb} {
         set delayed [odb::dbNet_create $block ${lane}_clock_delayed_$count]
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $delayed
+                connect_pin $iterm $delayed
             }
         }
         foreach bterm [$net getBTerms] {

@@ -32,6 +32,58 @@ proc extract_and_report {name} {
 define_process_corner -ext_model_index 0 X
 extract_and_report before
 
+# Centre the TX data in its window again
+# The clock tree stage centred each lane on estimated wires. On the extracted wires the last two
+# delay cells behind the clock_forward cell are given the pair of sizes that leaves the most
+# slack to both edges of the window at both corners; a size change keeps the nets and their
+# parasitics. The window's hold edge binds at SS as well as at FF.
+proc tx_window {lane} {
+    set ports [get_ports [list ${lane}_data* ${lane}_ctl* ${lane}_valid]]
+    set setup [get_property [lindex [find_timing_paths -to $ports -path_delay max -group_path_count 1] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $ports -path_delay min -group_path_count 1] 0] slack]
+    return [list $setup $hold]
+}
+set block [ord::get_db_block]
+set delay_masters {}
+foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L \
+        BUFx2_ASAP7_75t_R} {
+    lappend delay_masters [[ord::get_db] findMaster $name]
+}
+foreach lane {txa txb} {
+    set delays {}
+    for {set index 0} {[set inst [$block findInst ${lane}_clock_delay_$index]] ne "NULL"} {incr index} {
+        lappend delays $inst
+    }
+    if {[llength $delays] < 2} {
+        continue
+    }
+    set tuned [lrange $delays end-1 end]
+    foreach inst $tuned {
+        $inst setDoNotTouch 0
+    }
+    lassign [tx_window $lane] setup hold
+    set best [list [expr {min($setup, $hold)}] [[lindex $tuned 0] getMaster] [[lindex $tuned 1] getMaster]]
+    puts [format "eco: %s window before, setup %.1f ps, hold %.1f ps" $lane $setup $hold]
+    foreach first $delay_masters {
+        foreach second $delay_masters {
+            [lindex $tuned 0] swapMaster $first
+            [lindex $tuned 1] swapMaster $second
+            lassign [tx_window $lane] setup hold
+            if {min($setup, $hold) > [lindex $best 0]} {
+                set best [list [expr {min($setup, $hold)}] $first $second]
+            }
+        }
+    }
+    [lindex $tuned 0] swapMaster [lindex $best 1]
+    [lindex $tuned 1] swapMaster [lindex $best 2]
+    foreach inst $tuned {
+        $inst setDoNotTouch 1
+    }
+    lassign [tx_window $lane] setup hold
+    puts [format "eco: %s window after, setup %.1f ps, hold %.1f ps, delay cells %s and %s" $lane $setup $hold \
+        [[lindex $best 1] getName] [[lindex $best 2] getName]]
+}
+
 # Repair the last violations
 # Cells that the repairs add or resize are placed legally beside their old places, and only the
 # nets that they touch are routed again.
@@ -39,7 +91,7 @@ source_hook eco_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold 2
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

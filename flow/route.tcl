@@ -51,10 +51,20 @@ source_hook route_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 set overflow [overflow_edges $out_dir/congestion_repaired.rpt]
+
+# Route every net again where the repaired nets overflow
+# The incremental route moves only the nets that the repair touched, so it can leave an edge
+# that the rest of the nets would make room for.
+if {$overflow > 0} {
+    puts "route: $overflow gcell edges overflow after the incremental route, routing all nets again"
+    file delete $out_dir/congestion_repaired.rpt
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out_dir/congestion_repaired.rpt
+    set overflow [overflow_edges $out_dir/congestion_repaired.rpt]
+}
 puts "route: $overflow gcell edges overflow after repair"
 if {$overflow > 0 && ![info exists ::env(ROUTE_PAST_OVERFLOW)]} {
     write_db $out_dir/${top}_global.odb

@@ -13,7 +13,8 @@ set chain_ranges {core_clk {0 16} rxa_clk {17 17} rxb_clk {18 18} ring_clk {19 1
 set chain_limit 2000
 set column_width 5.0
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set trunk_master [$db findMaster BUFx8_ASAP7_75t_R]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 # Trace a clock net back to its port, through buffers, inverters and clock gates
 proc scan_clock_port {net} {
@@ -72,6 +73,9 @@ proc scan_serpentine {points width direction} {
 proc scan_output_net {inst pin name} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        return [scan_source_net $inst]
+    }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create [ord::get_db_block] $name]
         $iterm connect $net
@@ -166,7 +170,7 @@ foreach {chain domain points} $chains {
     set previous {}
     foreach point $points {
         lassign $point inst x y
-        [$inst findITerm SI] connect $link
+        connect_pin [$inst findITerm SI] $link
         set link [scan_output_net $inst QN scan_link_${chain}_[$inst getId]]
         if {[llength $previous]} {
             set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
@@ -238,8 +242,9 @@ foreach {chain domain points} $chains {
 close $report
 
 # Build the scan enable tree
-# Every SE pin, clock gates included, hangs on a leaf buffer of up to 32 loads near them, and the
-# leaves on two upper levels of up to 16, so that no net spans the die with thousands of loads.
+# Every core flop's SE pin hangs on a leaf buffer of up to 32 loads near it, and the leaves on
+# upper levels of up to 16, so that no net spans the die with thousands of loads. The upper
+# levels and the root, at the centre of the top level, are strong SLVT buffers.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set root_net $scan_enable
 foreach iterm [$scan_enable getITerms] {
@@ -248,15 +253,57 @@ foreach iterm [$scan_enable getITerms] {
         set root_net [[$inst findITerm Y] getNet]
     }
 }
+
+# Find every SE pin that scan_en reaches
+# Timing-driven placement may already have buffered the scan_en net. Its buffers and inverter
+# pairs are walked through, and removed below once the tree takes their loads.
+# The clock gates and the lane and ring flops must see scan_en within a core_clk period less the
+# port's input delay and the core_clk insertion (about 140 ps), which no tree across the die
+# meets. They stay on the port's net, where the setup repair buffers them by their slack.
 set points {}
-foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} {
+set old_cells {}
+set direct 0
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
         continue
     }
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    set net [$enable getNet]
+    set inverted 0
+    set reached 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {$net eq $scan_enable || $net eq $root_net} {
+            set reached 1
+            break
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[string match INV* [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        lappend old_cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    if {!$reached || $inverted} {
+        error "scan stitch: [$inst getName]/SE is not driven by scan_en through buffers"
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] || [scan_clock_port [[$inst findITerm CLK] getNet]] ne "core_clk"} {
+        connect_pin $enable $root_net
+        incr direct
+        continue
+    }
+    set box [$inst getBBox]
+    lappend points [list $enable [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+puts "scan stitch: scan_en reaches [llength $points] core flops through the tree and $direct clock gates and other flops at once"
 set level 0
 set group_size 32
 set width 10.0
@@ -280,9 +327,7 @@ while {[llength $points] > 16} {
         set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
         [$buffer findITerm Y] connect $net
         foreach point $group {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $net
+            connect_pin [lindex $point 0] $net
         }
         lappend points [list [$buffer findITerm A] $x $y]
     }
@@ -291,6 +336,41 @@ while {[llength $points] > 16} {
     set width [expr {$width * 4}]
     set master $trunk_master
 }
+set sum_x 0.0
+set sum_y 0.0
 foreach point $points {
-    [lindex $point 0] connect $root_net
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+}
+set root [scan_buffer $root_master scan_en_root [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+set net [odb::dbNet_create $block scan_en_tree_root]
+[$root findITerm A] connect $root_net
+[$root findITerm Y] connect $net
+foreach point $points {
+    [lindex $point 0] connect $net
+}
+puts "scan stitch: scan_en tree root drives [llength $points] buffers"
+
+# Remove the old scan_en buffers, which now drive nothing
+set removed 1
+set old_cells [lsort -unique $old_cells]
+while {$removed} {
+    set removed 0
+    set kept {}
+    foreach cell $old_cells {
+        set output [[$cell findITerm Y] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+            odb::dbInst_destroy $cell
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        } else {
+            lappend kept $cell
+        }
+    }
+    set old_cells $kept
+}
+if {[llength $old_cells]} {
+    puts "scan stitch: [llength $old_cells] old scan_en cells still drive other loads"
 }
