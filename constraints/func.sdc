@@ -79,9 +79,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan ports
-# Scan enable is left free here, so that shift paths are timed and hold-repaired with the
-# functional paths. Chains 0 to 16 run on core_clk, 17 on rxa_clk, 18 on rxb_clk, 19 on ring_clk.
-set core_scan_in {scan_en}
+# Chains 0 to 16 run on core_clk, 17 on rxa_clk, 18 on rxb_clk, 19 on ring_clk.
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 17} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
@@ -109,10 +108,14 @@ set_input_delay {*}$ring_outside -max 355 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_outside -max 445 [get_ports {scan_out[19]}]
 
-# Scan enable reaches the scan flops and clock gates of the lane and ring domains too, where it
-# has no phase relation to core_clk. Bound those paths to one core_clk period instead.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rxa_clk rxb_clk ring_clk}]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks {rxa_clk rxb_clk ring_clk}]
+# Scan enable
+# It is left free here, so that shift paths are timed and hold-repaired with the functional paths.
+# It changes only while the tester holds the clocks, and it reaches the flops and clock gates of all
+# four domains, so it is taken as an asynchronous input: no clock phase, one core_clk period from
+# the pin to every endpoint, and no hold check.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Resets
 # Each reset asserts asynchronously through its domain's reset synchronizer, which also clears
