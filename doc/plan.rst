@@ -765,8 +765,48 @@ maximum delay.
      - core to ring
      - single bit through ``sync_bit``
 
-The reset inputs are asynchronous to everything but are timed into their
-``reset_sync`` as ordinary inputs of their own domain.
+The reset inputs and ``scan_en`` are asynchronous inputs. Each has an input
+delay of 0 on its own clock and is bounded to one ``core_clk`` period from
+its pin to every endpoint, with no hold check. ``scan_en`` changes only while
+the tester holds the clocks, and it reaches the flops and clock gates of all
+four domains.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in the constraints has its reason beside it. Three kinds
+stand in the functional mode, and the shift mode holds two inputs by case
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Exception
+     - Where
+     - Why it is right
+   * - multicycle 0 for setup and -1 for hold from ``core_clk`` to the TX
+       outputs
+     - both TX lanes
+     - The host takes each TX word with the forwarded clock edge that
+       launched it (edge-aligned SDR), so the check belongs on that same
+       edge. The pair moves the setup check from the next edge to the launch
+       edge and the hold check with it, and the output delays of -50 ps and
+       +50 ps then bound every TX signal to 50 ps either side of its
+       forwarded edge. It narrows the check from a full period to a 100 ps
+       window and relaxes nothing. The testbench's TX receiver takes each
+       word in the half period after the forwarded edge that launched it,
+       so a word that left a cycle late fails its CRC and order checks.
+   * - ``set_max_delay`` with the latency ignored and a hold-only false path
+     - every clock crossing, the resets and ``scan_en``
+     - The crossings and asynchronous inputs of the tables above. Each keeps
+       a bound of one ``core_clk`` period, and only its hold check, which
+       has no meaning without a phase relation, is removed.
+   * - case analysis on ``scan_en`` (1) and the four resets (inactive)
+     - shift mode
+     - Shift loads every chain and must never see a reset.
+
+No false path, clock group or disabled arc stands in either mode.
 
 Floorplan
 ---------
