@@ -2,10 +2,14 @@ include = "signoff/terrapin_lar.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout under judgement; -D layout=FOLDER judges a saved copy of the flow's results
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/terrapin_lar.v"
-def = "build/flow/final/terrapin_lar.def"
-gds = "build/flow/final/terrapin_lar.gds"
+synth = "$layout/synth/terrapin_lar.v"
+def = "$layout/final/terrapin_lar.def"
+gds = "$layout/final/terrapin_lar.gds"
 
 [[mode]]
 name = "func"
