@@ -30,4 +30,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
