@@ -54,9 +54,9 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 #   (g * (A_synth + A_scan) + A_macros) / core area
 # comes nearest to 53%. One step of S moves that figure by about 1.8 points.
 # g is measured as the final layout's cells and taps over A_synth + A_scan on a routed run of
-# the same flow. The run with scan chains in leaf order and the kit's delay cells for hold gave
-# (21,335 + 200) / (16,586 + 2,534) = 1.126.
-set growth 1.126
+# the same flow. The run with scan chains in leaf order, the kit's delay cells for hold and
+# scan_en taken as an asynchronous input gave 21,084 / (16,586 + 2,534) = 1.103.
+set growth 1.103
 set placed_area [expr {$growth * ($std_area + $scan_growth)}]
 set needed_core [expr {($placed_area + $macro_area) / $target_utilization}]
 set m $core_margin
