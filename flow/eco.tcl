@@ -45,9 +45,10 @@ proc tx_window {lane} {
 }
 set block [ord::get_db_block]
 set delay_masters {}
-foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L \
-        BUFx2_ASAP7_75t_R} {
-    lappend delay_masters [[ord::get_db] findMaster $name]
+foreach vt {SL L R} {
+    foreach cell {BUFx2 BUFx3 HB1xp67 HB2xp67 HB3xp67} {
+        lappend delay_masters [[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt]
+    }
 }
 foreach lane {txa txb} {
     set delays {}

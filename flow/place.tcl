@@ -129,18 +129,24 @@ proc tx_put {inst entry x} {
 }
 
 # Set the cells of one bit to their common sizes
+# The valid bit leaves the lane reset synchronizer's DFFASRHQNx1, which reaches QN about 5 ps
+# after the SDFHx1 of the other bits at SS, so its inverter and port buffer are the LVT cells of
+# the same size, which make most of that up.
 proc tx_size {chain} {
-    set master(flop) [$::db findMaster $::tx_flop_master]
-    set master(inverter) [$::db findMaster $::tx_inverter_master]
-    set master(buffer) [$::db findMaster $::tx_buffer_master]
+    set vt R
+    foreach inst $chain {
+        if {[regexp {^DFFASR} [[$inst getMaster] getName]]} {
+            set vt L
+        }
+    }
     foreach inst $chain {
         set name [[$inst getMaster] getName]
         if {[regexp {^SDFH} $name]} {
-            $inst swapMaster $master(flop)
+            $inst swapMaster [$::db findMaster $::tx_flop_master]
         } elseif {[regexp {^INV} $name]} {
-            $inst swapMaster $master(inverter)
+            $inst swapMaster [$::db findMaster [regsub {_R$} $::tx_inverter_master _$vt]]
         } elseif {[regexp {^BUF} $name]} {
-            $inst swapMaster $master(buffer)
+            $inst swapMaster [$::db findMaster [regsub {_R$} $::tx_buffer_master _$vt]]
         }
     }
 }

@@ -32,13 +32,13 @@ proc reorder_trace {net} {
         }
         set master [[$driver getMaster] getName]
         if {[string match SDF* $master]} {
-            if {[llength [lsearch -all -glob $masters INV*]] % 2} {
+            if {[llength [lsearch -all -regexp $masters {^(INV|CKINV)}]] % 2} {
                 error "scan reorder: an odd number of inverters lies behind [$net getName]"
             }
             return [list $driver $buffers]
         }
         lappend masters $master
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             return [list "" $buffers]
         }
         lappend buffers $driver

@@ -242,9 +242,9 @@ foreach {chain domain points} $chains {
 close $report
 
 # Build the scan enable tree
-# Every core flop's SE pin hangs on a leaf buffer of up to 32 loads near it, and the leaves on
-# upper levels of up to 16, so that no net spans the die with thousands of loads. The upper
-# levels and the root, at the centre of the top level, are strong SLVT buffers.
+# Every SE pin, clock gates included, hangs on a leaf buffer of up to 32 loads near it, and the
+# leaves on upper levels of up to 16, so that no net spans the die with thousands of loads. The
+# upper levels and the root, at the centre of the top level, are strong SLVT buffers.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set root_net $scan_enable
 foreach iterm [$scan_enable getITerms] {
@@ -257,12 +257,8 @@ foreach iterm [$scan_enable getITerms] {
 # Find every SE pin that scan_en reaches
 # Timing-driven placement may already have buffered the scan_en net. Its buffers and inverter
 # pairs are walked through, and removed below once the tree takes their loads.
-# The clock gates and the lane and ring flops must see scan_en within a core_clk period less the
-# port's input delay and the core_clk insertion (about 140 ps), which no tree across the die
-# meets. They stay on the port's net, where the setup repair buffers them by their slack.
 set points {}
 set old_cells {}
-set direct 0
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SE]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
@@ -282,10 +278,10 @@ foreach inst [$block getInsts] {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
             break
         }
-        if {[string match INV* [[$driver getMaster] getName]]} {
+        if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
             set inverted [expr {!$inverted}]
         }
         lappend old_cells $driver
@@ -294,16 +290,11 @@ foreach inst [$block getInsts] {
     if {!$reached || $inverted} {
         error "scan stitch: [$inst getName]/SE is not driven by scan_en through buffers"
     }
-    if {[string match ICG* [[$inst getMaster] getName]] || [scan_clock_port [[$inst findITerm CLK] getNet]] ne "core_clk"} {
-        connect_pin $enable $root_net
-        incr direct
-        continue
-    }
     set box [$inst getBBox]
     lappend points [list $enable [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-puts "scan stitch: scan_en reaches [llength $points] core flops through the tree and $direct clock gates and other flops at once"
+puts "scan stitch: scan_en reaches [llength $points] SE pins"
 set level 0
 set group_size 32
 set width 10.0
