@@ -5,3 +5,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 004-first-routed-layout,6d59f03,final,-61.6,-63958,6.8,10,556,24153,154084,WQ_DEPTH 2; overflow on M6 only; markers all at notch pins; TX window -49 ps; 23106 hold buffers
 005-hold-margin,d044323,eco,-73.0,-62139,4.4,9,556,23562,146235,hold margin 5 ps at CTS and global route; 14739 hold buffers
 006-rtl-paths-at-placement,95bbefd,placement,-3.4,-3.4,-5.2,,,20379,93900,register paths only; from -78.2 ps at c0baf05 by three RTL changes
+007-clean-route,e33fcf1,final,-9.5,-3043,0.3,0,0,21335,119163,RTL 95bbefd; S 267.84 um; utilization 52.7%; scan_en bound from the mean clock arrival -9.5 ps; 5470 hold cells
+007-clean-route,1a130c5,final,1.0,0,0.5,0,0,20868,113038,RTL 95bbefd; SDC 8ecd500; S 263.52 um; utilization 53.6%; TX window met at both corners; 5247 hold cells; core_clk skew 85 ps
