@@ -113,7 +113,7 @@ set index 0
 foreach stop $stops {
     set buffer [place_cell $trunk_master core_clk_trunk_$index {*}$stop]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block core_clk_trunk_$index]
+    set net [odb::dbNet_create $block core_clk_trunk_net_$index]
     [$buffer findITerm Y] connect $net
     lappend trunk_cells $buffer
     lappend trunk_nets $net
