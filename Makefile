@@ -128,11 +128,11 @@ SIGNOFF_OUT = build/signoff_runs
 
 .PHONY: ci ci-bench ci-early ci-equivalence signoff
 
-# Continuous integration: bench and mutants, the flow through placement, its early sign-off and equivalence
+# Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and equivalence
 ci: lint ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 ci-early: $(PLACE_DB)
 	$(SIGNOFF) --early $(FLOW_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
