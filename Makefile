@@ -118,6 +118,7 @@ FORCE:
 
 # Clock trees, routing, ECO and GDS; the project's own sign-off checks
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 
