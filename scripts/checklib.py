@@ -127,6 +127,9 @@ def kit_cell_models(check):
     sources = sorted(CELL_MODELS.glob("asap7sc7p5t_*.v"))
     if len(sources) < 5:
         raise CheckError(f"the kit's cell models are missing from {CELL_MODELS}")
+
+    # Take the empty tap, filler and decap cells in every threshold too, since the final netlist holds them
+    sources.append(CELL_MODELS / "empty.v")
     files = []
     for source in sources:
         text = source.read_text()
@@ -134,7 +137,6 @@ def kit_cell_models(check):
             target = folder / f"{source.stem}_{vt}.v"
             target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
             files.append(target)
-    files.append(CELL_MODELS / "empty.v")
     return files
 
 

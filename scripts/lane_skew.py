@@ -37,8 +37,10 @@ def rx_lane(check, corner, lane, rows):
         late = [value for value in (number(row["data_rise_late"]), number(row["data_fall_late"])) if value is not None]
         if not early or not late or row["clock_early"] == "-":
             raise CheckError(f"{corner}: no arrival at {row['pin']}")
-        earliest = min(earliest, (min(early) - float(row["clock_early"]), row["port"]))
-        latest = max(latest, (max(late) - float(row["clock_late"]), row["port"]))
+        # Take both conditions of every pin into the span, so that it never comes out below zero
+        values = [min(early) - float(row["clock_early"]), max(late) - float(row["clock_late"])]
+        earliest = min(earliest, (min(values), row["port"]))
+        latest = max(latest, (max(values), row["port"]))
     if len(pins) != len(rows):
         check.miss(f"{corner}: {lane} has {len(pins)} distinct capture flops for {len(rows)} pins")
     return earliest, latest
