@@ -16,11 +16,14 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-CTS_INPUTS = $(PLACE_DB) flow/settings.tcl flow/hooks.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc \
+CTS_INPUTS = $(PLACE_DB) flow/settings.tcl flow/hooks.tcl flow/modes.tcl flow/cts.tcl flow/scan_reorder.tcl \
+	constraints/func.sdc constraints/shift.sdc \
 	$(wildcard tools/hooks/cts_*.tcl)
-ROUTE_INPUTS = $(CTS_DB) flow/settings.tcl flow/hooks.tcl flow/route.tcl constraints/func.sdc \
+ROUTE_INPUTS = $(CTS_DB) flow/settings.tcl flow/hooks.tcl flow/modes.tcl flow/route.tcl constraints/func.sdc \
+	constraints/shift.sdc \
 	$(wildcard tools/hooks/route_*.tcl)
-ECO_INPUTS = $(ROUTE_DB) flow/settings.tcl flow/hooks.tcl flow/eco.tcl constraints/func.sdc \
+ECO_INPUTS = $(ROUTE_DB) flow/settings.tcl flow/hooks.tcl flow/modes.tcl flow/eco.tcl constraints/func.sdc \
+	constraints/shift.sdc \
 	$(wildcard tools/hooks/eco_*.tcl)
 FINAL_INPUTS = $(ECO_DB) flow/settings.tcl flow/final.tcl constraints/func.sdc
 
@@ -29,7 +32,7 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(ROUTER_VERSION) $(FLOW_THREADS)))
 
-.PHONY: cts route eco final gds pictures
+.PHONY: cts route eco final gds ir pictures
 
 # Clock trees, then setup and hold repair on the built trees
 cts: $(CTS_DB)
@@ -62,6 +65,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$(FINAL_DEF) -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
 		-rd empty='fakeram_256x64' 2>&1 | tee $(LOGS)/gds.log
+
+# Static IR drop estimate on the final database
+ir: $(FINAL_DB)
+	$(ROUTER) flow/ir.tcl 2>&1 | tee $(LOGS)/ir.log
 
 # Pictures of the placed and routed layouts, 800 pixels wide in 64 colours
 SHRINK = magick - -resize 800x800 -colors 64 -strip

@@ -2,12 +2,14 @@
 
 source flow/settings.tcl
 source flow/hooks.tcl
+source flow/modes.tcl
 set out_dir $flow_dir/route
 file mkdir $out_dir
 
 # Read the design with its clock trees
 set ::clock_tree_built 1
 read_stage cts
+read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Reserve routing room
