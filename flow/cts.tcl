@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/hooks.tcl
+source flow/modes.tcl
 set out_dir $flow_dir/cts
 file mkdir $out_dir
 
@@ -211,6 +212,22 @@ foreach net [concat $trunk_nets $leaf_nets] {
     set_dont_touch [get_nets [$net getName]]
 }
 
+# Give the clock gates the tree's threshold and drive
+# The RVT ICGx1 gates from synthesis were the slowest stage of the tree, 34 to 45 ps at SS on a
+# 40 ps input slope. The builder padded the ungated branches, the result crossbar's beside the
+# root among them, to match the gated ones, and the gates' spread between early and late timing
+# put the gated command queue entries earliest. SLVT ICGx2 gates take about 22 ps off the
+# insertion and 7 ps off the skew.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "cts: $gate_count clock gates on [$gate_master getName]"
+
 # Build the trees
 # The tree builder starts core_clk at the trunk's root, which it may not touch, and balances the
 # clock gates' branches against the rest. The RX lanes and the ring get small trees from their
@@ -295,9 +312,9 @@ foreach pin $sram_pins {
 source flow/scan_reorder.tcl
 detailed_placement
 
-# Time with the built tree
+# Time both modes with the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_modes
 estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.rpt
 report_worst_slack -max > $out_dir/slack_before_repair.rpt
@@ -315,7 +332,7 @@ repair_hold 0
 # until the setup and hold slacks of the lane's data pins are about equal.
 proc tx_slack {lane delay} {
     set ports [get_ports [list ${lane}_data* ${lane}_ctl*]]
-    set path [lindex [find_timing_paths -to $ports -path_delay $delay -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -to $ports -path_delay $delay -scenes {slow fast} -group_path_count 1] 0]
     return [get_property $path slack]
 }
 foreach lane {txa txb} {
