@@ -19,6 +19,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Check that no net shares a name with an instance
+# The sign-off netlist reader refuses a netlist where a wire and a cell have one name.
+set block [ord::get_db_block]
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes]} {
+    error "final: [llength $clashes] instances share a name with a net, such as [lrange $clashes 0 4]"
+}
+puts "final: no instance shares a name with a net"
+
 # Save the database, the DEF for sign-off and the netlist
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
