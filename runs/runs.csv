@@ -7,3 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 006-rtl-paths-at-placement,95bbefd,placement,-3.4,-3.4,-5.2,,,20379,93900,register paths only; from -78.2 ps at c0baf05 by three RTL changes
 007-clean-route,e33fcf1,final,-9.5,-3043,0.3,0,0,21335,119163,RTL 95bbefd; S 267.84 um; utilization 52.7%; scan_en bound from the mean clock arrival -9.5 ps; 5470 hold cells
 007-clean-route,1a130c5,final,1.0,0,0.5,0,0,20868,113038,RTL 95bbefd; SDC 8ecd500; S 263.52 um; utilization 53.6%; TX window met at both corners; 5247 hold cells; core_clk skew 85 ps
+008-shift-hold-and-clock-gates,ce2a81b,final,3.5,0,3.3,0,0,20817,112236,RTL 95bbefd; both modes timed from the tree on; shift hold +9.5 ps at FF; TX window 3.3 ps or more a side; ICGx2 SLVT gates; core_clk 237 to 317 ps at SS; 4388 hold cells; sign-off slack passes; IR estimate 5.35%
