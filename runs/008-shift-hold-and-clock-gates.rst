@@ -115,6 +115,12 @@ VSS drops 5.03%, and the average on both rails is 0.6%. The drop stays under 1.5
 places are the two lanes along the notch edges (3 to 5.4%, worst at x 134, y 101 um in lane B) and the bank
 channels (2 to 3%).
 
+To find where the drop arises, the same analysis was repeated with the via layers' resistance set near zero. With
+V5 to V7 at 0.1 mohm the worst VDD drop falls to 3.09%, and with V2 to V4 as well to 2.69%. The two-row stacks from
+the M5 straps to the M8 mesh therefore take about 2.3 points of the drop at the lanes, and the rails and straps most
+of the rest. More cut rows there would trade against the M6 tracks under the M8 straps, which runs/007 freed by
+cutting the stacks to two rows.
+
 Results
 -------
 
