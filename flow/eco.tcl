@@ -154,6 +154,50 @@ check_placement -verbose
 # Report again
 extract_and_report after
 
+# Centre the TX windows again by threshold
+# Legalizing a resized delay cell can push its neighbour aside and route both again, which once
+# moved a window by 6 ps. A threshold swap keeps each cell's footprint and wires, so the last two
+# delay cells of a lane that keeps less than the margin take the thresholds with the most slack.
+set swapped 0
+foreach lane {txa txb} {
+    lassign [tx_window $lane] setup hold
+    if {min($setup, $hold) >= $tx_margin} {
+        continue
+    }
+    set delays {}
+    for {set index 0} {[set inst [$block findInst ${lane}_clock_delay_$index]] ne "NULL"} {incr index} {
+        lappend delays $inst
+    }
+    set tuned [lrange $delays end-1 end]
+    foreach inst $tuned {
+        $inst setDoNotTouch 0
+    }
+    set best [list [expr {min($setup, $hold)}] [[lindex $tuned 0] getMaster] [[lindex $tuned 1] getMaster]]
+    foreach first {R L SL} {
+        foreach second {R L SL} {
+            foreach inst $tuned vt [list $first $second] {
+                regsub {_[A-Z]+$} [[$inst getMaster] getName] _$vt name
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+            lassign [tx_window $lane] setup hold
+            if {min($setup, $hold) > [lindex $best 0]} {
+                set best [list [expr {min($setup, $hold)}] [[lindex $tuned 0] getMaster] [[lindex $tuned 1] getMaster]]
+            }
+        }
+    }
+    foreach inst $tuned master [lrange $best 1 2] {
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+    }
+    lassign [tx_window $lane] setup hold
+    puts [format "eco: %s window on the final wires, setup %.1f ps, hold %.1f ps, delay cells %s and %s" \
+        $lane $setup $hold [[lindex $best 1] getName] [[lindex $best 2] getName]]
+    incr swapped
+}
+if {$swapped > 0} {
+    extract_and_report after
+}
+
 # Save
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
