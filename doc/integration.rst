@@ -142,8 +142,7 @@ The hand-off views are the GDS, the netlist, the LEF and Liberty abstracts,
 the extracted parasitics and the SDC for both modes. Figures that rest on the
 abstract SRAM model are estimates.
 
-The block is about twice its planned size (94,177 cells at commit 95bbefd
-against about 48,000). The outline side of the first placement (runs/002)
-is 267.84 um instead of the planned 211 um, and it is set again from each
-synthesis until the outline joins the limits, so the chip floorplan must
-not assume the planned outline.
+The block is about twice its planned size (93,900 cells at commit 95bbefd
+against about 48,000). The outline side at the RTL freeze is 263.52 um
+instead of the planned 211 um (runs/008), so the chip floorplan must not
+assume the planned outline.

@@ -815,11 +815,16 @@ The outline is a square of side *S* with its south-west quarter notched out
 for the two PCS macros. The plan sized it at about 211 um from about
 12,000 um\ :sup:`2` of standard cells (48,000 cells) and the eight macros'
 8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`, at the specification's utilization
-of 53%. *S* is set from the synthesized area instead. For the netlist of
-runs/002 (17,686 um\ :sup:`2` of standard cells before scan and repair) it
-is 267.84 um, with an L-shaped core of 51,508 um\ :sup:`2`, and the placed
-design fills 52.9% of it with cells, taps and macros. The region plan below
-scales with *S*.
+of 53%. *S* is set from the synthesized area instead, grown by the factor
+that the layout adds to it (scan flops, then the clock trees, hold cells and
+repair, 1.103 measured from synthesis to the routed layout of runs/007). For
+the frozen RTL *S* is 263.52 um, the L-shaped core is 49,824 um\ :sup:`2`
+and the bounding box 69,443 um\ :sup:`2`, and the routed layout of runs/008
+fills 53.5% of the core with cells, taps and macros. The region plan below
+scales with *S*. In that layout cells and taps fill 47% of the north-west
+arm, 49% of the north-east quadrant and 37% of the south-east arm beside
+the macros (``scripts/region_density.py`` on the layout of runs/008),
+so the two arms carry about the same load, as the review asked.
 
 Pins
 ~~~~
