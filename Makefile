@@ -127,10 +127,16 @@ SIGNOFF_CORES ?= 8
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: ci ci-bench ci-early ci-equivalence signoff
+.PHONY: ci ci-bench ci-early ci-equivalence signoff unit
 
 # Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and equivalence
-ci: lint ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+ci: lint unit ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+
+# Unit testbenches of the lane, dispatch and retire units
+unit:
+	sh tests/unit/run_lane_tb.sh
+	sh tests/unit/run_dispatch.sh
+	sh tests/unit/run_retire.sh
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
