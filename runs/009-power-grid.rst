@@ -29,12 +29,12 @@ M1, M2 and M5                          0.82%       0.84%
 
 The mesh is not clipped at the notch. The M8 and M9 straps of both nets run to the notch edges (VSS on M9 at
 x 134.46 um and on M8 at y 134.46 um), and the worst point of lane B lies under a VDD M9 strap (x 139.86 um).
-The hot spots follow the current instead. Summed at the rail stacks over 10 um squares, the cells draw about 4 uA/um2 on average, but
-34 uA/um2 at lane B (x 140 to 150 um, y 100 to 110 um) and 15 to 28 uA/um2 at lane A, where the RX capture
-flops, lane FIFOs, TX flops and their clock trees are packed next to the pins. One 0.12 um M5 strap of each net
-every 4.32 um, with a two-cut stack to M8 every 10.8 um along it, fed those squares. The largest stack carried
-1.37 mA, at lane A. The bank channels leave 5.7 um of row between
-the macro halos, which one strap of each net crossed, under the bank controllers and the SRAM clock buffers.
+The hot spots follow the current instead. Summed at the rail stacks over 10 um squares, the cells draw about
+4 uA/um2 on average, but 34 uA/um2 at lane B (x 140 to 150 um, y 100 to 110 um) and 15 to 28 uA/um2 at lane A,
+where the lane logic and its clock trees sit next to the pins. One 0.12 um M5 strap of each net every 4.32 um,
+with a two-cut stack to M8 every 10.8 um along it, fed those squares. The largest stack carried 1.37 mA, at
+lane A. In the bank channels, 5.7 um of row between the macro halos was crossed by one or two straps of each
+net, under the bank controllers and the SRAM clock buffers.
 
 =============================  ================  ================
 Place (worst VDD / VSS)        runs/008          This run
@@ -96,14 +96,14 @@ swaps only the thresholds of those two cells, which keeps their footprints and w
 Results
 -------
 
-Slacks are from the ECO's extraction. The IR figures are the router's estimate on the final database.
+Slacks are from the ECO's extraction. The IR figures are the router's estimate on the final database, but for the sign-off row.
 
 =================================  ======================  ======================
 Figure                             runs/008                This run
 =================================  ======================  ======================
 IR drop estimate, VDD / VSS        5.35 / 5.03%            1.66 / 1.57%
 mean drop, VDD / VSS               0.60 / 0.62%            0.17 / 0.17%
-sign-off IR drop, VDD / VSS        1.56 / 1.80%            not yet judged
+sign-off IR drop, VDD / VSS        1.56 / 1.80%            0.90 / 0.92%
 global-route overflow              0, and 0 after repair   0, and 0 after repair
 router markers                     0                       0
 setup WNS / TNS                    +3.5 / 0 ps             +4.5 / 0 ps
@@ -120,10 +120,16 @@ SLVT share of cells                7.1%                    9.6%
 runs/008 started from the placement of runs/007, and this run placed the design afresh. Its repairs took more
 SLVT cells (10,759 against 7,982), still far under the 35% limit.
 
-Sign-off judged the layout of runs/008 at TT with the testbench workload's activity (84 mW) and each supply fed
-at its 24 M9 pin shapes. It read 1.56% on VDD and 1.80% on VSS, with the worst VSS point in the channel of bank 0
-at (181.1, 43.7) um. That check passes at its own 5% limit, but the VSS figure left little of the specification's
-2% for a parent level.
+Sign-off computes the drop at TT with the testbench workload's activity and feeds each supply at its 24 M9 pin
+shapes. On the layout of runs/008 it read 1.56% on VDD and 1.80% on VSS, with the worst VSS point in the channel
+of bank 0 at (181.1, 43.7) um, which left little of the specification's 2% for a parent level. The grid, power,
+IR, slack, electrical and routing checks were run on build/snap/009 and pass::
+
+    PASS  ir           2 of 2 items passed, 1811 s
+    figures: wire_length_um=1.1453e+06 power_mw=84.433 period_ns=0.88889 setup_slack_ns=0.00398 hold_slack_ns=0.003136
+
+It reads 0.90% on VDD and 0.92% on VSS. The worst points are now the supply pins of the macros (bank 0's low
+half on VDD, bank 3's low half on VSS), whose own grid was not changed.
 
 .. image:: pictures/009-routed.png
    :width: 400
@@ -131,5 +137,9 @@ at (181.1, 43.7) um. That check passes at its own 5% limit, but the VSS figure l
 Open and unchecked
 ------------------
 
-- The router's estimate rests on the timer's default activity at SS.
-- No scan shift simulation, equivalence run or full sign-off was made on this layout.
+- The router's estimate rests on the timer's default activity at SS, and sign-off's on the macros' 3 mW and
+  the workload's activity at TT. Current density was not judged.
+- The macro grid keeps 0.12 um M5 straps every 2.16 um with one column of cuts to M8. The macros' supply pins
+  now hold the worst drop at sign-off, and which part of their path takes it was not analysed.
+- Only the sign-off grid, power, IR, slack, electrical and routing checks were run on this layout. No DRC, LVS,
+  scan shift simulation, equivalence run or full sign-off was made.

@@ -8,5 +8,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 007-clean-route,e33fcf1,final,-9.5,-3043,0.3,0,0,21335,119163,RTL 95bbefd; S 267.84 um; utilization 52.7%; scan_en bound from the mean clock arrival -9.5 ps; 5470 hold cells
 007-clean-route,1a130c5,final,1.0,0,0.5,0,0,20868,113038,RTL 95bbefd; SDC 8ecd500; S 263.52 um; utilization 53.6%; TX window met at both corners; 5247 hold cells; core_clk skew 85 ps
 008-shift-hold-and-clock-gates,ce2a81b,final,3.5,0,3.3,0,0,20817,112236,RTL 95bbefd; both modes timed from the tree on; shift hold +9.5 ps at FF; TX window 3.3 ps or more a side; ICGx2 SLVT gates; core_clk 237 to 317 ps at SS; 4388 hold cells; sign-off slack passes; IR estimate 5.35%
-009-power-grid,dfbe78a,final,4.5,0,3.2,0,0,20859,112484,RTL 95bbefd; M5 straps 0.216 um every 2.16 um with 2x2 cuts to M8; IR estimate 1.66% VDD and 1.57% VSS (from 5.35% and 5.03%); utilization 53.5%; 4412 hold cells; SLVT 9.6%; TX windows re-centred by threshold on the final wires
+009-power-grid,dfbe78a,final,4.5,0,3.2,0,0,20859,112484,RTL 95bbefd; M5 straps 0.216 um every 2.16 um with 2x2 cuts to M8; IR estimate 1.66% VDD and 1.57% VSS (from 5.35% and 5.03%); sign-off IR 0.90% and 0.92%; utilization 53.5%; 4412 hold cells; SLVT 9.6%; TX windows re-centred by threshold on the final wires
 010-full-signoff,ce2a81b,signoff,4.1,0,3.4,0,0,20817,112236,whole sign-off of the layout of runs/008: 28 checks pass; record open; IR 1.56% VDD and 1.80% VSS; power 84.0 mW at TT
