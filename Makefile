@@ -132,11 +132,12 @@ SIGNOFF_OUT = build/signoff_runs
 # Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and equivalence
 ci: lint unit ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
 
-# Unit testbenches of the lane, dispatch and retire units
+# Unit testbenches of the lane, dispatch, retire and ring units
 unit:
 	sh tests/unit/run_lane_tb.sh
 	sh tests/unit/run_dispatch.sh
 	sh tests/unit/run_retire.sh
+	sh tests/unit/run_ring.sh
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
