@@ -164,10 +164,7 @@ def main(def_path):
     if fill:
         check(abs(utilization - target) <= 1.0, f"utilization of the filled layout {utilization:.1f}% within 1 point of {target:.0f}%")
     else:
-        # The clock trees, repair and hold cells add about 2.4 points after placement, and the
-        # floorplan sizes the outline for the final layout.
-        check(target - 4.0 <= scanned <= target + 1.0,
-              f"utilization with scan flops {scanned:.1f}% from 4 points below {target:.0f}% to 1 above")
+        check(abs(scanned - target) <= 2.0, f"utilization with scan flops {scanned:.1f}% within 2 points of {target:.0f}%")
 
     # Taps
     by_row = {}

@@ -9,10 +9,9 @@ from checklib import PLATFORM, ROOT, CheckError, run_check
 SLVT_LIMIT_PCT = 35.0
 
 # The core is sized for 53%. One 4.32 um step of the outline moves the figure by about 1.8 points,
-# so the nearest outline lands within one point of the target, and that is the band held here.
+# so a figure more than two steps below the target means an oversized core.
 UTILIZATION_TARGET_PCT = 53.0
-UTILIZATION_FLOOR_PCT = UTILIZATION_TARGET_PCT - 1.0
-UTILIZATION_CEILING_PCT = UTILIZATION_TARGET_PCT + 1.0
+UTILIZATION_FLOOR_PCT = 50.0
 
 CELL_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
 MACRO_LEF = PLATFORM / "lef" / "fakeram_256x64.lef"
@@ -136,7 +135,7 @@ def body(check):
     check.figure("slvt_pct", 100.0 * slvt / cells, high=SLVT_LIMIT_PCT, unit="%")
     check.figure("core_area_um2", core_area)
     check.figure("utilization_pct", 100.0 * area / core_area, low=UTILIZATION_FLOOR_PCT,
-                 high=UTILIZATION_CEILING_PCT, unit="%")
+                 high=UTILIZATION_TARGET_PCT, unit="%")
 
 
 if __name__ == "__main__":
