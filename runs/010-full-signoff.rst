@@ -32,7 +32,7 @@ The router's own estimate on the same layout (runs/008) read 5.35%, at SS with t
 two differ in corner, activity and feed, and only the sign-off figure is judged. The grid of runs/009 was made
 after this run and brings the router's estimate to 1.66% and 1.57%; it was not judged by a whole run.
 
-The project's own checks on the same layout all passed:
+The project's own checks on the same layout passed, but for utilization, which the cell check holds to 53% at most:
 
 ==========================  =================================================================
 Check                       Figures
@@ -44,12 +44,12 @@ clock tree                  core_clk 293.6 ps insertion, 50.7 ps skew at SS (190
                             rxa_clk 97.7 ps, rxb_clk 96.8 ps, ring_clk 91.4 ps at SS
 lane skew                   RX spans 33.1 and 15.6 ps at SS, 10.5 and 4.1 ps at FF; TX signals
                             -17.3 to -5.1 ps from the forwarded clock (reports/008-lane-skew.rst)
-cell usage                  SLVT 7.1% of 112,244 cells, utilization 53.5% of the L-shaped core
+cell usage                  SLVT 7.1% of 112,244 cells; utilization 53.5% of the L-shaped core, missed
 ==========================  =================================================================
 
 The sign-off command reports utilisation_pct 39.6 over a core of 67,185 um2, the rectangle around the L; the
 project's cell check divides by the L-shaped core (49,824 um2), which is what the specification's 53% means.
 
-Open: the record check needs a row in runs/signoff.csv, which only a whole run with ``--record`` writes; it stands
-in signoff/pending. The exceptions check notes that the same-edge TX window multicycles need the project's own
+Open: the record check needs a row in runs/signoff.csv, which only a whole run with ``--record`` writes, and the
+utilization is half a point over 53%; both stand in signoff/pending. The exceptions check notes that the same-edge TX window multicycles need the project's own
 argument, which the specification gives (section Timing exceptions).
