@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 48,000 cells
-cells = 96000
+# Ceiling at twice the block's synthesized size of about 94,000 cells, which replaces the
+# planned 48,000 because the storage that the function needs already takes 24,800 flip-flops
+cells = 188000
 
 [limits]
 ir_drop_pct = 2
@@ -116,3 +117,9 @@ max = 0
 [[goal]]
 figure = "bench_dispatch_latency_slack_ps"
 min = 0
+
+# Outline of the frozen RTL at 53% utilization: the bounding box of the L whose core holds the
+# final layout's 26,660 um2 of cells, taps and macros at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 70100
