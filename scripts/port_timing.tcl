@@ -133,18 +133,25 @@ foreach lane {rxa rxb} {
 }
 close $capture
 
+# Read the load on an output port in fF
+proc port_load {port} {
+    return [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+}
+
 # TX outputs against the forwarded clock at its pin
 # Arrivals are properties of pins, so each port is read through its own pin.
 set launch [open $out_dir/tx_launch.tsv w]
-puts $launch "lane\tport\trise_early\trise_late\tfall_early\tfall_late\tclock_early\tclock_late"
+puts $launch "lane\tport\trise_early\trise_late\tfall_early\tfall_late\tclock_early\tclock_late\tload_ff\tclock_load_ff"
 foreach lane {txa txb} {
-    set clock [edge_arrivals [sta::get_port_pin [get_ports ${lane}_clk]]]
+    set clock_port [get_ports ${lane}_clk]
+    set clock [edge_arrivals [sta::get_port_pin $clock_port]]
     if {[lindex $clock 0] eq "-" || [lindex $clock 1] eq "-"} {
         error "port timing: no rising arrival of core_clk at ${lane}_clk"
     }
+    set clock_load [port_load $clock_port]
     foreach port [get_ports [list ${lane}_data[*] ${lane}_ctl[*] ${lane}_valid]] {
         set data [edge_arrivals [sta::get_port_pin $port]]
-        puts $launch "$lane\t[get_full_name $port]\t[join $data \t]\t[join [lrange $clock 0 1] \t]"
+        puts $launch "$lane\t[get_full_name $port]\t[join $data \t]\t[join [lrange $clock 0 1] \t]\t[port_load $port]\t$clock_load"
     }
 }
 close $launch
