@@ -91,8 +91,8 @@ def tx_signals(check, corner, lane, rows):
     loads[f"{lane}_clk"] = float(rows[0]["clock_load_ff"])
     wrong = [port for port, load in loads.items() if abs(load - TX_LOAD_FF) > 0.001]
     if wrong:
-        check.miss(f"{corner}: {len(wrong)} {lane} pins are not loaded with {TX_LOAD_FF:.0f} fF, such as "
-                   f"{wrong[0]} with {loads[wrong[0]]} fF")
+        check.miss(f"{corner}: {lane} has {len(wrong)} of {len(loads)} pins not loaded with {TX_LOAD_FF:.0f} fF, "
+                   f"such as {wrong[0]} with {loads[wrong[0]]} fF")
     clock = (float(rows[0]["clock_early"]), float(rows[0]["clock_late"]))
     return signals, clock, (min(loads.values()), max(loads.values()))
 
@@ -140,7 +140,8 @@ def body(check):
             check.figure(f"{lane}_earliest_ps_{corner}", earliest[0], low=-TX_WINDOW_PS, unit=" ps")
             check.figure(f"{lane}_latest_ps_{corner}", latest[0], high=TX_WINDOW_PS, unit=" ps")
             check.figure(f"{lane}_load_ff_{corner}", loads[1])
-            inside = -TX_WINDOW_PS <= earliest[0] and latest[0] <= TX_WINDOW_PS
+            inside = (-TX_WINDOW_PS <= earliest[0] and latest[0] <= TX_WINDOW_PS
+                      and all(abs(load - TX_LOAD_FF) <= 0.001 for load in loads))
             load_text = f"{loads[0]:.1f}" if loads[0] == loads[1] else f"{loads[0]:.1f} to {loads[1]:.1f}"
             tx_lines.append([lane, CORNERS[corner], f"{clock[0]:.1f} to {clock[1]:.1f}", load_text,
                              f"{earliest[0]:+.1f}", f"{latest[0]:+.1f}", "met" if inside else "missed",
