@@ -128,7 +128,7 @@ def body(check):
             inside = span <= RX_SPAN_PS and insertion <= RX_INSERTION_PS
             rx_lines.append([lane, CORNERS[corner], f"{earliest[0]:.1f}", f"{latest[0]:.1f}", f"{span:.1f}",
                              f"{at_capture[0]:.1f} to {at_capture[1]:.1f}", f"{insertion:.1f}", str(count),
-                             "met" if inside else "missed"])
+                             "met" if inside else "missed", f"{earliest[1]}, {latest[1]}"])
 
         # TX window at the pins
         launch = read_table(folder / "tx_launch.tsv")
@@ -201,7 +201,7 @@ def report_text(args, rx_lines, tx_lines, tx_table, misses):
         f"arrival of the lane clock at any of its register sinks, capture flops, FIFO and scan chain included, "
         f"and must not exceed {RX_INSERTION_PS:.0f} ps.\n\n"
         + table(["Lane", "Corner", "Earliest (ps)", "Latest (ps)", "Span (ps)", "Clock at capture (ps)",
-                 "Insertion (ps)", "Sinks", "Result"], rx_lines)
+                 "Insertion (ps)", "Sinks", "Result", "Earliest and latest pin"], rx_lines)
         + "\nTX lanes\n--------\n\n"
         f"Each of the 68 outputs of a lane must switch within {TX_WINDOW_PS:.0f} ps of the rising edge of the "
         "forwarded clock at its pin. The times are the output's switch less the forwarded clock's edge, both "

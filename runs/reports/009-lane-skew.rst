@@ -12,14 +12,14 @@ RX lanes
 
 For each of the 68 inputs of a lane, the data arrival at its capture flop less the lane clock's arrival at that flop is taken, both from the pins. The span over the lane must not exceed 50 ps. Early values take the faster of rise and fall, late values the slower. The insertion is the latest arrival of the lane clock at any of its register sinks, capture flops, FIFO and scan chain included, and must not exceed 120 ps.
 
-====  ======  =============  ===========  =========  =====================  ==============  =====  ======
-Lane  Corner  Earliest (ps)  Latest (ps)  Span (ps)  Clock at capture (ps)  Insertion (ps)  Sinks  Result
-====  ======  =============  ===========  =========  =====================  ==============  =====  ======
-rxa   SS      -29.1          12.8         41.9       92.2 to 99.2           99.2            619    met
-rxb   SS      -25.3          -2.6         22.7       90.7 to 96.5           96.5            619    met
-rxa   FF      -24.9          -9.9         15.0       55.9 to 60.9           60.9            619    met
-rxb   FF      -24.7          -16.5        8.3        56.2 to 59.9           59.9            619    met
-====  ======  =============  ===========  =========  =====================  ==============  =====  ======
+====  ======  =============  ===========  =========  =====================  ==============  =====  ======  ==========================
+Lane  Corner  Earliest (ps)  Latest (ps)  Span (ps)  Clock at capture (ps)  Insertion (ps)  Sinks  Result  Earliest and latest pin
+====  ======  =============  ===========  =========  =====================  ==============  =====  ======  ==========================
+rxa   SS      -29.1          12.8         41.9       92.2 to 99.2           99.2            619    met     rxa_data[60], rxa_data[43]
+rxb   SS      -25.3          -2.6         22.7       90.7 to 96.5           96.5            619    met     rxb_data[47], rxb_data[29]
+rxa   FF      -24.9          -9.9         15.0       55.9 to 60.9           60.9            619    met     rxa_data[60], rxa_data[43]
+rxb   FF      -24.7          -16.5        8.3        56.2 to 59.9           59.9            619    met     rxb_data[47], rxb_data[29]
+====  ======  =============  ===========  =========  =====================  ==============  =====  ======  ==========================
 
 TX lanes
 --------
