@@ -1,18 +1,478 @@
 Terrapin-LAR integration notes
 ==============================
 
-These notes list what the chip around ``terrapin_lar`` must provide and what
-it can rely on. The port and register definitions are in the Terrapin-LAR
-interface specification, and the sizes and margins behind the numbers below
-in the Terrapin-LAR specification.
+``terrapin_lar`` is handed to you as a hardened ASAP7 block: a square of
+263.52 um with its south-west quarter notched out, eight ``fakeram_256x64``
+macros inside, signals on M2 to M7 and the supply on M8 and M9. The two host
+ports reach it from the PCS macros in the notch, the engines sit beyond its
+north edge and the result ports beyond its east edge. These notes give what
+your chip must provide and what it can rely on. The ports and registers are
+defined in the Terrapin-LAR interface specification, and the sizes and margins
+behind the numbers below in the Terrapin-LAR specification.
 
-Engines and result ports
-------------------------
+Unless a figure names another run, it was measured on the layout of runs/009
+(the routed layout saved as ``build/snap/009``). Figures that rest on the
+SRAM's abstract model are marked as estimates.
+
+Outline and notch
+-----------------
+
+The die is the L with corners (131.76, 0), (263.52, 0), (263.52, 263.52),
+(0, 263.52), (0, 131.76) and (131.76, 131.76) um. The notch is the square from
+(0, 0) to (131.76, 131.76), and it is meant for the two PCS macros. Port A's
+lanes face the notch from its north side and port B's from its east side,
+both next to the inner corner, so each PCS can reach its lanes with short
+wires.
+
+A LEF macro is a rectangle, so the abstract's ``SIZE`` is the full 263.52 um
+square, and you must place the PCS macros inside the block's rectangle, in
+the notch. How the abstract leaves the notch open to your placer and router
+is described in the Terrapin-LAR hand-off views, section Abstract. Check
+that section before you place the PCS macros.
+
+The block was planned at 211 um a side. It grew with its cell count (94,114
+synthesized cells in the sign-off run full008, against about 48,000 planned),
+so your floorplan must take the outline above and not the planned one.
+
+Pins
+----
+
+The pins below were read from the DEF of the layout of runs/009. Every
+signal pin is 0.024 um wide. The lane pins are 0.3 um deep and start
+0.096 um inside the die, on the notch edges, and the other pins lie on the
+outer edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 26 8 32
+
+   * - Interface
+     - Pins
+     - Side
+     - Layer
+     - Span (um)
+   * - port A RX (``rxa_*``)
+     - 70
+     - notch, south-facing edge (y 131.76)
+     - M5
+     - x 114.24 to 130.82, ``rxa_clk`` at x 122.41
+   * - port A TX (``txa_*``)
+     - 69
+     - notch, south-facing edge (y 131.76)
+     - M5
+     - x 97.68 to 114.02, ``txa_clk`` at x 105.61
+   * - port B RX (``rxb_*``)
+     - 70
+     - notch, west-facing edge (x 131.76)
+     - M4
+     - y 114.24 to 130.82, ``rxb_clk`` at y 122.41
+   * - port B TX (``txb_*``)
+     - 69
+     - notch, west-facing edge (x 131.76)
+     - M4
+     - y 97.68 to 114.02, ``txb_clk`` at y 105.61
+   * - engine ports (``eng_*``)
+     - 1,296
+     - north (y 263.52)
+     - M5
+     - x 16.94 to 246.60
+   * - result ports (``res_*``)
+     - 1,120
+     - east (x 263.52)
+     - M4
+     - y 19.06 to 244.49
+   * - ``core_clk``
+     - 1
+     - west (x 0)
+     - M4
+     - y 197.63, 0.3 um deep
+   * - ``core_rst_n``
+     - 1
+     - west
+     - M4
+     - y 135.76
+   * - ring (``ring_*``)
+     - 20
+     - west
+     - M4
+     - y 183.74 to 191.45
+   * - ``scan_en``
+     - 1
+     - west
+     - M4
+     - y 189.61
+   * - ``scan_in``
+     - 20
+     - west
+     - M4
+     - y 257.95 to 261.53
+   * - ``scan_out``
+     - 20
+     - west
+     - M4
+     - y 133.82 to 135.67
+   * - ``VDD``
+     - 24 shapes
+     - top
+     - M9
+     - x 10.26 to 258.66
+   * - ``VSS``
+     - 24 shapes
+     - top
+     - M9
+     - x 4.86 to 253.26
+
+Each lane's 64 data bits are split around its control bits, valid and clock,
+which sit in the middle of the lane. The RX group is the one nearer the inner
+corner and also holds the lane's reset pin.
+
+Engine *e* owns the *e*-th eighth of the north edge from the west, and result
+port *p* the *p*-th eighth of the east edge from the south, each 32.94 um
+long. On the layout of runs/009 the pins of each one lie as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Index
+     - Engine pins, x (um)
+     - Result port pins, y (um)
+   * - 0
+     - 16.96 to 32.41
+     - 19.07 to 32.41
+   * - 1
+     - 44.70 to 65.34
+     - 52.00 to 65.34
+   * - 2
+     - 66.40 to 98.27
+     - 80.99 to 98.27
+   * - 3
+     - 99.32 to 128.32
+     - 99.32 to 131.20
+   * - 4
+     - 132.35 to 154.91
+     - 132.35 to 164.12
+   * - 5
+     - 165.28 to 197.05
+     - 165.28 to 188.41
+   * - 6
+     - 198.20 to 213.66
+     - 198.20 to 211.55
+   * - 7
+     - 231.13 to 246.59
+     - 231.13 to 244.48
+
+The placer chooses the pin order within each eighth, so the exact order can
+change from one layout to the next. Take it from the hand-off abstract, not
+from this table.
+
+Lanes
+-----
+
+Both lanes are single data rate. The RX lane is center-aligned and the TX
+lane edge-aligned. The windows below hold at the block's pins, at SS and at
+FF. The figures come from the report Lane skew of runs/009, which the
+project's lane check wrote with parasitics extracted from that layout.
+
+RX window
+~~~~~~~~~
+
+Your PCS and the wires to the block must present every RX data, control and
+valid bit valid from 300 ps before to 300 ps after each rising edge of the
+lane's clock, measured at the block's pins. The block was timed with a
+``BUFx4_ASAP7_75t_R`` driving each input. A weaker driver gives slower edges
+at the pins, which the figures below do not cover.
+
+Inside the block, the data-minus-clock arrival at the 68 capture flops of a
+lane must span at most 50 ps, and the lane clock's insertion must be at most
+120 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Lane
+     - Corner
+     - Span (ps)
+     - Insertion (ps)
+     - Result
+   * - ``rxa``
+     - SS
+     - 41.9
+     - 99.2
+     - met
+   * - ``rxb``
+     - SS
+     - 22.7
+     - 96.5
+     - met
+   * - ``rxa``
+     - FF
+     - 15.0
+     - 60.9
+     - met
+   * - ``rxb``
+     - FF
+     - 8.3
+     - 59.9
+     - met
+
+TX window
+~~~~~~~~~
+
+Every TX data, control and valid bit switches within 50 ps either side of the
+rising edge of its forwarded clock (``txa_clk`` or ``txb_clk``) at the block's
+pins, with 5 fF on every TX pin. Your PCS must therefore sample the TX data
+away from that edge, for example half a ``core_clk`` period after it. Any
+load above 5 fF, and any skew that your wires add between the clock and the
+data, comes out of your own margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 16 16 16
+
+   * - Lane
+     - Corner
+     - Forwarded clock at the pin (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Result
+   * - ``txa``
+     - SS
+     - 417.2 to 438.2
+     - -13.6
+     - -4.3
+     - met
+   * - ``txb``
+     - SS
+     - 422.0 to 442.6
+     - -14.2
+     - -6.5
+     - met
+   * - ``txa``
+     - FF
+     - 262.1 to 272.8
+     - -17.2
+     - -12.3
+     - met
+   * - ``txb``
+     - FF
+     - 260.3 to 270.0
+     - -17.0
+     - -12.5
+     - met
+
+The forwarded clock column is the arrival of a ``core_clk`` edge at the TX
+clock pin, counted from the ``core_clk`` pin. The report times each corner
+without the 5% OCV derate. The window with the derate and the clock
+uncertainty is part of the sign-off slack check, which passed on the layout
+of runs/009 (sign-off run 009_pdn, least setup slack +4.0 ps and least hold
+slack +3.1 ps over the whole block).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Clock
+     - Source
+     - Frequency
+     - Insertion, SS / FF (ps)
+     - Skew, SS / FF (ps)
+   * - ``core_clk``
+     - chip PLL
+     - 1.125 GHz
+     - 296.6 / 193.4
+     - 50.6 / 29.3
+   * - ``rxa_clk``
+     - PCS of port A
+     - 937.5 MHz + or - 200 ppm
+     - 99.2 / 60.9
+     - 8.2 / 5.8
+   * - ``rxb_clk``
+     - PCS of port B
+     - 937.5 MHz + or - 200 ppm
+     - 96.5 / 59.9
+     - 7.2 / 6.5
+   * - ``ring_clk``
+     - ring master
+     - 100 MHz
+     - 92.9 / 63.4
+     - 7.1 / 5.1
+   * - ``txa_clk``, ``txb_clk``
+     - the block, from ``core_clk``
+     - 1.125 GHz
+     - at the pin, see section TX window
+     -
+
+The insertion and skew figures come from the project's clock tree check on
+the layout of runs/009, with the same parasitics as the lane report and
+without OCV. The specification limits ``core_clk`` to 350 ps of insertion and 80 ps
+of skew, and each RX clock to 120 ps of insertion. The RX and ring clocks are
+asynchronous to ``core_clk`` and to each other, so you need no phase relation
+between them.
+
+The engine output delay (445 ps) and the result input delay (355 ps) are
+counted from the mean arrival of ``core_clk`` at the block's registers, not
+from the ``core_clk`` pin. Your tree must therefore clock the engines and
+the result sources so that their edge lines up with that mean arrival. The
+sign-off run full008 put it at 277.4 ps at SS, 218.3 ps at TT and 187.7 ps at
+FF on the layout of runs/008. The ring ports have 4 ns both ways against the
+mean arrival of ``ring_clk``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin (``core_rst_n``,
+``rxa_rst_n``, ``rxb_rst_n``, ``ring_rst_n``). A reset asserts
+asynchronously and needs no clock. It is released through a two-flop
+synchronizer in its own domain, so the logic behind it leaves reset on the
+second rising edge of that domain's clock after the pin rises. A transfer
+offered before that edge is not accepted, and one offered at the third edge
+is served normally. A reset is therefore released only while its clock
+runs. If a PCS stops its RX clock
+while its lane is in reset, the lane stays in reset until the clock returns.
+
+Start-up
+~~~~~~~~
+
+1. Assert all four resets, and reset the engines with ``core_rst_n``.
+2. Start the clocks and release the resets. The block needs no order
+   between them.
+3. After the core reset, both TX lanes send idle control words with
+   ``tx?_valid`` high. Each lane has its own synchronizer for its valid
+   bit, so the two lanes can start a cycle apart.
+4. Every channel then waits 512 ``core_clk`` cycles (455 ns) in QUIET and
+   raises its credit-reset flag. Your host restarts each channel as in
+   section Credit reset, and it starts with a control word after its own
+   link comes up.
+5. The ring master can configure the block once the core is out of reset.
+   Until then, every frame addressed to the node returns not done.
+
+The tags are set by the core reset (channel *g* owns tags 64\ *g* to
+64\ *g* + 63 and is enabled), so the block runs without any ring access.
+
+Resetting one domain
+~~~~~~~~~~~~~~~~~~~~
+
+You can assert any one reset alone at any time. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 24 26
+
+   * - Reset
+     - Cleared
+     - Kept
+     - At the ports
+   * - ``rxa_rst_n`` or ``rxb_rst_n``
+     - the lane's FIFO (flushed from both sides) and the port's open burst.
+       It counts one discard and puts the port into RESYNC, whether or not
+       a burst was open.
+     - committed commands, tags, credits, configuration, the TX lane and
+       the other port
+     - no output changes. RX words that arrive during the flush are
+       dropped.
+   * - ``core_rst_n``
+     - every tag, queue, engine slot, credit, counter and configuration
+       register, both lane FIFOs (no discard is counted) and a pending ring
+       handshake. Every channel enters QUIET.
+     - the ring node's own state and the RX capture flops
+     - ``eng_valid``, ``res_ready``, ``txa_valid`` and ``txb_valid`` drop
+       at once. Ring frames to the node return not done.
+   * - ``ring_rst_n``
+     - the ring node and the frame in flight
+     - the configuration registers and all traffic
+     - ``ring_out_valid`` drops at once, and the frame in flight is lost
+       whole, including the part that arrives after the reset ends
+
+After an RX reset your host must start with a control word, and it resends
+every unanswered command of the port once the port's channels have restarted.
+After a ring reset the ring master retries every frame that did not come
+back done. A write launched just before a ring reset may or may not be
+applied, but never twice. A core reset cancels a launched write that has not
+yet reached the core, and returns that register to its default in any case.
 
 The engines must be reset by ``core_rst_n`` together with the block and must
 drop every command they hold while it is asserted. Tags are reissued from
 the start of each ring after a core reset, so a result from before the reset
 would otherwise be returned to the host as the answer to a new command.
+
+Host link
+---------
+
+The host side of each port, behind its PCS, must keep the rules below. The
+block checks none of them beyond what the interface specification says.
+
+Credits and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The host sends a command on a channel only while the channel's
+  ``credit_limit`` minus its own ``sent_total`` is positive. It reports
+  ``sent_total`` and ``grant_total`` for its channels in rotation, one
+  channel per RX control word.
+* It grants responses against the ``resp_sent_total`` that the block
+  reports, not against the responses it received, at least 39 responses
+  ahead at full rate and never more than 127. A window of 64 is
+  recommended.
+* It takes a ``resp_sent_total`` that is ahead of its own count of received
+  responses as the number sent, and counts the responses in between as lost.
+  It ignores a total that is behind its own count.
+* It opens no new burst while ``xoff`` is set, and holds back its next burst
+  within 16 core cycles (14.2 ns) of a control word with ``xoff`` set at its
+  pins. It may finish the burst in progress.
+* It discards a TX burst whose closing control word fails its CRC, or whose
+  opening one did, and it uses ``burst_resp_base`` to find the responses it
+  lost. It resends the commands of lost responses.
+
+At full rate with 64 tags a channel, the engine latency (including the wait
+for older results of the same channel) and the host's credit turnaround must
+together stay below 960 core cycles (853 ns), or the host will stall for
+credit.
+
+Credit reset
+~~~~~~~~~~~~
+
+A channel restarts after a core reset, after it is enabled, and at the end
+of RESYNC on its port. Both sides then restart the channel's running totals
+at the same point, as follows.
+
+1. The block holds the channel QUIET for 512 core cycles with its
+   credit-reset flag clear. It drops the channel's commands and ignores its
+   grants and echoes.
+2. The block then sets the flag in the channel's bit of ``credit_reset`` in
+   its TX control words. While the flag is set it reports a
+   ``credit_limit`` of 0 for the channel.
+3. Your host restarts its counts for the channel at zero on the first good
+   TX control word with the flag set after one with it clear. From then on
+   it ignores the channel's ``credit_limit``, ``resp_sent_total`` and
+   ``burst_resp_base`` until it sees the flag clear again, because they can
+   still carry the count from before the restart.
+4. The host echoes the last flag it saw in the channel's ``reset_echo`` bit
+   of every RX control word.
+5. The first good RX control word with the echo set moves the channel to
+   READY, and the block restarts its own totals. It does not take the
+   totals that this word reports for the same channel.
+6. The first TX control word with the flag clear carries the restarted
+   ``resp_sent_total``. Its ``credit_limit`` may still be 0, and the next
+   report of the channel raises it.
+7. After the restart the host resends every command of the channel that was
+   not answered.
+
+QUIET must outlast every echo of an earlier flag that is still on its way.
+From a TX control word at the block's pins to the first RX control word at
+the block's RX pins that reflects it, at most 448 core cycles (398 ns) may
+therefore pass, including the PCS and SerDes on both sides.
+
+Commands that the host sends on a channel that is not READY are dropped and
+counted in ``DROPS_A`` or ``DROPS_B``. They are never answered, and the host
+resends them after the channel's next restart.
+
+Engines and result ports
+------------------------
 
 Every command that an engine takes must produce exactly one result, on any
 result port, with its tag unchanged. A missing result stops its channel's
@@ -20,105 +480,91 @@ retire, and also stops the port from leaving RESYNC. A second result for one
 command is dropped and counted in ``STALE_RESULTS``.
 
 An engine may hold ``eng_ready`` low for any time, and a result port may see
-``res_ready`` low for a few cycles when the write queues are busy. The
-engine's clock must be aligned with the mean arrival of ``core_clk`` at the
-block's registers, because the port budgets (445 ps output delay, 355 ps
-input delay) count from there.
+``res_ready`` low for a few cycles when the write queues are busy.
 
-At full rate with 64 tags a channel, the engine latency (including the wait
-for older results of the same channel) and the host's credit turnaround must
-together stay below 960 core cycles (853 ns), or the host will stall for
-credit.
+Power
+-----
 
-Host obligations
-----------------
+Supply pins
+~~~~~~~~~~~
 
-The host side of each port, behind its PCS, must keep the following rules.
-The block checks none of them beyond what the interface specification says.
+``VDD`` and ``VSS`` are each 24 vertical M9 straps, 1.6 um wide at a pitch of
+10.8 um, with the two nets interleaved 5.4 um apart. The 12 straps of each
+net over the east half run from y 2.15 to 261.37 um, and the 12 over the
+north-west arm from y 132.76 to 261.37 um. M8 carries the block's horizontal
+straps and is an obstruction in the abstract. You must connect every M9
+strap of both nets, because the IR drop below was computed with all 24 of
+each net fed.
 
-* It sends a command on a channel only while the channel's
-  ``credit_limit`` minus its own ``sent_total`` is positive, and reports
-  ``sent_total`` and ``grant_total`` for its channels in rotation, one
-  channel per RX control word.
-* It grants responses against the ``resp_sent_total`` that the block
-  reports, not against the responses it received, at least 39 responses
-  ahead at full rate and never more than 127. A window of 64 is
-  recommended.
-* It opens no new burst while ``xoff`` is set, and holds back its next burst
-  within 16 core cycles (14.2 ns) of a control word with ``xoff`` set at its
-  pins. It may finish the burst in progress.
-* It restarts its counts for a channel on the first good TX control word
-  with the channel's credit-reset flag set after one with it clear, and
-  echoes the last flag it saw in every RX control word. It ignores the
-  channel's ``credit_limit`` and ``resp_sent_total`` from that word until it
-  sees the flag clear, because the block restarts its own totals only when
-  the echo arrives.
-* It takes a ``resp_sent_total`` that is ahead of its own count of received
-  responses as the number sent, and counts the responses in between as lost.
-  It ignores a total that is behind its own count.
-* From a TX control word at the block's pins to the first RX control word at
-  the block's RX pins that reflects it, at most 448 core cycles (398 ns) may
-  pass, including the PCS and SerDes on both sides.
-* It discards a TX burst whose closing control word fails its CRC, or whose
-  opening one did, and it uses ``burst_resp_base`` to find the responses it
-  lost. It resends the commands of lost responses.
-* After a channel's restart it resends every command that was not answered.
-  This covers RESYNC after any discard on its port, every RX reset, and a
-  channel that was disabled, whose outstanding commands are never answered.
-* After its own link comes up, or after an RX reset, it starts with a control
-  word.
+IR drop
+~~~~~~~
 
-Clocks and resets
------------------
+The specification allows the block 2% of static IR drop on each rail, with
+3 mW in each SRAM macro, counted from its M9 pins inward. The drop in your
+grid up to those pins adds to it, so your grid may take the chip's total
+limit less the block's share.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 16 16 16 52
 
-   * - Clock
-     - Source
-     - Notes
-   * - ``core_clk``
-     - chip PLL
-     - 1.125 GHz, enters at the west edge
-   * - ``rxa_clk``, ``rxb_clk``
-     - PCS of each port
-     - 937.5 MHz + or - 200 ppm, asynchronous to everything, center-aligned
-       with its data (300 ps either side of the edge at the pins)
-   * - ``txa_clk``, ``txb_clk``
-     - block
-     - copies of ``core_clk`` forwarded beside the TX data, edge-aligned
-       within 50 ps at the pins into 5 fF
-   * - ``ring_clk``
-     - ring master
-     - 100 MHz, asynchronous
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - ``VDD``
+     - 0.90% (6.27 mV)
+     - 2%
+     - supply pin of bank 0's low macro, (169.9, 23.3) um
+   * - ``VSS``
+     - 0.92% (6.47 mV)
+     - 2%
+     - supply pin of bank 3's low macro, (217.7, 69.3) um
 
-Each reset is active low, asserted asynchronously and released
-synchronously inside the block, on the second rising edge of its clock after
-the pin rises. Any reset can be asserted alone at any time, and no port
-accepts a transfer while the logic behind it is in reset. The chip needs no
-reset order, apart from resetting the engines with ``core_rst_n``. A ring
-frame that starts before the ring reset has ended is lost whole, so the ring
-master must retry a frame that does not come back done.
+These are sign-off's figures on the layout of runs/009 (sign-off run
+009_pdn), at TT with the activity of the testbench's full-rate workload and
+3 mW in each macro. They rest on the SRAM's abstract power, so they are
+estimates. The block is signed off against 2%, so a later layout can take
+more than runs/009 did. Budget the measured share only once the signed-off
+layout confirms it, and the full 2% until then.
 
-Pins
-----
+Power at TT
+~~~~~~~~~~~
 
-Port A's RX and TX lanes sit on the notch's south-facing edge and port B's
-on its west-facing edge, both in the last 35 um before the inner corner, next
-to the PCS macros in the notch. The engine ports are on the north edge on M5,
-engine 0 at the west end, and the result ports on the east edge on M4, result
-port 0 at the south end. ``core_clk``, ``core_rst_n``, the ring and the scan
-ports are on the west edge. Signals use M1 to M7. M8 and M9 carry power.
+Sign-off computes the power at TT with the activity of the testbench's
+full-rate workload (both ports at full RX rate, counted from 1,824 to
+6,269 ns of the run).
 
-Power grid
-----------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
 
-The block's grid joins the M1 and M2 rails through via stacks to an M8 and
-M9 mesh, whose M9 stripes are the supply pins. The specification's static
-IR-drop limit of 2% on each rail, with 3 mW in each macro, counts from those
-pins inward. The chip's own grid drop up to the block's pins adds to it, so
-the chip must budget its share at its total limit minus the block's 2%.
+   * - Part
+     - Power (mW)
+     - Note
+   * - total
+     - 84.0
+     - estimate
+   * - macros
+     - 49.4
+     - from the SRAM's abstract power
+   * - sequential cells
+     - 17.2
+     -
+   * - clock network
+     - 8.4
+     -
+   * - combinational cells
+     - 9.0
+     -
+   * - leakage
+     - 1.3
+     - included in the parts above
+
+These are the figures of the sign-off run full008 on the layout of runs/008.
+The total is an estimate, because the macros' share rests on their abstract
+model, and glitch power is left out. The partial sign-off run 009_pdn read
+84.4 mW on the layout of runs/009.
 
 Scan
 ----
@@ -132,17 +578,26 @@ chain.
 
 In shift mode every clock pin runs at 10 ns and clocks only its own
 domain's chains, ``scan_en`` is 1 and every reset is held inactive. Each
-domain therefore needs its own clock pin driven from the tester. The
-functional mode is timed at 1.125 GHz with the port budgets above.
+domain therefore needs its own clock pin driven from the tester.
 
 Views
 -----
 
 The hand-off views are the GDS, the netlist, the LEF and Liberty abstracts,
-the extracted parasitics and the SDC for both modes. Figures that rest on the
-abstract SRAM model are estimates.
+the extracted parasitics and the SDC for both modes. How they are built and
+checked is described in the Terrapin-LAR hand-off views. The SDC files source
+the sign-off command's helper, which sets the port delays against the mean
+clock arrival of the routed layout, so you must read them with the block's
+routed netlist and parasitics.
 
-The block is about twice its planned size (93,900 cells at commit 95bbefd
-against about 48,000). The outline side at the RTL freeze is 263.52 um
-instead of the planned 211 um (runs/008), so the chip floorplan must not
-assume the planned outline.
+What is not yet known
+---------------------
+
+* The layout of runs/009 is not signed off. Only the sign-off grid, power,
+  IR, slack, electrical and routing checks were run on it, and the per-lane
+  skew report and clock tree check were run by the project's own scripts.
+  Every figure here will be replaced by those of the signed-off layout.
+* The abstract has not been placed and routed in a chip, with or without
+  the PCS macros in the notch.
+* The TX window has been measured into the 5 fF of the specification only,
+  and the RX window with a ``BUFx4_ASAP7_75t_R`` driving each input.
