@@ -50,12 +50,15 @@ equivalence:
 	@echo "equivalence: PASS, $(EQUIVALENCE_NETLIST) equals the RTL"
 
 # Check that a netlist with one gate changed fails where the netlist itself passes
-# Exit 2 counts as a failure found here, because with free registers eqcheck seldom builds a trace
-# on a design of this size. A budget of 300 s is enough for that answer.
+# The changed gate drives an output from a flop that a reset input clears, because eqcheck decides
+# such a change in the first frame. A change behind unmatched registers mostly ends as exit 2,
+# which is no answer and does not count here. The difference takes about 120 s.
+EQUIVALENCE_BREAK ?= python3 scripts/break_netlist.py
+
 equivalence-test: EQUIVALENCE_WALL = 300
 equivalence-test: equivalence
-	@python3 scripts/break_netlist.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/broken_netlist.v
+	@$(EQUIVALENCE_BREAK) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/broken_netlist.v
 	$(call run_equivalence,broken,$(EQUIVALENCE_DIR)/broken_netlist.v)
 	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/broken --expect-difference \
-		|| { echo "equivalence-test: FAIL, the broken netlist was not found unequal"; exit 1; }
-	@echo "equivalence-test: PASS, the netlist passes and its broken copy fails"
+		|| { echo "equivalence-test: FAIL, the checker gave no trace of a difference for the changed netlist"; exit 1; }
+	@echo "equivalence-test: PASS, the netlist passes and its changed copy differs with a trace"

@@ -13,7 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize an equivalence run and judge its exit.")
     parser.add_argument("folder")
     parser.add_argument("--expect-difference", action="store_true",
-                        help="pass only on a difference or on no answer")
+                        help="pass only on a difference with a trace (exit 1)")
     args = parser.parse_args()
     folder = args.folder
     with open(os.path.join(folder, "exit_code")) as handle:
@@ -48,7 +48,11 @@ def main():
     if report.get("why"):
         print(f"equivalence: {report['why']}")
     for difference in report.get("comparison", {}).get("differences", [])[:LISTED]:
-        print(f"  differs: {difference}")
+        controls = {name: value for name, value in difference.get("witness", {}).items()
+                    if "[" not in name and not name.startswith("$")}
+        print(f"  differs: {difference.get('golden')} (netlist {difference.get('candidate')}) "
+              f"in frame {difference.get('frames')}, with "
+              + ", ".join(f"{name}={value}" for name, value in sorted(controls.items())))
     diagnosis = report.get("diagnosis", {})
     failing = diagnosis.get("failing", [])
     if failing:
@@ -61,10 +65,10 @@ def main():
             if "diagnosis: suspect" in line:
                 print("  " + line.split("diagnosis: ", 1)[1].rstrip())
 
-    # Count exit 2 as a found difference, because with free registers on a design of this size a
-    # difference seldom yields a trace. The listed points need not lie near it.
-    found = code in ("1", "2")
-    sys.exit(0 if args.expect_difference and found else 1)
+    # Only exit 1 shows a difference. Exit 2 is no answer, which proves nothing either way.
+    if args.expect_difference and code == "2":
+        print("equivalence: no answer, which does not show that the change was found")
+    sys.exit(0 if args.expect_difference and code == "1" else 1)
 
 
 if __name__ == "__main__":
