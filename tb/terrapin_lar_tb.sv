@@ -208,6 +208,67 @@ module terrapin_lar_tb;
     end
   endfunction
 
+  // Reference model's CRC vectors
+  localparam int MAX_VECTORS = 1024;
+  string crc_vector_file = "tests/cases/crc_vectors.hex";
+  logic [91:0] crc_vectors [MAX_VECTORS];
+
+  task automatic crc_vector_check();
+    logic [23:0] crc;
+    logic [2:0] ctl;
+    logic [63:0] data;
+    int handle;
+    int count;
+    int misses;
+
+    // Read the file, which must exist and hold at least one vector
+    void'($value$plusargs("crc_vectors=%s", crc_vector_file));
+    handle = $fopen(crc_vector_file, "r");
+    if (handle == 0) begin
+      fail($sformatf("CRC vector file %s cannot be read", crc_vector_file));
+      return;
+    end
+    $fclose(handle);
+
+    // Preset every entry to all ones, which no line can hold (its top bit is 0), to find the end
+    foreach (crc_vectors[i]) begin
+      crc_vectors[i] = '1;
+    end
+    $readmemh(crc_vector_file, crc_vectors);
+
+    // Step the register through the stream. After a control word it must equal the word's own CRC
+    // field, and it restarts.
+    crc = CRC_INIT;
+    count = 0;
+    misses = 0;
+    for (int i = 0; i < MAX_VECTORS && crc_vectors[i][91] === 1'b0; i++) begin
+      ctl = crc_vectors[i][90:88];
+      data = crc_vectors[i][87:24];
+      if (ctl == CTL_CONTROL) begin
+        crc = crc_word(crc, ctl, {data[63:24], 24'd0});
+        if (crc != data[23:0]) begin
+          misses++;
+          fail($sformatf("CRC vector %0d: control word %h carries %h, the CRC gives %h", i, data, data[23:0], crc));
+        end
+      end else begin
+        crc = crc_word(crc, ctl, data);
+      end
+      if (crc != crc_vectors[i][23:0]) begin
+        misses++;
+        fail($sformatf("CRC vector %0d: register %h after word %b %h, the vector says %h", i, crc, ctl, data,
+                       crc_vectors[i][23:0]));
+      end
+      if (ctl == CTL_CONTROL) begin
+        crc = CRC_INIT;
+      end
+      count++;
+    end
+    if (count == 0) begin
+      fail($sformatf("no CRC vector in %s", crc_vector_file));
+    end
+    $display("%0d CRC vectors from %s checked, %0d disagree", count, crc_vector_file, misses);
+  endtask
+
   // Commands
   typedef struct packed {
     logic [127:0] key;
@@ -221,7 +282,6 @@ module terrapin_lar_tb;
   bit doomed [MAX_COMMANDS];
   bit sent_once [MAX_COMMANDS];
   bit measured [MAX_COMMANDS];
-  bit burst_end [MAX_COMMANDS];
   int executions [MAX_COMMANDS];
   logic [9:0] command_tag [MAX_COMMANDS];
   int release_cycle [MAX_COMMANDS];
@@ -306,6 +366,14 @@ module terrapin_lar_tb;
   real xoff_fall_pins [2] = '{default: 0.0};
   real key_capture [2] = '{default: 0.0};
   int xoff_words [2] = '{default: 0};
+  int expected_discards [2] = '{default: 0};
+  int expected_drops [2] = '{default: 0};
+  bit drops_known [2] = '{default: 1'b1};
+  bit drop_window [CHANNELS] = '{default: 0};
+  int burst_count [2] = '{default: 0};
+  int command_burst [MAX_COMMANDS];
+  bit collect_unanswered [2] = '{default: 0};
+  int unanswered [2][$];
   int report_rotation [2] = '{default: 0};
   int channel_rotation [2] = '{default: 0};
   int illegal_rotation = 0;
@@ -476,6 +544,25 @@ module terrapin_lar_tb;
     return xoff_seen[p] && ($realtime - xoff_since[p]) >= xoff_reaction[p] * core_period;
   endfunction
 
+  // Count a discard and start RESYNC. Every command of the port that reaches the tag allocator
+  // from here until its channel's credit reset is dropped and counted.
+  function automatic void open_drop_window(int p);
+    expected_discards[p]++;
+    for (int c = 0; c < 8; c++) begin
+      drop_window[8 * p + c] = 1'b1;
+    end
+  endfunction
+
+  // Tell whether a command of a faulty burst is complete and in a burst not yet doomed by the parser
+  function automatic bit reaches_allocator(int fault, int index, bit last);
+    case (fault)
+      FAULT_CRC_OPEN, FAULT_KEY_FIRST: return 1'b0;
+      FAULT_SHORT_KEY, FAULT_ILLEGAL_CTL: return !last;
+      FAULT_TOO_MANY: return index < 8;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   // Build the next burst, or an idle word, once the lane has sent everything queued
   function automatic void compose(int p);
     int chosen;
@@ -500,11 +587,13 @@ module terrapin_lar_tb;
       push_control(p, 1'b0, 0, 1'b0);
       push_word(p, CTL_HEADER, {commands[id].engine, 1'b0, commands[id].profile, 38'd0}, id);
       push_control(p, 1'b0, 0, 1'b0);
+      open_drop_window(p);
       $display("[%0.3f ns] port %0d: header of command %0d sent outside a burst", $realtime, p, id);
       return;
     end
 
-    // Send two commands without an opening control word, closed by a word whose CRC covers just them
+    // Send two commands without an opening control word, closed by a word whose CRC covers just them.
+    // This follows a lane flush, so the parser ignores the words and nothing is counted.
     if (faults[p].size() > 0 && faults[p][0] == FAULT_TAIL) begin
       void'(faults[p].pop_front());
       rx_crc[p] = CRC_INIT;
@@ -554,6 +643,7 @@ module terrapin_lar_tb;
     end
 
     channel_rotation[p] = (chosen + 1) % 8;
+    burst_count[p]++;
     g = 8 * p + chosen;
     count = random_bursts[p] ? random_range(1, burst_max[p]) : burst_max[p];
     if (count > credit) begin
@@ -596,6 +686,10 @@ module terrapin_lar_tb;
       bit last;
       last = i == ids.size() - 1;
       push_command(p, ids[i], fault == FAULT_SHORT_KEY && last, fault == FAULT_ILLEGAL_CTL && last);
+      command_burst[ids[i]] = burst_count[p];
+      if (drop_window[g] && reaches_allocator(fault, i, last)) begin
+        expected_drops[p]++;
+      end
       sent_total[g]++;
       pending[g].push_back(ids[i]);
       if (fault != FAULT_NONE) begin
@@ -606,6 +700,7 @@ module terrapin_lar_tb;
     // Faulty bursts close at once
     if (fault != FAULT_NONE) begin
       push_control(p, 1'b0, 0, fault == FAULT_CRC_CLOSE);
+      open_drop_window(p);
       $display("[%0.3f ns] port %0d channel %0d: burst of %0d commands sent with fault %0d", $realtime, p, chosen,
                ids.size(), fault);
     end
@@ -677,6 +772,11 @@ module terrapin_lar_tb;
     if (pending[g].size() > 0) begin
       $display("[%0.3f ns] channel %0d: credit reset, %0d commands to resend", $realtime, g, pending[g].size());
     end
+    if (collect_unanswered[g / 8]) begin
+      for (int i = 0; i < pending[g].size(); i++) begin
+        unanswered[g / 8].push_back(pending[g][i]);
+      end
+    end
     pending[g].delete();
     resend[g] = queue;
     sent_total[g] = 8'd0;
@@ -686,6 +786,7 @@ module terrapin_lar_tb;
     grant_sent[g] = 8'd0;
     host_ready[g] = 1'b0;
     host_echo[g] = 1'b1;
+    drop_window[g] = 1'b0;
   endfunction
 
   function automatic void lose_responses(int g, int count);
@@ -1030,9 +1131,9 @@ module terrapin_lar_tb;
             end
 
             // Count the stages of the latency table: FIFO write one RX cycle after the capture, then the
-            // first synchronizer edge and four more core edges. A burst's last command may take one more.
+            // first synchronizer edge and four more core edges, also for a burst's last command
             stages = (latency - rx_period[commands[id].channel / 8]) / core_period;
-            if (stages < 4.001 || stages > (burst_end[id] ? 6.0 : 5.0) + 0.001) begin
+            if (stages < 4.001 || stages > 5.001) begin
               fail($sformatf("command %0d reached engine %0d %0.2f core cycles after the FIFO write of its closing word",
                              id, e, stages));
             end
@@ -1274,6 +1375,9 @@ module terrapin_lar_tb;
       tag_owner[t] = -1;
     end
     config_defaults();
+    expected_discards = '{default: 0};
+    expected_drops = '{default: 0};
+    drops_known = '{default: 1'b0};
     for (int g = 0; g < CHANNELS; g++) begin
       for (int i = 0; i < pending[g].size(); i++) begin
         executions[pending[g][i]] = 0;
@@ -1287,6 +1391,8 @@ module terrapin_lar_tb;
   task automatic rx_reset(int p, int cycles, int fault_after);
     #(random_range(1, 9) * 0.1 * rx_period[p]);
     $display("[%0.3f ns] RX reset of port %0d for %0d cycles", $realtime, p, cycles);
+    open_drop_window(p);
+    drops_known[p] = 1'b0;
     if (p == 0) begin
       rxa_rst_n = 1'b0;
       repeat (cycles) @(negedge rxa_clk);
@@ -1433,6 +1539,18 @@ module terrapin_lar_tb;
     if (int'(value) < at_least) begin
       fail($sformatf("%s is %0d, expected at least %0d", name, value, at_least));
     end
+  endtask
+
+  // Check every counter against the host's own count. Drops after a lane flush are left out, because
+  // the words that a flush loses depend on when its handshake ends.
+  task automatic check_expected_counters();
+    for (int p = 0; p < 2; p++) begin
+      while (faults[p].size() > 0) begin
+        @(posedge core_clk);
+      end
+    end
+    check_counters(expected_discards[0], expected_discards[1], drops_known[0] ? expected_drops[0] : -1,
+                   drops_known[1] ? expected_drops[1] : -1);
   endtask
 
   task automatic check_counters(int discards_a, int discards_b, int drops_a, int drops_b);
@@ -1589,7 +1707,6 @@ module terrapin_lar_tb;
       measured[first + i] = !seen[plan[i]];
       seen[plan[i]] = 1'b1;
     end
-    burst_end[first + 7] = 1'b1;
     key_mode[p] = random_range(0, 2);
     budget[p] = 8;
     traffic_on[p] = 1'b1;
@@ -1662,28 +1779,21 @@ module terrapin_lar_tb;
   endtask
 
   task automatic test_errors();
-    int injected;
     watchdog_us = 60.0;
     start_up();
     traffic(0, 1'b0, 8, 2, 5);
     traffic(1, 1'b0, 8, 2, 5);
     wait_cycles(800);
 
-    // Each fault alone on port A, with port B busy
-    injected = 0;
-    for (int fault = FAULT_CRC_CLOSE; fault <= FAULT_OUTSIDE; fault++) begin
+    // Each fault alone on port A, with port B busy, then illegal control bits twice more, with every
+    // counter checked after each
+    for (int step = 0; step < 9; step++) begin
+      int fault;
+      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
       $display("[%0.3f ns] port A: fault %0d", $realtime, fault);
       fault_and_recover(0, fault);
-      injected++;
+      check_expected_counters();
     end
-    $display("[%0.3f ns] port A: illegal control bits again", $realtime);
-    fault_and_recover(0, FAULT_ILLEGAL_CTL);
-    fault_and_recover(0, FAULT_ILLEGAL_CTL);
-    injected += 2;
-    check_counter(REG_DISCARDS_A, "DISCARDS_A", injected, 0);
-    check_counter(REG_DISCARDS_A + 8'd1, "DISCARDS_B", 0, 0);
-    check_counter(REG_DROPS_A, "DROPS_A", 0, 0);
-    check_counter(REG_DROPS_A + 8'd1, "DROPS_B", 0, 0);
 
     // Faults while traffic goes on, then eight bad bursts in a row and full rate
     $display("[%0.3f ns] faults under traffic on both ports", $realtime);
@@ -1698,6 +1808,7 @@ module terrapin_lar_tb;
     end
     wait_cycles(1500);
     wait_ready(16'hFFFF, 4000);
+    check_expected_counters();
     traffic(0, 1'b1, 8, 0, 0);
     traffic(1, 1'b1, 8, 0, 0);
     $display("[%0.3f ns] full rate after the faults", $realtime);
@@ -1717,6 +1828,7 @@ module terrapin_lar_tb;
     fault_and_recover(0, FAULT_CRC_CLOSE);
     wait_cycles(1500);
     drain(4000);
+    check_expected_counters();
   endtask
 
   function automatic bit totals_between(int p, int low, int high);
@@ -1777,12 +1889,18 @@ module terrapin_lar_tb;
       if (take < 5 && !xoff_seen[p]) begin
         fail($sformatf("port %0d: XOFF cleared with %0d commands queued", p, 8 - take));
       end
+      // Bound the clear from the specification. The take at edge t moves the port's slot into the
+      // output register, and at t + 1 the queue moves its oldest entry toward the freed slot, which
+      // leaves three, below XOFF_OFF = 4. From that edge the framer has the 8 cycles that it has for
+      // a raise (xoff register, at most one two-word response, then the control word at the pins),
+      // so the clear leaves by t + 9. The host's reaction, the RX path and the queue depth of 32 only
+      // bound when the host resumes, up to 24 cycles later.
       if (take == 5) begin
         cleared = (xoff_fall_pins[p] - take_time[0]) / core_period;
         $display("[%0.3f ns] port %0d: XOFF cleared at the pins %0.2f core cycles after the fifth take", $realtime, p,
                  cleared);
-        if (xoff_seen[p] || cleared <= 0.0 || cleared > 10.0) begin
-          fail($sformatf("port %0d: XOFF cleared %0.2f cycles after the queue fell to three, expected within 10", p,
+        if (xoff_seen[p] || cleared <= 0.0 || cleared > 9.001) begin
+          fail($sformatf("port %0d: XOFF cleared %0.2f cycles after the take that left three queued, expected 1 + 8", p,
                          cleared));
         end
       end
@@ -1790,6 +1908,32 @@ module terrapin_lar_tb;
     engine_hold[0] = 1'b0;
     drain(2000);
   endtask
+
+  // Find the discarded burst as the oldest one left unanswered at the credit resets. Every command
+  // of a later burst that was sent before its channel's credit reset was dropped.
+  function automatic void count_late_drops(int p);
+    int discarded;
+    int drops;
+    discarded = NEVER;
+    for (int i = 0; i < unanswered[p].size(); i++) begin
+      if (command_burst[unanswered[p][i]] < discarded) begin
+        discarded = command_burst[unanswered[p][i]];
+      end
+    end
+    drops = 0;
+    for (int i = 0; i < unanswered[p].size(); i++) begin
+      if (command_burst[unanswered[p][i]] > discarded) begin
+        drops++;
+      end
+    end
+    $display("[%0.3f ns] port %0d: burst %0d found the queue full, %0d later commands dropped", $realtime, p,
+             discarded, drops);
+    if (unanswered[p].size() == 0) begin
+      fail($sformatf("port %0d: no command was left unanswered, so no burst found the queue full", p));
+    end
+    expected_drops[p] += drops;
+    unanswered[p].delete();
+  endfunction
 
   task automatic test_stall();
     int epoch;
@@ -1834,8 +1978,11 @@ module terrapin_lar_tb;
     end
     check_counters(0, 0, 0, 0);
 
-    // XOFF lost on the link while every engine stalls
+    // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
+    // and is discarded, and RESYNC drops every later command until its channel's credit reset.
     $display("[%0.3f ns] every engine stalls and port A loses its XOFF words", $realtime);
+    expected_discards[0]++;
+    collect_unanswered[0] = 1'b1;
     epoch = epochs[0];
     tx_corrupt_xoff[0] = 1'b1;
     engine_hold = '{default: 1'b1};
@@ -1844,10 +1991,11 @@ module terrapin_lar_tb;
     engine_hold = '{default: 1'b0};
     wait_epoch(0, epoch, 6000);
     wait_ready(16'hFFFF, 4000);
+    collect_unanswered[0] = 1'b0;
+    count_late_drops(0);
     wait_cycles(1000);
     drain(8000);
-    check_counter(REG_DISCARDS_A, "DISCARDS_A", -1, 1);
-    check_counter(REG_DISCARDS_A + 8'd1, "DISCARDS_B", 0, 0);
+    check_expected_counters();
   endtask
 
   // Drive one word straight onto a lane
@@ -1933,6 +2081,8 @@ module terrapin_lar_tb;
     end else begin
       rxb_rst_n = 1'b0;
     end
+    open_drop_window(p);
+    drops_known[p] = 1'b0;
     repeat (10) lane_edge(p);
 
     // Release the pin half a cycle before the first edge
@@ -2006,7 +2156,7 @@ module terrapin_lar_tb;
     for (int p = 0; p < 2; p++) begin
       rx_reset_edges(p);
     end
-    check_counter(REG_STALE_RESULTS, "STALE_RESULTS", 0, 0);
+    check_expected_counters();
   endtask
 
   task automatic test_core_reset();
@@ -2078,6 +2228,7 @@ module terrapin_lar_tb;
     channel_on[15] = 1'b1;
     wait_cycles(1500);
     drain(6000);
+    check_expected_counters();
     check_counter(REG_STALE_RESULTS, "STALE_RESULTS", stale_accepted, 1);
   endtask
 
@@ -2477,14 +2628,15 @@ module terrapin_lar_tb;
       doomed[i] = 0;
       sent_once[i] = 0;
       measured[i] = 0;
-      burst_end[i] = 0;
       executions[i] = 0;
       command_tag[i] = '0;
+      command_burst[i] = 0;
       release_cycle[i] = 0;
       send_order[i] = 0;
       close_time[i] = 0.0;
     end
     crc_self_check();
+    crc_vector_check();
     config_defaults();
     for (int g = 0; g < CHANNELS; g++) begin
       sent_total[g] = 8'd0;
