@@ -432,41 +432,53 @@ burst's closing control word at the pins to the ``core_clk`` edge that
 presents a command of that burst at its engine port. It holds for every
 command whose engine slot is free.
 
+The count starts on the capture edge itself, so the capture flop adds no
+cycle. The first synchronizer stage samples the Gray write pointer on the
+first core edge after it changes, which is the clock phase row below, and
+only the second stage adds a core cycle of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Stage
      - Cycles
-   * - capture flop, then FIFO write and Gray write pointer
-     - 2 RX
+   * - capture flop, on the edge that starts the count
+     - 0
+   * - FIFO write and Gray write pointer
+     - 1 RX
    * - clock phase and the wire to the first synchronizer stage
      - up to 1 core
-   * - two synchronizer stages
-     - 2 core
+   * - second synchronizer stage
+     - 1 core
    * - FIFO read register
      - 1 core
-   * - parser: decode, CRC compare, commit
+   * - parser: decode, CRC compare, close
      - 1 core
    * - committed bits set in the engine slots, ``eng_valid`` register
      - 1 core
    * - total
-     - 2 RX + 6 core (7,466 ps)
+     - 1 RX + 5 core (5,511 ps)
 
-Three core cycles (2,667 ps) are spare. They cover a synchronizer sample
-that resolves one cycle late, which the crossing adds at worst (Sending data
-from slow clock domain to fast, accepted answer). The parser passes the last
-command of a burst at least one cycle before the burst's close, so every
-command whose slot is free already sits in its slot when the commit arrives.
+One RX cycle and four core cycles (4,622 ps) are spare. They cover a
+synchronizer sample that resolves one cycle late, which the crossing adds at
+worst (Sending data from slow clock domain to fast, accepted answer). The
+parser passes the last command of a burst at least one cycle before the
+burst's close, so every command whose slot is free already sits in its slot
+when the commit arrives, and the last command takes no longer than the
+others.
 
 A command that has to wait in the queue for its slot is outside the budget.
 Because the move from the queue to the slot is registered, it reaches the
 slot a cycle later than it would have in the planned queue. The testbench
 measures every command of bursts to distinct engines after idle, and of
 bursts with repeated engines (0, 0, 1 to 6), in which every command but the
-second one to engine 0 must meet the limit. test=latency at commit 171c724
-measured a least slack of 4,661 ps (``dispatch_latency_slack_ps``), in both
-the two-state and the four-state simulator.
+second one to engine 0 must meet the limit. test=latency also holds each of
+these commands to the table: it must reach its engine port more than 4 and
+at most 5 core cycles after the FIFO write of its burst's closing word.
+test=latency (seed 2) at commit 2f2e784 measured a least slack of 4,661 ps
+(``dispatch_latency_slack_ps``), which is 1 RX and 4.96 core cycles of
+latency, in both the two-state and the four-state simulator.
 
 Errors and recovery
 -------------------
