@@ -3,7 +3,7 @@
 BUILD ?= ../build/model
 CHECK := sh ./check.sh $(BUILD)
 
-DEEP_RUN := CHANNELS=1 RING=2 MODULUS=6
+DEEP_RUN := CHANNELS=1 RING=2 MODULUS=6 CORRUPT_SOP=1
 
 .PHONY: model link link-deep retire retire-deep faults selftest
 

@@ -15,6 +15,7 @@ const
 
   -- Kinds of fault and reset in the run
   CORRUPTION : 1;
+  CORRUPT_SOP : 0;
   TX_LOSS : 1;
   RESETS : 1;
   RING_WRITES : 1;
@@ -103,6 +104,7 @@ var
   resync : boolean;
   skip : boolean;
   in_burst : boolean;
+  doomed : boolean;
   burst_channel : chan_t;
   burst_taken : burst_t;
   tx_report : chan_t;
@@ -210,6 +212,7 @@ begin
     endfor;
   endif;
   in_burst := false;
+  doomed := false;
   burst_taken := 0;
   undefine burst_channel;
   start_resync();
@@ -226,6 +229,7 @@ begin
     endif;
   endfor;
   in_burst := false;
+  doomed := false;
   burst_taken := 0;
   undefine burst_channel;
 end;
@@ -496,49 +500,55 @@ begin
   pop_rx();
 
   if w.kind = RX_CONTROL then
-    -- close the burst in progress
-    if in_burst then
-      if w.good then
-        commit_burst();
-      else
-        discard_burst();
-      endif;
-    endif;
-
-    if !w.good & OPEN_CRC_CHECK = 1 then
-      skip := true;
-      start_resync();
-    endif;
-
-    if w.good then
-      skip := false;
-      for k : chan_t do
-        if chan[k].state = FLAG & w.echo[k] then
-          chan[k].state := READY;
-          chan[k].resp_sent := 0;
-          chan[k].grant_total := 0;
-          chan[k].credit_limit := RING - chan[k].used;
+    if skip & !w.good then
+      -- ignored until a control word passes its CRC
+    else
+      -- close the burst in progress
+      if in_burst then
+        if w.good & !doomed then
+          commit_burst();
+        else
+          discard_burst();
         endif;
-      endfor;
-      if chan[w.report].state = READY then
-        chan[w.report].credit_limit := add(w.sent_total, RING - chan[w.report].used);
-        chan[w.report].grant_total := w.grant_total;
       endif;
-    endif;
+      skip := false;
 
-    -- open the next burst
-    if w.sop & (w.good | OPEN_CRC_CHECK = 0) then
-      in_burst := true;
-      burst_channel := w.channel;
-      burst_taken := 0;
+      if w.good then
+        for k : chan_t do
+          if chan[k].state = FLAG & w.echo[k] then
+            chan[k].state := READY;
+            chan[k].resp_sent := 0;
+            chan[k].grant_total := 0;
+            chan[k].credit_limit := RING - chan[k].used;
+          endif;
+        endfor;
+        if chan[w.report].state = READY then
+          chan[w.report].credit_limit := add(w.sent_total, RING - chan[w.report].used);
+          chan[w.report].grant_total := w.grant_total;
+        endif;
+      endif;
+
+      -- open the next burst, doomed if its opening word failed its CRC
+      if w.sop then
+        in_burst := true;
+        burst_taken := 0;
+        doomed := !w.good & OPEN_CRC_CHECK = 1;
+        if !doomed then
+          burst_channel := w.channel;
+        endif;
+      endif;
     endif;
 
   else
     if skip then
       -- dropped until a control word passes its CRC
     elsif !in_burst then
-      discard_burst();
-      skip := true;
+      -- a stray word opens a burst that the next control word discards
+      in_burst := true;
+      doomed := true;
+      burst_taken := 0;
+    elsif doomed then
+      -- ignored until the burst closes
     else
       b := burst_channel;
       if resync | chan[b].state != READY then
@@ -547,8 +557,7 @@ begin
         error "command beyond the channel's credit";
       elsif occupancy() >= QUEUE then
         if DISCARD_ON_FULL = 1 then
-          discard_burst();
-          skip := true;
+          doomed := true;
         else
           error "command queue overflow";
         endif;
@@ -657,16 +666,21 @@ end;
 
 -- Faults on the lanes
 
-ruleset i : 0..RX_DEPTH-1; k : chan_t do
+-- With CORRUPT_SOP the sop bit can flip as well, which doubles the states
+ruleset i : 0..RX_DEPTH-1; k : chan_t; sop : boolean do
 
   rule "RX control word corrupted"
     CORRUPTION = 1 & faults_left > 0 & i < rx_count & rx[i].kind = RX_CONTROL & rx[i].good
+    & (sop = rx[i].sop | CORRUPT_SOP = 1) & (sop | k = 0)
   ==>
   begin
     use_fault();
     rx[i].good := false;
-    if rx[i].sop then
+    rx[i].sop := sop;
+    if sop then
       rx[i].channel := k;
+    else
+      undefine rx[i].channel;
     endif;
   end;
 
@@ -707,6 +721,7 @@ begin
   resync := false;
   skip := true;
   in_burst := false;
+  doomed := false;
   burst_taken := 0;
   undefine burst_channel;
   tx_report := 0;
@@ -745,6 +760,7 @@ begin
   resync := false;
   skip := false;
   in_burst := false;
+  doomed := false;
   undefine burst_channel;
   burst_taken := 0;
   tx_report := 0;
