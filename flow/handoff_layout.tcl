@@ -13,11 +13,11 @@ read_lef $::env(MACRO_LEF)
 read_def $::env(HANDOFF_DEF)
 puts "handoff: read $::env(HANDOFF_DEF)"
 
-# Write the abstract
-# The writer covers the notch of the L with an obstruction on every layer, because a LEF macro
-# outline is a rectangle and the kit's technology LEF has no OVERLAP layer for a polygon.
-write_abstract_lef $out_dir/$top.lef
-puts "handoff: wrote $out_dir/$top.lef"
+# Write the abstract for its pins
+# Its obstructions are replaced afterwards by a cover of the L alone, because the writer closes
+# the notch of the L on every layer and leaves gaps between the routed shapes.
+write_abstract_lef $::env(HANDOFF_WORK)/abstract_raw.lef
+puts "handoff: wrote $::env(HANDOFF_WORK)/abstract_raw.lef"
 
 # Extract with the kit's single set of RC rules, which serves every corner
 define_process_corner -ext_model_index 0 X
