@@ -495,8 +495,10 @@ rule "block takes an RX word"
 var w : rx_word_t;
     b : chan_t;
     s : slot_t;
+    restarted : boolean;
 begin
   w := rx[0];
+  restarted := false;
   pop_rx();
 
   if w.kind = RX_CONTROL then
@@ -513,6 +515,7 @@ begin
       endif;
       skip := false;
 
+      -- The echoing word's report of the same channel is not taken
       if w.good then
         for k : chan_t do
           if chan[k].state = FLAG & w.echo[k] then
@@ -520,9 +523,12 @@ begin
             chan[k].resp_sent := 0;
             chan[k].grant_total := 0;
             chan[k].credit_limit := RING - chan[k].used;
+            if k = w.report then
+              restarted := true;
+            endif;
           endif;
         endfor;
-        if chan[w.report].state = READY then
+        if chan[w.report].state = READY & !restarted then
           chan[w.report].credit_limit := add(w.sent_total, RING - chan[w.report].used);
           chan[w.report].grant_total := w.grant_total;
         endif;
