@@ -18,7 +18,6 @@ foreach corner $corners file $files {
         error "handoff: tables: $file holds no cell ${top}_$corner/$top"
     }
 }
-puts stderr "handoff: tables: read [join $files {, }]"
 
 # Link a probe that brings every port of the block out
 set first ${top}_[lindex $corners 0]
@@ -142,7 +141,7 @@ proc print_table {title header rows} {
     }
     set rule [join [lmap width $widths {string repeat = $width}] "  "]
     puts $title
-    puts [string repeat ~ [string length $title]]
+    puts [string repeat ^ [string length $title]]
     puts ""
     puts $rule
     puts [string trimright [join [lmap width $widths cell $header {format %-${width}s $cell}] "  "]]
