@@ -14,65 +14,110 @@ Run ``make handoff``. It takes the final stage in ``build/flow`` and builds
 it first if needed. To hand off a saved copy of the flow's results, name its
 folder::
 
-    make handoff HANDOFF_FROM=build/snap/007
+    make handoff HANDOFF_FROM=build/snap/009
 
 The views are written into ``build/handoff`` (``HANDOFF_DIR``), with the logs
-and scratch files in ``build/handoff/work``. The target ends with
-``make handoff-check``, which fails if a view is missing or empty, or if the
-abstract or a timing model fails its check below. ``make handoff-check-test``
-links the views into a scratch folder, empties the FF model, and passes only
-if the check then fails.
+and scratch files in ``build/handoff/work``. ``HANDOFF_THREADS`` (3) sets the
+router's threads and the number of timer sessions that run at once. The target
+ends with ``make handoff-check``, which fails if a view is missing or empty, or
+if the abstract, a timing model or an SDC file fails its check below.
+``make handoff-check-test`` shows that each check fails on broken copies of
+the views.
 
 Views
 -----
 
-========================  ==================================================
-File                      Contents
-========================  ==================================================
-terrapin_lar.gds          The merged layout of the final stage, copied
-terrapin_lar.v            The routed netlist, copied
-terrapin_lar_func.sdc     Functional mode constraints, copied
-terrapin_lar_shift.sdc    Scan shift mode constraints, copied
-terrapin_lar.lef          Abstract of the routed block
-terrapin_lar.spef         Parasitics of the routed layout, for every corner
-terrapin_lar_SS.lib       Timing model at SS, 0.63 V, 100 C
-terrapin_lar_TT.lib       Timing model at TT
-terrapin_lar_FF.lib       Timing model at FF
-========================  ==================================================
+============================  ================================================
+File                          Contents
+============================  ================================================
+terrapin_lar.gds              The merged layout of the final stage, copied
+terrapin_lar.v                The routed netlist, copied
+terrapin_lar.lef              Abstract of the routed block over the L
+terrapin_lar.spef             Parasitics of the routed layout, for every corner
+terrapin_lar_SS.lib           Timing model at SS, 0.63 V, 100 C
+terrapin_lar_TT.lib           Timing model at TT
+terrapin_lar_FF.lib           Timing model at FF
+terrapin_lar_func_SS.sdc      Functional mode constraints at SS, plain SDC
+terrapin_lar_func_TT.sdc      The same at TT
+terrapin_lar_func_FF.sdc      The same at FF
+terrapin_lar_shift_SS.sdc     Scan shift mode constraints at SS, plain SDC
+terrapin_lar_shift_TT.sdc     The same at TT
+terrapin_lar_shift_FF.sdc     The same at FF
+============================  ================================================
 
-The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
-which sets the engine, result, ring and scan port delays against the mean
-clock arrival of the routed layout. You must therefore read them with the
-block's routed netlist and parasitics, and the helper must be installed where
-you time the block.
+Constraints
+~~~~~~~~~~~
+
+The source constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``)
+set the engine, result, ring and scan port delays against the mean clock
+arrival of the routed layout, through a helper of the sign-off command that
+names a register clock pin as the reference pin of each delay. The hand-off
+SDC files need neither the helper nor the reference pins, so you can read them
+in any timer with the netlist, the SPEF and the kit's Liberty.
+
+Each file is written by ``flow/handoff_sdc.tcl`` in a timer session of its own
+mode and corner, on the hand-off netlist and SPEF with that corner's Liberty.
+The session reads the source constraints on the built clock tree, writes them
+back with ``write_sdc``, and replaces each reference pin by the clock arrival
+at that pin: a ``-max`` delay takes the late arrival and a ``-min`` delay the
+early one, added to an input delay and taken off an output delay. This is how
+the timer itself reads a reference pin, since an output path also gets the
+reconvergence credit of the whole clock path to that pin. Because the arrival
+differs from corner to corner, every corner has its own file (at SS the
+core_clk reference pin of runs/009 lies at 264.6 ps early and 308.7 ps late).
+The writing session also records the worst setup and hold slack of every
+clock group and of a path group for the ports of each interface (engine,
+result, ring, scan, RX and TX, in and out).
+
+The check runs ``flow/handoff_check_sdc.tcl`` in a fresh timer session for
+each file, with only the netlist, the SPEF and the corner's Liberty (the
+SRAM's view included). It fails if the reader prints a warning or an error,
+such as an object that matches nothing, or if any of the recorded figures
+differs by more than 0.1 ps (``HANDOFF_SDC_TOLERANCE``) from the fresh
+session's figure. Both sessions use the same timer, so a correctly resolved
+file reads exactly the same slack. The router's timer was not used, because
+it read a core_clk path of runs/009 5.2 ps apart from the open timer and
+would have needed a tolerance that hides a wrong delay. Note that another
+timer that gives a reference pin less reconvergence credit would read the
+source constraints tighter on output paths than these files.
 
 Abstract
 ~~~~~~~~
 
-``flow/handoff_layout.tcl`` reads the final DEF and writes the abstract with
-``write_abstract_lef`` at its default bloat factor. The macro is
-``CLASS BLOCK`` and has all 2,757 signal pins on M4 and M5 as placed, and
-VDD and VSS as M9 pins. The M8 straps are obstructions, because the power
-grid puts its pins on M9 alone. Every layer from M1 to M9 carries
-obstructions grown from the routed shapes.
+``flow/handoff_layout.tcl`` writes an abstract of the final DEF for its pins,
+and ``flow/handoff_abstract.py`` then replaces its obstructions. The macro is
+``CLASS BLOCK`` and has all 2,757 signal pins on M4 and M5 as placed, and VDD
+and VSS as M9 pins. On each of M1 to M9 the obstructions cover the L, apart
+from each pin shape grown by one minimum width of its layer (the minimum
+spacing of every ASAP7 routing layer), and apart from a channel on the pin's
+layer from the notch edge to each of the 278 lane pins. A channel is as wide
+as its pin plus one minimum width on each side. The notch holds no
+obstruction on any layer.
 
-A LEF macro outline is a rectangle, so ``SIZE`` is the full 263.52 um square.
-The kit's technology LEF has no OVERLAP layer, so the L cannot be given as a
-polygon. Instead the writer covers the notch with an obstruction on every
-layer, and the check confirms that it does. Note that this closes the notch
-to the chip as well. The PCS macros planned for the notch would overlap the
-block's rectangle, and the chip router cannot reach the lane pins on the notch
-edges from inside the notch. You must settle this at the chip level before
-the PCS macros are placed (for example with a technology LEF that has an
-OVERLAP layer, or an abstract with routing channels cut into the notch in
-front of the lane pins).
+A LEF macro outline is a rectangle, so ``SIZE`` is the full 263.52 um square,
+and the notch of 131.76 um square at its southwest corner lies inside it. The
+kit's technology LEF has no OVERLAP layer, so the abstract cannot give the L
+itself. You must therefore allow the PCS macros to overlap the block's
+rectangle at the chip level, in one of two ways:
+
+- Add an OVERLAP layer to the chip's copy of the technology LEF and give the
+  block an OVERLAP obstruction of the two rectangles of the L,
+  (131.76, 0) to (263.52, 131.76) and (0, 131.76) to (263.52, 263.52), so
+  that the placer and checker see the true outline.
+- Or place the PCS macros as fixed instances inside the notch and exempt the
+  pairs of each PCS macro and this block from the overlap check.
+
+The PCS macros must stay inside the notch, and their pins must reach the lane
+pins through the channels (port A on M5 from the south, port B on M4 from the
+west). The lane pins start 0.096 um inside the notch edges, which keeps the
+end-of-line rules of M4 and M5 between the chip's wire and the block.
 
 Parasitics
 ~~~~~~~~~~
 
-The same script extracts the routed layout with the kit's RC rules
+The same session extracts the routed layout with the kit's RC rules
 (``rcx_patterns.rules``), which hold one model only. One SPEF therefore
-serves SS, TT and FF, and the timing models are built from it.
+serves SS, TT and FF, and the timing models and SDC files are built from it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -81,63 +126,130 @@ Timing models
 corner's Liberty loaded (every threshold of the cells, and the SRAM's typical
 view in all three). With several corners loaded, the fast model would get the
 slow corner's clock-to-output and hide hold misses at the chip. Each session
-reads the final DEF, the SPEF and the functional SDC without its
-``set_driving_cell`` line, since the slow buffer named there would add its
-delay (about 25 ps) to every arc of the model. The shift mode has no model.
+reads the final DEF, the SPEF and the functional source constraints without
+their ``set_driving_cell`` line, since the slow buffer named there would add
+its delay (about 25 ps) to every arc of the model. The shift mode has no
+model.
+
+The tables below are printed by ``make handoff-tables`` (with the script
+``flow/handoff_tables.tcl``) from the three models into
+``build/handoff/model_tables.rst``, whose first line says so. Rerun it on the
+signed-off layout and paste its output here. Each range spans every bit of
+the interface and both edges. A model gives each arc twice, its early times
+in the group with an SDF condition, so setup is taken from the late group,
+hold from the early group, and clock-to-output from the least early to the
+greatest late value. The TX window compares each group's outputs with the
+same group's rising forwarded clock. Outputs are loaded with 5 fF.
+
+The SRAM has only a typical view, and the model sessions load it at every
+corner. Any SS or FF figure below that a path through an SRAM macro sets is
+therefore an estimate, as is the worst slack that each model session reports
+where an SRAM path binds it. Whether any of these port arcs passes through an
+SRAM macro was not checked, so treat the SS and FF tables as estimates until
+it is.
+
+Port arcs of the models of runs/009 (build/snap/009):
+
+.. Generated by flow/handoff_tables.tcl (make handoff-tables) from the timing models of runs/009.
+
+RX lanes
+^^^^^^^^
+
+=====================  =============  ============  ============
+Arc                    SS (ps)        TT (ps)       FF (ps)
+=====================  =============  ============  ============
+rxa setup to rxa_clk   28.6 to 64.3   5.6 to 30.7   -4.2 to 14.8
+rxa hold from rxa_clk  -14.2 to 18.9  0.6 to 26.5   12.2 to 32.7
+rxb setup to rxb_clk   35.2 to 57.2   11.1 to 26.6  -2.9 to 10.8
+rxb hold from rxb_clk  -8.9 to 15.1   4.2 to 24.7   15.0 to 29.0
+=====================  =============  ============  ============
+
+TX lanes
+^^^^^^^^
+
+==========================  ==============  ==============  ==============
+Arc                         SS (ps)         TT (ps)         FF (ps)
+==========================  ==============  ==============  ==============
+core_clk to txa signals     414.2 to 444.9  314.0 to 336.3  260.2 to 278.2
+core_clk to txa_clk rising  428.5 to 450.1  331.0 to 346.9  278.5 to 291.0
+txa signals from txa_clk    -14.4 to -5.2   -17.0 to -10.6  -18.3 to -12.8
+core_clk to txb signals     416.9 to 446.2  312.7 to 334.3  256.5 to 273.8
+core_clk to txb_clk rising  432.3 to 453.1  330.7 to 345.7  275.4 to 286.8
+txb signals from txb_clk    -15.4 to -6.9   -18.0 to -11.4  -18.9 to -13.0
+==========================  ==============  ==============  ==============
+
+Engine and result ports
+^^^^^^^^^^^^^^^^^^^^^^^
+
+====================================================  ==============  ==============  ==============
+Arc                                                   SS (ps)         TT (ps)         FF (ps)
+====================================================  ==============  ==============  ==============
+eng_ready setup                                       -27.1 to 73.1   -50.9 to 31.3   -57.4 to 6.8
+eng_ready hold                                        139.4 to 184.3  130.5 to 162.5  127.9 to 153.9
+core_clk to eng_valid, eng_key, eng_profile, eng_tag  366.8 to 585.9  282.0 to 447.0  236.7 to 370.7
+res_valid, res_data, res_tag setup                    -151.4 to 59.8  -127.3 to 50.8  -116.0 to 41.9
+res_valid, res_data, res_tag hold                     95.9 to 229.0   102.0 to 182.5  107.4 to 164.9
+core_clk to res_ready                                 414.7 to 578.5  315.6 to 449.8  260.8 to 380.0
+====================================================  ==============  ==============  ==============
 
 Checks
 ------
 
 ``flow/handoff_check_lef.tcl`` reads the abstract back in OpenROAD on the
 technology LEF. It checks the class, that every pin has a shape, that signal
-pins lie on M2 to M7, that VDD and VSS have M9 shapes, and that each of M1 to
-M9 has obstructions covering the whole notch.
+pins lie on M2 to M7, and that VDD and VSS have M9 shapes. It then fails if
+any obstruction lies in the notch, if a lane pin is not on a notch edge or
+has an obstruction on its layer in its channel, if the number of lane pin
+shapes is not 278, or if on any of M1 to M9 the obstructions, the grown pin
+shapes and the channels together leave any part of the L open.
+``make handoff-check-lef-test`` builds three broken copies, one with the
+first M3 obstruction removed, one with an M2 obstruction in the notch and one
+with an M5 obstruction in front of rxa_valid, and passes only if the check
+fails on each.
 
-``flow/handoff_check_lib.tcl`` loads the three models in sta, each as a corner
-of its own, and links a probe netlist around the block that connects the
-single-bit ports of every clock domain. It checks that core_clk, rxa_clk,
-rxb_clk and ring_clk are register clocks in every model, that the arcs below
+``flow/handoff_check_lib.tcl`` loads the three models in the timer, each as a
+corner of its own, and links a probe netlist around the block that connects
+the single-bit ports of every clock domain. It checks that core_clk, rxa_clk,
+rxb_clk and ring_clk are register clocks in every model, that a few arcs
 exist, and that every clock-to-output delay shrinks from SS to TT to FF.
+``make handoff-check-test`` links the views into a scratch folder, empties
+the FF model, and passes only if the check then fails.
 
-Results on the saved layout 007 (latest delay of each arc):
+The SDC check is described above. ``make handoff-check-sdc-test`` builds two
+broken copies of the functional SS file, one with a delay on a port that the
+block does not have, and one with the engine outputs' ``-max`` delay put back
+to the source's 445 ps as if its reference pin had been dropped. It passes
+only if the check fails on both.
 
-==============================  ========  ========  ========
-Arc                             SS (ps)   TT (ps)   FF (ps)
-==============================  ========  ========  ========
-core_clk to txa_valid, clk-q    445.2     336.7     278.2
-core_clk to txb_valid, clk-q    446.9     340.4     283.4
-core_clk to txa_clk             487.3     368.2     304.9
-core_clk to txb_clk             494.2     377.2     315.7
-rxa_clk to rxa_valid, setup     -12.9     -19.1     -20.5
-rxa_clk to rxa_valid, hold      64.2      55.9      50.4
-rxb_clk to rxb_valid, setup     -12.1     -17.8     -20.9
-ring_clk to ring_in_valid       178.1     110.0     70.8
-ring_clk to ring_out_valid      325.2     229.2     175.4
-==============================  ========  ========  ========
+Results on runs/009
+-------------------
 
-The abstract passed with 2,757 signal pins and the notch fully covered on M1
-to M9. The whole target took one minute on that layout:
+``make handoff HANDOFF_FROM=build/snap/009`` built every view and passed every
+check, with three threads. The abstract check found the L covered on M1 to M9
+and all 278 lane channels clear, and each of the six SDC files matched its 29
+figures within 0.1 ps. The same check failed on the abstract as the writer
+gives it (obstructions over the whole notch, every lane channel blocked, and
+3,500 to 37,000 um2 of the L open per layer between routed shapes).
+``make handoff-check-test`` failed each broken copy as it must, in one minute.
 
-============================  ==========  ========
-Step                          Size        Time
-============================  ==========  ========
-GDS, netlist and SDC copies   266 MB      a few s
-Abstract and SPEF             3.8 MB,     6 s
-                              195 MB
-SS model                      7.5 MB      16 s
-TT model                      7.3 MB      18 s
-FF model                      7.3 MB      16 s
-Checks                                    2 s
-============================  ==========  ========
+================================  ===================================
+Step                              Time
+================================  ===================================
+Abstract and SPEF                 8 s
+Six SDC files                     87 to 124 s each, three at once
+SS, TT and FF models              13 to 14 s each
+Checks                            about 2.5 min, mostly the SDC files
+The whole target                  6 min 44 s
+================================  ===================================
 
 What is not checked
 -------------------
 
 - The models have not been compared with flat timing of the block's netlist
   and SPEF inside a chip, nor with the sign-off command's own parasitics.
-- The setup and hold slack that each model session reports comes from the
+- The setup and hold slack of the model and SDC sessions comes from the
   router's extraction and is not a sign-off figure.
-- The abstract has not been placed and routed in a chip, and the GDS and
-  netlist are copies that are judged by sign-off, not here.
-- The shift mode has no timing model, and the SDC files are not resolved
-  into plain SDC.
+- The abstract has not been placed and routed in a chip. The check does not
+  look for obstructions over pins other than the lane pins.
+- The GDS and netlist are copies that are judged by sign-off, not here.
+- The shift mode has no timing model.
