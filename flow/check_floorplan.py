@@ -23,6 +23,10 @@ def check(ok, what):
         failures.append(what)
 
 
+# Macros stand on the first M4 track at or above the core edge
+M4_PITCH = 0.048
+
+
 def settings():
     values = {}
     for line in (ROOT / "flow/settings.tcl").read_text().splitlines():
@@ -92,7 +96,10 @@ def main(def_path):
     # Outline
     side = max(x for x, _ in die)
     half = side / 2
-    margin = float(config["core_margin"])
+    # The floorplan trims the margin in rows, so the lowest row gives it
+    margin = min(y for _, y, _ in rows)
+    check(float(config["smallest_core_margin"]) - TOLERANCE <= margin <= float(config["core_margin"]) + TOLERANCE,
+          f"core margin {margin:.2f} um from {config['smallest_core_margin']} to {config['core_margin']} um")
     halo = float(config["macro_halo"])
     check(sorted(die) == sorted([(half, 0), (side, 0), (side, side), (0, side), (0, half), (half, half)]),
           f"die is a square of {side:.2f} um with its south-west quarter notched out")
@@ -122,7 +129,7 @@ def main(def_path):
         channel = high[0] - (low[0] + low[2])
         check(low[3] == "FN" and high[3] == "N" and channel >= 10 - TOLERANCE and abs(low[1] - high[1]) < TOLERANCE,
               f"bank {bank}: low half MY on the left, high half R0 on the right, channel {channel:.2f} um")
-    check(min(box[1] for box in boxes) == margin and all(in_core(box[0], box[1]) and in_core(box[2], box[3]) and box[0] >= half + margin - TOLERANCE
+    check(margin - TOLERANCE <= min(box[1] for box in boxes) < margin + M4_PITCH and all(in_core(box[0], box[1]) and in_core(box[2], box[3]) and box[0] >= half + margin - TOLERANCE
                                                         for box in boxes),
           "bank array stands on the south core edge inside the south-east arm")
     grid = float(re.search(r"MANUFACTURINGGRID\s+([\d.]+)", Path(os.environ.get("TECH_LEF", PLATFORM / "lef/asap7_tech_1x_201209.lef")).read_text())[1])

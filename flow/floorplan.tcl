@@ -49,27 +49,34 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 # same L drawn a margin m inside it, so the core area is (S - 2m)^2 - (S/2)^2.
 # The standard cells are counted as they will stand in the final layout: every DFFHQN or DFFLQN
 # becomes its SDFH or SDFL twin, and the clock trees, repair buffers, hold cells and taps then
-# grow the scanned area by the factor g. S is the multiple of 4.32 um (eight rows, so that S/2
-# stays on the row and M4 track grid) at which
+# grow the scanned area by the factor g. The expected utilization is
 #   (g * (A_synth + A_scan) + A_macros) / core area
-# comes nearest to 53%. One step of S moves that figure by about 1.8 points.
+# S is the smallest multiple of 4.32 um (eight rows, so that S/2 stays on the row and M4 track
+# grid) at which that figure stays at or below 53% with the smallest margin. One step of S moves
+# it by about 1.8 points, so the margin then takes the largest number of rows, from the
+# settings' margin down, at which it stays at or below 53% less the estimate's error. That keeps
+# the core as near 53% as the row grid allows.
 # g is measured as the final layout's cells and taps over A_synth + A_scan on a routed run of
-# the same flow. The run with scan chains in leaf order, the kit's delay cells for hold and
-# scan_en taken as an asynchronous input gave 21,084 / (16,586 + 2,534) = 1.103.
-set growth 1.103
+# the same flow. The layout of runs/008 gave 21,018 / (16,586 + 2,534) = 1.099, and the same
+# factor overestimated the final layout of runs/009 by 0.1 point.
+set growth 1.099
+set estimate_error 0.001
+set row_height 0.27
 set placed_area [expr {$growth * ($std_area + $scan_growth)}]
 set needed_core [expr {($placed_area + $macro_area) / $target_utilization}]
-set m $core_margin
-proc core_area {side} {
-    return [expr {pow($side - 2 * $::m, 2) - pow($side / 2.0, 2)}]
+proc core_area {side margin} {
+    return [expr {pow($side - 2 * $margin, 2) - pow($side / 2.0, 2)}]
 }
 set side [expr {4.32 * floor(sqrt($needed_core / 0.75) / 4.32)}]
-while {[core_area $side] < $needed_core} {
+while {[core_area $side $smallest_core_margin] < $needed_core} {
     set side [expr {$side + 4.32}]
 }
-set smaller [expr {$side - 4.32}]
-if {abs($needed_core / [core_area $smaller] - 1.0) < abs($needed_core / [core_area $side] - 1.0)} {
-    set side $smaller
+set m $core_margin
+while {($placed_area + $macro_area) / [core_area $side $m] > $target_utilization - $estimate_error} {
+    set m [expr {$m - $row_height}]
+}
+if {$m < $smallest_core_margin - 1e-6} {
+    error "floorplan: no margin of at least $smallest_core_margin um keeps the core at $target_utilization"
 }
 if {[info exists ::env(OUTLINE_SIDE)]} {
     set side $::env(OUTLINE_SIDE)
@@ -85,10 +92,11 @@ puts $figures [format "final_std_cell_area_um2 %.1f" $placed_area]
 puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "needed_core_area_um2 %.1f" $needed_core]
 puts $figures [format "side_um %.2f" $side]
-puts $figures [format "core_area_um2 %.1f" [core_area $side]]
-puts $figures [format "expected_utilization_pct %.1f" [expr {100 * ($placed_area + $macro_area) / [core_area $side]}]]
+puts $figures [format "core_margin_um %.2f" $m]
+puts $figures [format "core_area_um2 %.1f" [core_area $side $m]]
+puts $figures [format "expected_utilization_pct %.1f" [expr {100 * ($placed_area + $macro_area) / [core_area $side $m]}]]
 close $figures
-puts [format "floorplan: side %.2f um, core %.0f um2 for %.0f um2 needed" $side [core_area $side] $needed_core]
+puts [format "floorplan: side %.2f um, margin %.2f um, core %.0f um2 for %.0f um2 needed" $side $m [core_area $side $m] $needed_core]
 
 # Draw the L
 set die [list $half 0 $side 0 $side $side 0 $side 0 $half $half $half]
@@ -120,6 +128,13 @@ if {$array_west - $macro_halo - ($half + $m) < $east_band} {
 proc on_sites {x} {
     return [expr {0.054 * ceil($x / 0.054 - 1e-6)}]
 }
+
+# Put the macros' M4 pins on the M4 tracks
+# The pins lie on tracks when the macro's origin is on the 0.048 um track pitch, which a margin in
+# rows need not be. Off the tracks the router finds no access point on any of them.
+proc on_tracks {y} {
+    return [expr {0.048 * ceil($y / 0.048 - 1e-6)}]
+}
 set placed 0
 foreach inst $macros {
     set name [$inst getName]
@@ -127,7 +142,7 @@ foreach inst $macros {
         error "floorplan: cannot tell the bank and half of macro $name"
     }
     set pair_west [on_sites [expr {$array_west + ($bank % 2) * ($pair_width + $pair_gap)}]]
-    set y [expr {$m + ($bank / 2) * ($macro_height + $row_gap)}]
+    set y [on_tracks [expr {$m + ($bank / 2) * ($macro_height + $row_gap)}]]
     if {$part eq "low"} {
         place_macro -macro_name $name -location [list $pair_west $y] -orientation MY -exact
     } else {

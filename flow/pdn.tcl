@@ -14,12 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 4.32 um the rails, the straps and their stacks to M8 each took over a point of drop under the
 # lanes, which draw about eight times the core's mean current. A pair is 0.504 um wide, so every
 # row piece wider than about 2.7 um crosses both nets.
+# Offsets count from the core's corner, so they are taken from the die's to keep the straps at the
+# same places on the track grid whatever the core margin.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset [expr {3.24 - $m}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset [expr {4.86 - $m}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset [expr {4.86 - $m}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -159,7 +159,7 @@ proc tx_size {chain} {
 # running east from the core edge.
 set die_box [$block getDieArea]
 set half [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
-set arm_edge [expr {$half + int($core_margin * $dbu)}]
+set arm_edge [expr {$half + [[$block getCoreArea] yMin]}]
 set tx_cells {}
 set tx_chains {}
 foreach lane {txa txb} {

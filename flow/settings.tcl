@@ -24,7 +24,9 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.16
+# The floorplan trims the core margin in rows, down to four, to bring the core near 53%.
 set core_margin 2.16
+set smallest_core_margin 1.08
 set target_utilization 0.53
 
 # Routing layers
