@@ -307,6 +307,35 @@ foreach pin $sram_pins {
         $best_distance [$parent getName]]
 }
 
+# Clock the result inputs a stage early
+# The result ports' inputs count from the mean clock arrival with no hold time to spare, and their
+# capture registers sit behind the result crossbar's clock gates at the late end of the tree, so
+# each input needed two or three delay cells at FF. Each gate takes its clock from the net above
+# its leaf buffer instead, which brings its registers about one buffer stage before the mean.
+set early_gates 0
+foreach inst [$block getInsts] {
+    if {![string match {u_backend.u_crossbar.g_input*u_gate.gate_cell} [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] comes from no leaf buffer"
+    }
+    connect_pin $clock_pin [[$leaf_buffer findITerm A] getNet]
+    incr early_gates
+}
+if {$early_gates != 8} {
+    error "cts: expected 8 result input clock gates, found $early_gates"
+}
+puts "cts: $early_gates result input clock gates moved above their leaf buffers"
+
 # Order the scan chains by leaf
 # Hops between flops on two leaves see the leaves' skew, and most of them needed a hold buffer.
 source flow/scan_reorder.tcl

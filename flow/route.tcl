@@ -52,8 +52,9 @@ report_tns >> $out_dir/global_slack.rpt
 source_hook route_repair
 global_route -start_incremental
 repair_design
+# Hold waits for the ECO's extraction. On global-route wires its repair read misses of up to 15 ps
+# that the extracted wires did not show, and added about 1,300 delay cells that nothing needed.
 repair_timing -setup -setup_margin 5
-repair_hold 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 set overflow [overflow_edges $out_dir/congestion_repaired.rpt]
