@@ -148,7 +148,8 @@ ci-early: $(PLACE_DB)
 ci-equivalence: $(PLACE_DB)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/place/$(TOP).v
 
-# Full sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks
+# Full sign-off from a clean checkout: every stage to GDS, the command with its figures recorded in
+# runs/signoff.csv, then the project's own checks
 signoff: final
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory checks

@@ -81,3 +81,22 @@ $(PICTURES)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(@D)/routed_large.png $(PICTURE) flow/picture.tcl
 	$(SHRINK) PNG8:$@ < $(@D)/routed_large.png
+
+# Trace every delay cell of a routed layout to the hold path that needs it
+HOLD_FROM ?= $(FLOW_DIR)
+.PHONY: hold-cells
+hold-cells:
+	@test -f $(HOLD_FROM)/final/$(TOP).odb || { echo "hold-cells: no $(HOLD_FROM)/final/$(TOP).odb"; exit 1; }
+	@test -f $(HOLD_FROM)/eco/after.spef || { echo "hold-cells: no $(HOLD_FROM)/eco/after.spef"; exit 1; }
+	HOLD_DB=$(HOLD_FROM)/final/$(TOP).odb HOLD_SPEF=$(HOLD_FROM)/eco/after.spef \
+		HOLD_REPORT=$(HOLD_FROM)/final/hold_cells.csv $(ROUTER) flow/hold_cells.tcl
+	python3 scripts/hold_classes.py $(HOLD_FROM)/final/hold_cells.csv
+
+# Compare the ECO's extraction with a sign-off run's slack on the same endpoints
+CORRELATE_FROM ?= $(FLOW_DIR)
+CORRELATE_RUN ?= $(SIGNOFF_OUT)/full
+.PHONY: correlation
+correlation:
+	python3 scripts/correlation.py $(CORRELATE_RUN) --flow-db $(CORRELATE_FROM)/final/$(TOP).odb \
+		--flow-spef $(CORRELATE_FROM)/eco/after.spef --work build/correlation --router "$(ROUTER)" \
+		$(if $(CORRELATE_OUT),--output $(CORRELATE_OUT))

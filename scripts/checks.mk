@@ -33,8 +33,9 @@ check-reset-netlist:
 check-clocks: parasitics
 	$(CHECK_ENV) python3 scripts/clock_tree.py --def $(CHECK_DEF) --spef $(CHECK_SPEF)
 
+# LANE_RUN=NNN also writes the report of run NNN to runs/reports
 check-lanes: parasitics
-	$(CHECK_ENV) python3 scripts/lane_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF)
+	$(CHECK_ENV) python3 scripts/lane_skew.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) $(if $(LANE_RUN),--run $(LANE_RUN))
 
 check-usage:
 	$(CHECK_ENV) python3 scripts/cell_usage.py --def $(CHECK_DEF)
