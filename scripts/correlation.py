@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--flow-db", required=True)
     parser.add_argument("--flow-spef", required=True)
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--router", default="laypnr -exit")
+    parser.add_argument("--router", required=True, help="command that runs a router script")
     parser.add_argument("--output", type=Path)
     args = parser.parse_args()
 
