@@ -75,7 +75,7 @@
       "tb/terrapin_lar_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/crc_vectors.hex"],
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
