@@ -29,6 +29,7 @@ faults:
 	$(CHECK) link_no_quiet_time link.m fail QUIET_TIME=0
 	$(CHECK) link_no_resync_after_flush link.m fail RESYNC_AFTER_FLUSH=0
 	$(CHECK) link_no_disabled_drain link.m fail DRAIN_DISABLED=0
+	$(CHECK) link_no_flagged_total_skip link.m fail SKIP_FLAGGED_TOTALS=0
 	$(CHECK) link_deep_no_full_discard link.m fail $(DEEP_RUN) DISCARD_ON_FULL=0
 	$(CHECK) retire_no_bypass retire.m fail BYPASS=0
 	$(CHECK) retire_late_done retire.m fail LATE_DONE=1

@@ -28,6 +28,7 @@ const
   QUIET_TIME : 1;
   RESYNC_AFTER_FLUSH : 1;
   DRAIN_DISABLED : 1;
+  SKIP_FLAGGED_TOTALS : 1;
 
 type
   chan_t : 0..CHANNELS-1;
@@ -429,13 +430,17 @@ begin
   if w.xoff then
     xoff_missed := false;
   endif;
-  host[w.report].limit := w.credit_limit;
-  if RESP_SENT_TOTALS = 1 then
-    -- Skip responses below the reported total, which were lost. A total behind the
-    -- host's own count comes from a block reset and is ignored until the flag rises.
-    if difference(w.resp_sent, host[w.report].expected) >= 0 then
-      host[w.report].accounted := w.resp_sent;
-      host[w.report].expected := w.resp_sent;
+  -- Take no totals of a channel while its flag is set. The block restarts them only at READY,
+  -- so until then they still hold the count from before the host restarted its own.
+  if !w.flag[w.report] | SKIP_FLAGGED_TOTALS = 0 then
+    host[w.report].limit := w.credit_limit;
+    if RESP_SENT_TOTALS = 1 then
+      -- Skip responses below the reported total, which were lost. A total behind the
+      -- host's own count comes from a block reset and is ignored until the flag rises.
+      if difference(w.resp_sent, host[w.report].expected) >= 0 then
+        host[w.report].accounted := w.resp_sent;
+        host[w.report].expected := w.resp_sent;
+      endif;
     endif;
   endif;
 
@@ -641,7 +646,6 @@ ruleset c : chan_t do
     chan[c].head := next_slot(chan[c].head);
   end;
 
-  -- The host restarts its response count on the rising flag, so the total restarts here and not at READY.
   -- QUIET lasts until every word sent before it has arrived and the host has seen the flag clear, which its length guarantees
   rule "channel leaves QUIET"
     chan[c].state = QUIET
@@ -652,7 +656,6 @@ ruleset c : chan_t do
   ==>
   begin
     chan[c].state := FLAG;
-    chan[c].resp_sent := 0;
   end;
 
 endruleset;
