@@ -10,6 +10,7 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 read_modes
 read_spef $::env(CORRELATE_SPEF)
+reread_modes
 
 # Report the worst slack into each listed endpoint
 # Each line of the list holds a scene, max or min, and a pin or port name.

@@ -345,6 +345,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+reread_modes
 report_clock_skew > $out_dir/skew_before_repair.rpt
 report_worst_slack -max > $out_dir/slack_before_repair.rpt
 report_worst_slack -min >> $out_dir/slack_before_repair.rpt

@@ -19,6 +19,7 @@ proc extract_and_report {name} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/$name.spef
     read_spef $out_dir/$name.spef
+    reread_modes
     set report [open $out_dir/$name.rpt w]
     puts $report "setup_wns_ps [sta::worst_slack -max]"
     puts $report "setup_tns_ps [sta::total_negative_slack -max]"
@@ -62,8 +63,8 @@ proc driver_of {net} {
     error "eco: [$net getName] has no driver"
 }
 
-# Sign-off extracts the layout again, and its TX slacks differed from this stage's by up to 1.4 ps
-# on one pin, so each lane is held to 2 ps on both edges.
+# Sign-off extracts the layout again, and its TX slacks read up to 1.3 ps below this stage's
+# (runs/008 and runs/011), so each lane is held to 2 ps on both edges.
 set tx_margin 2.0
 set block [ord::get_db_block]
 set delay_masters {}
@@ -144,8 +145,10 @@ foreach lane {txa txb} {
 source_hook eco_repair
 global_route -start_incremental
 repair_design
+# Sign-off read register hold up to 2.7 ps below this stage's extraction, and register setup never
+# below it (runs/011), so hold keeps a margin of 3 ps.
 repair_timing -setup -setup_margin 0
-repair_hold 2
+repair_hold 3
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -57,9 +57,9 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 # settings' margin down, at which it stays at or below 53% less the estimate's error. That keeps
 # the core as near 53% as the row grid allows.
 # g is measured as the final layout's cells and taps over A_synth + A_scan on a routed run of
-# the same flow. The layout of runs/008 gave 21,018 / (16,586 + 2,534) = 1.099, and the same
-# factor overestimated the final layout of runs/009 by 0.1 point.
-set growth 1.099
+# the same flow. The layout of runs/011 gave 20,932 / (16,586 + 2,534) = 1.095. The factor of
+# runs/008 (1.099) overestimated the final layout of runs/009 by 0.1 point.
+set growth 1.095
 set estimate_error 0.001
 set row_height 0.27
 set placed_area [expr {$growth * ($std_area + $scan_growth)}]

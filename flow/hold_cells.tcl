@@ -16,6 +16,7 @@ if {$::env(HOLD_SPEF) eq "placement"} {
 } else {
     read_spef $::env(HOLD_SPEF)
 }
+reread_modes
 
 # Find the delay cells
 # Hold repair names its cells hold*, and it can also turn a port buffer into a delay cell.

@@ -12,3 +12,13 @@ proc read_modes {} {
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
     set_mode func
 }
+
+# Read both modes again once the parasitics change
+# The port budgets take their reference register from the clock arrivals when the SDC is read, so
+# a file read before the wires are annotated takes a register that is not at the mean. That put
+# the engine ports' hold 4.5 ps apart from sign-off's.
+proc reread_modes {} {
+    read_sdc -mode shift constraints/shift.sdc
+    read_sdc -mode func constraints/func.sdc
+    set_mode func
+}

@@ -46,6 +46,7 @@ if {$overflow > 0 && ![info exists ::env(ROUTE_PAST_OVERFLOW)]} {
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
+reread_modes
 report_worst_slack -max > $out_dir/global_slack.rpt
 report_worst_slack -min >> $out_dir/global_slack.rpt
 report_tns >> $out_dir/global_slack.rpt
