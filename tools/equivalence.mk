@@ -10,12 +10,13 @@ EQUIVALENCE_CPUS ?= 0-3
 EQUIVALENCE_WALL ?= 1200
 EQUIVALENCE_JOB := tools/equivalence.yaml
 
-# Prove a netlist equal to the RTL in a folder of its own: $(1) folder name, $(2) netlist
+# Prove a netlist equal to the RTL in a folder of its own: $(1) folder name, $(2) netlist,
+# $(3) synthesis stages where they are not those of the flow
 # eqcheck refuses a path through a symbolic link (build is one) and inputs in its working folder,
 # so it runs in the real folder with every input copied into inputs/ below it.
 define run_equivalence
 	@test -f $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
-	@test -d $(EQUIVALENCE_STAGES) || { echo "equivalence: no synthesis stages in $(EQUIVALENCE_STAGES)"; exit 1; }
+	@test -d $(or $(3),$(EQUIVALENCE_STAGES)) || { echo "equivalence: no synthesis stages in $(or $(3),$(EQUIVALENCE_STAGES))"; exit 1; }
 	@rm -rf $(EQUIVALENCE_DIR)/$(1)
 	@mkdir -p $(EQUIVALENCE_DIR)/$(1)/inputs
 
@@ -28,7 +29,7 @@ define run_equivalence
 	@echo "equivalence: netlist $(2), without $(EQUIVALENCE_SCAN_OUTPUTS)"
 	@python3 tools/remove_ports.py $(2) $(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v \
 		$(addprefix --port ,$(EQUIVALENCE_SCAN_OUTPUTS))
-	@cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/$(1)/inputs/stages
+	@cp -r $(or $(3),$(EQUIVALENCE_STAGES)) $(EQUIVALENCE_DIR)/$(1)/inputs/stages
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL)|' \
 		-e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
 		$(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/$(1)/job.yaml
@@ -62,3 +63,103 @@ equivalence-test: equivalence
 	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/broken --expect-difference \
 		|| { echo "equivalence-test: FAIL, the checker gave no trace of a difference for the changed netlist"; exit 1; }
 	@echo "equivalence-test: PASS, the netlist passes and its changed copy differs with a trace"
+
+# RTL mutants against the original RTL
+# Each patch in tests/cases changes one line of a copy of rtl/. The mutated unit is synthesized alone
+# and proved against the same unit of the RTL, and the whole mutated design is synthesized as the
+# flow does it and proved against the whole RTL. Exit 0 at either level shows that no test can
+# tell the mutant apart at the top. Exit 1 at the top gives a trace that a testbench can follow,
+# while exit 1 of the unit alone can still be hidden at the top. Exit 2 shows nothing.
+EQUIVALENCE_MUTANTS ?= $(basename $(notdir $(wildcard tests/cases/mutant_*.patch)))
+
+# Unit of each mutant: module and parameters, clocks and resets
+EQUIVALENCE_UNIT_mutant_095_lane_fifo := --top lane_fifo
+EQUIVALENCE_UNIT_CLOCKS_mutant_095_lane_fifo := wr_clk rd_clk
+EQUIVALENCE_UNIT_RESETS_mutant_095_lane_fifo := wr_rst_n rd_rst_n
+EQUIVALENCE_UNIT_mutant_104_tag_allocator := --top tag_allocator -G PORT=1
+EQUIVALENCE_UNIT_CLOCKS_mutant_104_tag_allocator := clk
+EQUIVALENCE_UNIT_RESETS_mutant_104_tag_allocator := rst_n
+
+# Print and keep the verdict of one proof: $(1) folder, $(2) label
+define write_verdict
+	@case $$(cat $(1)/exit_code) in \
+		0) verdict="proved equivalent (exit 0)";; \
+		1) verdict="different (exit 1), trace in $(1)/difference.vcd";; \
+		2) verdict="undecided (exit 2), which is not a proof";; \
+		*) verdict="not checked (exit $$(cat $(1)/exit_code))";; \
+	esac; echo "$(2): $$verdict" | tee $(1)/verdict
+endef
+
+# Prove one unit, synthesized from a file list, against the same unit of the RTL: $(1) mutant,
+# $(2) folder name, $(3) file list
+define run_unit_equivalence
+	@rm -rf $(EQUIVALENCE_DIR)/$(1)/$(2)
+	@mkdir -p $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs
+	@echo "equivalence: $(1), $(2), synthesis of $(EQUIVALENCE_UNIT_$(1)) from $(3)"
+	@taskset -c $(EQUIVALENCE_CPUS) gatesyn $(EQUIVALENCE_UNIT_$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) \
+		--threads $(EQUIVALENCE_THREADS) --same-polarity --registers keep \
+		$(addprefix --reset ,$(EQUIVALENCE_UNIT_RESETS_$(1))) --stages $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs/stages \
+		-o $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs/netlist.v -f $(3) \
+		> $(EQUIVALENCE_DIR)/$(1)/$(2)/synth.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/$(1)/$(2)/synth.log; exit 1; }
+	@gatesyn ref $(EQUIVALENCE_UNIT_$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) \
+		--findings $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs/reference.v \
+		$(EQUIVALENCE_RTL_FILES) > $(EQUIVALENCE_DIR)/$(1)/$(2)/reference.log 2>&1 \
+		|| { cat $(EQUIVALENCE_DIR)/$(1)/$(2)/reference.log; exit 1; }
+	@sed -e 's|@TOP@|$(word 2,$(EQUIVALENCE_UNIT_$(1)))|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+		-e 's|@WALL@|$(EQUIVALENCE_WALL)|' -e 's|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(EQUIVALENCE_UNIT_CLOCKS_$(1)))|' \
+		-e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+		tools/equivalence_unit.yaml > $(EQUIVALENCE_DIR)/$(1)/$(2)/job.yaml
+	@echo "equivalence: $(1), $(2), proving, at most $(EQUIVALENCE_WALL) s on CPUs $(EQUIVALENCE_CPUS)"
+	@cd $$(realpath $(EQUIVALENCE_DIR)/$(1)/$(2)) && \
+		{ timeout $$(( $(EQUIVALENCE_WALL) + 300 )) taskset -c $(EQUIVALENCE_CPUS) eqcheck --config job.yaml \
+		> run.log 2>&1; echo $$? > exit_code; }
+	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/$(1)/$(2) || true
+endef
+
+define mutant_rules
+$(EQUIVALENCE_DIR)/$(1)/source/files.f: tests/cases/$(1).patch rtl/files.f $(EQUIVALENCE_RTL_FILES)
+	@rm -rf $(EQUIVALENCE_DIR)/$(1)/source
+	@mkdir -p $(EQUIVALENCE_DIR)/$(1)/source
+	@cp -r rtl $(EQUIVALENCE_DIR)/$(1)/source/rtl
+	@echo "equivalence: $(1), patching a copy of rtl/"
+	@patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(EQUIVALENCE_DIR)/$(1)/source < tests/cases/$(1).patch
+	@sed 's|^rtl/|$(EQUIVALENCE_DIR)/$(1)/source/rtl/|' rtl/files.f > $$@
+
+.PHONY: equivalence-$(1) equivalence-$(1)-unit equivalence-$(1)-top
+equivalence-$(1): equivalence-$(1)-unit equivalence-$(1)-top
+
+equivalence-$(1)-unit: $(EQUIVALENCE_DIR)/$(1)/source/files.f
+	$$(call run_unit_equivalence,$(1),control,rtl/files.f)
+	@test "$$$$(cat $(EQUIVALENCE_DIR)/$(1)/control/exit_code)" = 0 \
+		|| { echo "equivalence: FAIL, the unit $(word 2,$(EQUIVALENCE_UNIT_$(1))) of the RTL does not prove against itself"; exit 1; }
+	$$(call run_unit_equivalence,$(1),unit,$(EQUIVALENCE_DIR)/$(1)/source/files.f)
+	$$(call write_verdict,$(EQUIVALENCE_DIR)/$(1)/unit,$(1)$$(comma) unit $(word 2,$(EQUIVALENCE_UNIT_$(1))) alone)
+
+equivalence-$(1)-top: $(EQUIVALENCE_DIR)/$(1)/source/files.f
+	@rm -rf $(EQUIVALENCE_DIR)/$(1)/synth
+	@echo "equivalence: $(1), synthesis of the whole design on CPUs $(EQUIVALENCE_CPUS)"
+	@FLOW_THREADS=$(EQUIVALENCE_THREADS) taskset -c $(EQUIVALENCE_CPUS) $(SYNTHESIS) $(TOP) \
+		$(EQUIVALENCE_DIR)/$(1)/source/files.f constraints/func.sdc $(EQUIVALENCE_DIR)/$(1)/synth \
+		> $(EQUIVALENCE_DIR)/$(1)/synth.log 2>&1 \
+		|| { tail -20 $(EQUIVALENCE_DIR)/$(1)/synth.log; exit 1; }
+	@grep "^synthesis: .* cells" $(EQUIVALENCE_DIR)/$(1)/synth.log
+	$$(call run_equivalence,$(1)/top,$(EQUIVALENCE_DIR)/$(1)/synth/$(TOP).v,$(EQUIVALENCE_DIR)/$(1)/synth/stages)
+	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/$(1)/top || true
+	$$(call write_verdict,$(EQUIVALENCE_DIR)/$(1)/top,$(1)$$(comma) whole design)
+endef
+comma := ,
+$(foreach mutant,$(EQUIVALENCE_MUTANTS),$(eval $(call mutant_rules,$(mutant))))
+
+# List every verdict, and fail where a mutant has no answer: neither a proof at either level nor a
+# trace at the top
+.PHONY: equivalence-mutants
+equivalence-mutants: EQUIVALENCE_WALL = 600
+equivalence-mutants: $(addprefix equivalence-,$(EQUIVALENCE_MUTANTS))
+	@echo "equivalence-mutants:"
+	@cat $(foreach mutant,$(EQUIVALENCE_MUTANTS),$(EQUIVALENCE_DIR)/$(mutant)/unit/verdict \
+		$(EQUIVALENCE_DIR)/$(mutant)/top/verdict) | sed 's/^/  /'
+	@status=0; for mutant in $(EQUIVALENCE_MUTANTS); do \
+		unit=$$(cat $(EQUIVALENCE_DIR)/$$mutant/unit/exit_code); top=$$(cat $(EQUIVALENCE_DIR)/$$mutant/top/exit_code); \
+		case "$$unit $$top" in 0\ *|*\ 0|*\ 1) ;; \
+		*) echo "equivalence-mutants: FAIL, $$mutant has no answer for the whole design"; status=1;; esac; \
+	done; exit $$status
