@@ -824,19 +824,38 @@ Floorplan
 ---------
 
 The outline is a square of side *S* with its south-west quarter notched out
-for the two PCS macros. The plan sized it at about 211 um from about
-12,000 um\ :sup:`2` of standard cells (48,000 cells) and the eight macros'
-8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`, at the specification's utilization
-of 53%. *S* is set from the synthesized area instead, grown by the factor
-that the layout adds to it (scan flops, then the clock trees, hold cells and
-repair, 1.103 measured from synthesis to the routed layout of runs/007). For
-the frozen RTL *S* is 263.52 um, the L-shaped core is 49,824 um\ :sup:`2`
-and the bounding box 69,443 um\ :sup:`2`, and the routed layout of runs/008
-fills 53.5% of the core with cells, taps and macros. The region plan below
-scales with *S*. In that layout cells and taps fill 47% of the north-west
-arm, 49% of the north-east quadrant and 37% of the south-east arm beside
-the macros (``scripts/region_density.py`` on the layout of runs/008),
-so the two arms carry about the same load, as the review asked.
+for the two PCS macros, and the core is the same L drawn a margin *m* inside
+it, so the core holds (*S* - 2\ *m*)\ :sup:`2` - (*S*/2)\ :sup:`2`. The plan
+sized it at about 211 um from about 12,000 um\ :sup:`2` of standard cells
+(48,000 cells) and the eight macros' 8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`, at
+the specification's utilization of 53%.
+
+*S* is set from the synthesized area instead, with every flop counted as its
+scan twin and the sum grown by the factor *g* that the clock trees, repair,
+hold cells and taps add by the final layout. *g* is measured on a routed run
+of the same flow (1.095 on the layout of runs/011). *S* stays a multiple of
+4.32 um, eight rows, so that *S*/2 lies on the row and M4 track grid. One such
+step moves the utilization by about 1.8 points, so the nearest step can land
+on either side of 53%, and the next step up breaks the outline goal of
+70,100 um\ :sup:`2`. The floorplan therefore takes the smallest step at which
+the expected utilization stays at 53% with a margin of four rows, and then
+trims the margin from eight rows (2.16 um) one row (0.27 um) at a time to
+the widest margin that keeps it at or below 53% less 0.1 point, the error
+that *g* showed on the next layout. Trimming by rows moves the utilization
+by about 0.3 points a row. It moves no pin, because the pins stand on the die
+edge and reach 0.4 um into the margin. The straps keep their places on the
+die, since their offsets are taken from the die's corner. The rows and sites
+stay on the die's grid, because a row is exactly five sites high. The macros stand
+on the first M4 track above the core edge, so that their M4 pins keep their
+access points.
+
+For the frozen RTL *S* is 263.52 um and *m* 1.62 um, so the L-shaped core is
+50,385 um\ :sup:`2` and the bounding box 69,443 um\ :sup:`2`. The placed
+layout then fills 51.3% of the core and the routed one 52.8% (runs/012). The region plan below scales with *S*. In the layout of
+runs/008 cells and taps filled 47% of the north-west arm, 49% of the
+north-east quadrant and 37% of the south-east arm beside the macros
+(``scripts/region_density.py``), so the two arms carry about the same load,
+as the review asked.
 
 Pins
 ~~~~
