@@ -10,9 +10,10 @@ your chip must provide and what it can rely on. The ports and registers are
 defined in the Terrapin-LAR interface specification, and the sizes and margins
 behind the numbers below in the Terrapin-LAR specification.
 
-Unless a figure names another run, it was measured on the layout of runs/009
-(the routed layout saved as ``build/snap/009``). Figures that rest on the
-SRAM's abstract model are marked as estimates.
+Unless a figure names another run, it was measured on the layout of runs/012
+(the routed layout saved as ``build/snap/012``), which is the layout put to
+sign-off for the release. Figures that rest on the SRAM's abstract model are
+marked as estimates.
 
 Outline and notch
 -----------------
@@ -37,7 +38,7 @@ so your floorplan must take the outline above and not the planned one.
 Pins
 ----
 
-The pins below were read from the DEF of the layout of runs/009. Every
+The pins below were read from the DEF of the layout of runs/012. Every
 signal pin is 0.024 um wide. The lane pins are 0.3 um deep and start
 0.096 um inside the die, on the notch edges, and the other pins lie on the
 outer edges.
@@ -90,17 +91,17 @@ outer edges.
      - 1
      - west
      - M4
-     - y 135.76
+     - y 135.66
    * - ring (``ring_*``)
      - 20
      - west
      - M4
-     - y 183.74 to 191.45
+     - y 183.07 to 190.39
    * - ``scan_en``
      - 1
      - west
      - M4
-     - y 189.61
+     - y 189.52
    * - ``scan_in``
      - 20
      - west
@@ -110,7 +111,7 @@ outer edges.
      - 20
      - west
      - M4
-     - y 133.82 to 135.67
+     - y 133.82 to 135.77
    * - ``VDD``
      - 24 shapes
      - top
@@ -128,7 +129,7 @@ corner and also holds the lane's reset pin.
 
 Engine *e* owns the *e*-th eighth of the north edge from the west, and result
 port *p* the *p*-th eighth of the east edge from the south, each 32.94 um
-long. On the layout of runs/009 the pins of each one lie as follows.
+long. On the layout of runs/012 the pins of each one lie as follows.
 
 .. list-table::
    :header-rows: 1
@@ -141,20 +142,20 @@ long. On the layout of runs/009 the pins of each one lie as follows.
      - 16.96 to 32.41
      - 19.07 to 32.41
    * - 1
-     - 44.70 to 65.34
+     - 45.76 to 65.34
      - 52.00 to 65.34
    * - 2
      - 66.40 to 98.27
-     - 80.99 to 98.27
+     - 80.41 to 98.27
    * - 3
-     - 99.32 to 128.32
+     - 99.32 to 128.22
      - 99.32 to 131.20
    * - 4
-     - 132.35 to 154.91
+     - 132.35 to 154.62
      - 132.35 to 164.12
    * - 5
      - 165.28 to 197.05
-     - 165.28 to 188.41
+     - 165.28 to 186.59
    * - 6
      - 198.20 to 213.66
      - 198.20 to 211.55
@@ -171,7 +172,7 @@ Lanes
 
 Both lanes are single data rate. The RX lane is center-aligned and the TX
 lane edge-aligned. The windows below hold at the block's pins, at SS and at
-FF. The figures come from the report Lane skew of runs/009, which the
+FF. The figures come from the report Lane skew of runs/012, which the
 project's lane check wrote with parasitics extracted from that layout.
 
 RX window
@@ -198,23 +199,23 @@ lane must span at most 50 ps, and the lane clock's insertion must be at most
      - Result
    * - ``rxa``
      - SS
-     - 41.9
-     - 99.2
+     - 18.6
+     - 97.8
      - met
    * - ``rxb``
      - SS
-     - 22.7
-     - 96.5
+     - 18.0
+     - 100.2
      - met
    * - ``rxa``
      - FF
-     - 15.0
-     - 60.9
+     - 6.0
+     - 59.5
      - met
    * - ``rxb``
      - FF
-     - 8.3
-     - 59.9
+     - 5.1
+     - 61.7
      - met
 
 TX window
@@ -239,35 +240,36 @@ data, comes out of your own margin.
      - Result
    * - ``txa``
      - SS
-     - 417.2 to 438.2
-     - -13.6
-     - -4.3
+     - 423.7 to 444.3
+     - -14.4
+     - -5.8
      - met
    * - ``txb``
      - SS
-     - 422.0 to 442.6
-     - -14.2
-     - -6.5
+     - 421.9 to 441.9
+     - -13.3
+     - -5.3
      - met
    * - ``txa``
      - FF
-     - 262.1 to 272.8
-     - -17.2
-     - -12.3
+     - 260.1 to 270.5
+     - -14.1
+     - -9.3
      - met
    * - ``txb``
      - FF
-     - 260.3 to 270.0
-     - -17.0
-     - -12.5
+     - 264.0 to 274.1
+     - -16.8
+     - -12.2
      - met
 
 The forwarded clock column is the arrival of a ``core_clk`` edge at the TX
 clock pin, counted from the ``core_clk`` pin. The report times each corner
 without the 5% OCV derate. The window with the derate and the clock
-uncertainty is part of the sign-off slack check, which passed on the layout
-of runs/009 (sign-off run 009_pdn, least setup slack +4.0 ps and least hold
-slack +3.1 ps over the whole block).
+uncertainty is part of the sign-off slack check. That check passed on the
+layout of runs/009 (sign-off run 009_pdn, least setup slack +4.0 ps and least
+hold slack +3.1 ps over the whole block). Its result on the layout of runs/012
+is not yet in these notes.
 
 Clocks
 ------
@@ -284,23 +286,23 @@ Clocks
    * - ``core_clk``
      - chip PLL
      - 1.125 GHz
-     - 296.6 / 193.4
-     - 50.6 / 29.3
+     - 308.8 / 200.6
+     - 69.8 / 41.0
    * - ``rxa_clk``
      - PCS of port A
      - 937.5 MHz + or - 200 ppm
-     - 99.2 / 60.9
-     - 8.2 / 5.8
+     - 97.8 / 59.5
+     - 7.5 / 4.9
    * - ``rxb_clk``
      - PCS of port B
      - 937.5 MHz + or - 200 ppm
-     - 96.5 / 59.9
-     - 7.2 / 6.5
+     - 100.2 / 61.7
+     - 9.5 / 6.3
    * - ``ring_clk``
      - ring master
      - 100 MHz
-     - 92.9 / 63.4
-     - 7.1 / 5.1
+     - 101.3 / 67.6
+     - 7.3 / 4.6
    * - ``txa_clk``, ``txb_clk``
      - the block, from ``core_clk``
      - 1.125 GHz
@@ -308,7 +310,7 @@ Clocks
      -
 
 The insertion and skew figures come from the project's clock tree check on
-the layout of runs/009, with the same parasitics as the lane report and
+the layout of runs/012, with the same parasitics as the lane report and
 without OCV. The specification limits ``core_clk`` to 350 ps of insertion and 80 ps
 of skew, and each RX clock to 120 ps of insertion. The RX and ring clocks are
 asynchronous to ``core_clk`` and to each other, so you need no phase relation
@@ -319,8 +321,10 @@ counted from the mean arrival of ``core_clk`` at the block's registers, not
 from the ``core_clk`` pin. Your tree must therefore clock the engines and
 the result sources so that their edge lines up with that mean arrival. The
 sign-off run full008 put it at 277.4 ps at SS, 218.3 ps at TT and 187.7 ps at
-FF on the layout of runs/008. The ring ports have 4 ns both ways against the
-mean arrival of ``ring_clk``.
+FF on the layout of runs/008. The hand-off SDC files of runs/012 already hold
+the port delays resolved against the arrival on that layout, one file for each
+corner. The ring ports have 4 ns both ways against the mean arrival of
+``ring_clk``.
 
 Resets
 ------
@@ -490,8 +494,8 @@ Supply pins
 
 ``VDD`` and ``VSS`` are each 24 vertical M9 straps, 1.6 um wide at a pitch of
 10.8 um, with the two nets interleaved 5.4 um apart. The 12 straps of each
-net over the east half run from y 2.15 to 261.37 um, and the 12 over the
-north-west arm from y 132.76 to 261.37 um. M8 carries the block's horizontal
+net over the east half run from y 1.61 to 261.91 um, and the 12 over the
+north-west arm from y 132.76 to 261.91 um. M8 carries the block's horizontal
 straps and is an obstruction in the abstract. You must connect every M9
 strap of both nets, because the IR drop below was computed with all 24 of
 each net fed.
@@ -585,18 +589,22 @@ Views
 
 The hand-off views are the GDS, the netlist, the LEF and Liberty abstracts,
 the extracted parasitics and the SDC for both modes. How they are built and
-checked is described in the Terrapin-LAR hand-off views. The SDC files source
-the sign-off command's helper, which sets the port delays against the mean
-clock arrival of the routed layout, so you must read them with the block's
-routed netlist and parasitics.
+checked is described in the Terrapin-LAR hand-off views. The hand-off SDC is
+plain SDC, one file for each mode and corner. The port delays that the source
+constraints set against the mean clock arrival are resolved in it into plain
+delays for one routed layout, so you must read each file with the netlist and
+parasitics of that same layout.
 
 What is not yet known
 ---------------------
 
-* The layout of runs/009 is not signed off. Only the sign-off grid, power,
-  IR, slack, electrical and routing checks were run on it, and the per-lane
-  skew report and clock tree check were run by the project's own scripts.
-  Every figure here will be replaced by those of the signed-off layout.
+* The layout of runs/012 is not yet signed off, and no sign-off figure of it
+  is in these notes. Its pins were read from its DEF, and its lane windows
+  and clock insertion come from the project's own lane skew report and clock
+  tree check. The sign-off slack and the IR drop still come from sign-off run
+  009_pdn on the layout of runs/009, and the power and the mean ``core_clk``
+  arrival from sign-off run full008 on the layout of runs/008. They will be
+  replaced by the figures of the sign-off run of runs/012.
 * The abstract has not been placed and routed in a chip, with or without
   the PCS macros in the notch.
 * The TX window has been measured into the 5 fF of the specification only,
