@@ -9,10 +9,13 @@ Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it with its result.
 
 Unless a row says otherwise, a testbench run is named by its ``test=``
-argument and was run at commit 171c724 with the seed listed in the
-testbench's run list. All eleven runs pass there in the two-state simulator.
-test=latency, test=rx_reset, test=core_reset and test=ring also pass in the
-four-state simulator at that commit. The unit testbench of the ring node and
+argument and was run with the seed listed in the testbench's run list, first
+at commit 171c724 and again at commit 2f2e784, where the bench reads the
+reference model's CRC vectors and checks the counters exactly. All eleven
+runs pass at both commits in the two-state simulator, and in the sign-off
+command's bench check of the whole run of runs/012. test=latency,
+test=rx_reset, test=core_reset and test=ring also pass in the four-state
+simulator at both commits. The unit testbench of the ring node and
 the configuration registers (the ring unit testbench) passes at that commit
 in the two-state simulator. The Murphi runs (``link``, ``link_deep``,
 ``retire``) are those of the model documentation (Reference model and
@@ -100,28 +103,31 @@ First review
      - serious
      - Port B's command core and the scoreboard moved into the NW arm. The NE
        quadrant keeps the write queues and both bands.
-     - runs/002: 52.9% overall, the hottest gcell (95%) at the inner corner.
-       Region utilization was not reported, so this stays open
+     - runs/008 (``scripts/region_density.py``): cells and taps fill 47%
+       of the NW arm, 49% of the NE quadrant and 37% of the SE arm.
+       Closed
    * - R9
      - The 445 ps output delay counted from the clock pin left the engine
        outputs 4 to 73 ps short after a 350 ps insertion.
      - none
      - Not adopted. The budgets count from the mean clock arrival at the
        registers, so only a launch flop's offset counts.
-     - runs/004 and runs/005 time the ports with these budgets, but no
-       sign-off ran on them, so this stays open
+     - sign-off run full008 and the whole run of runs/012: sdc, slack and
+       clocks pass with these budgets. Closed
    * - R10
      - A hold-only exception on a crossing looks like a false path.
      - minor
      - Not adopted. ``set_max_delay`` bounds every crossing, and the
        hold-only companion is the prescribed form.
-     - no recorded run of the sign-off constraint and exception checks yet
+     - sign-off run full008 and the whole run of runs/012: constrained and
+       exceptions pass. Closed
    * - R11
      - The whole ``core_clk`` trunk was on M7, which is vertical in the kit.
      - minor
      - East-west on M6, north-south on M7.
-     - runs/003 and runs/004: trunk built on M6 and M7. The routed tree of
-       runs/004 misses its limits (insertion up to 369 ps, skew 87 ps)
+     - runs/012: trunk on M6 and M7, core_clk 239.0 to 308.8 ps at SS
+       (skew 69.8 ps, limits 350 and 80 ps), and sign-off's clocks check
+       passes. Closed
    * - R12
      - ``res_ready`` stayed high at the edge after ``core_rst_n`` asserted,
        so a result transferred into logic in reset.
@@ -334,10 +340,109 @@ Found by the testbench
      - Each mask is built only for a valid write (commit d91ca00).
      - test=latency in the four-state simulator: pass
 
+Found after the first full sign-off
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The equivalence failure test accepted a changed netlist that ended
+       with no answer, so it never showed that the checker finds a change.
+     - serious
+     - The test inverts the output buffer of the first output driven from a
+       flop that a reset input clears (``txa_valid``) and requires a
+       difference with a trace. No answer, or an unchanged copy, fails it.
+     - ``make equivalence-test`` on the placed netlist: difference at
+       ``txa_valid`` after 126 s. With the copy left unchanged the test
+       fails
+   * - V2
+     - Control mutant 95 (``rtl/lane_fifo.sv`` line 95, the write half's
+       pointer-zero term stuck at 1) survives the testbench.
+     - minor
+     - None. The write half then acknowledges a flush in the cycle that
+       zeroes its pointer. As a unit it differs at ``rd_valid`` in a trace
+       that pulses the read-side reset while words are written. At the
+       ports the only effect is a flush after a short core reset that ends
+       one RX cycle earlier, which the interface leaves open.
+     - mutants check: 18 of 20 control mutants caught (at least 14).
+       ``make equivalence-mutants``: unit different, whole design no answer
+       after 540 s. Survivor
+   * - V3
+     - Control mutant 104 (``rtl/tag_allocator.sv`` line 158, the burst
+       start loaded in every cycle) survives the testbench.
+     - minor
+     - None. As a unit with free inputs it differs at ``cmd_tag`` after a
+       discarded burst, in a trace that accepts a command in the cycle of a
+       close. The parser never does that, and a copy of the RTL that loads
+       the burst channel in every cycle passes all eleven runs.
+     - ``make equivalence-mutants``: unit different, whole design no answer
+       after 539 s. Survivor
+   * - V4
+     - The reference model's CRC vectors were generated but never read, so
+       a bench CRC that drifted from the model would still pass.
+     - minor
+     - Every run checks its CRC-24 against all 40 vectors and fails on a
+       disagreement.
+     - every run at 2f2e784: 40 vectors, none disagree. A copy with one
+       digit changed fails test=latency
+   * - V5
+     - Counters after single faults were checked as lower bounds, and
+       ``DROPS`` after faults under traffic was never read.
+     - minor
+     - The bench counts every discard and drop from its own stream and holds
+       each counter to the interface's exact value after each fault. Drops
+       after a lane flush are printed only, because the interface does not
+       say when a flush ends.
+     - test=errors, test=stall, test=rx_reset and test=core_reset: pass. A
+       copy that does not count drops in RESYNC fails test=errors and
+       test=stall
+   * - V6
+     - The XOFF clear at the TX pins was held to the bench's own allowance of
+       10 core cycles.
+     - minor
+     - It is held to 1 + 8 core cycles, from the framer path of the XOFF
+       derivation.
+     - test=stall: 3 cycles on both ports. A copy that holds XOFF 7 cycles
+       longer fails
+   * - V7
+     - The latency table's total (2 RX + 6 core) counted the capture edge and
+       the first synchronizer stage twice.
+     - minor
+     - The table counts from the capture edge: 1 RX + 5 core, with 1 RX + 4
+       core to spare. The bench holds every command to 5 core cycles after
+       the FIFO write.
+     - test=latency: least slack 4,661 ps in both simulators. A copy without
+       the same-cycle commit fails
+   * - V8
+     - The link model differed from the RTL in three points: it restarted
+       the responses-sent total at FLAG, counted a discard for a bad idle
+       control word, and took the echoing word's report.
+     - minor
+     - The model follows the RTL in all three, and its host ignores a
+       flagged channel's totals.
+     - ``link``: no error, 9,122,757 states. ``link_deep``: no error.
+       ``link_no_flagged_total_skip``: counterexample, as every other
+       rule removed
+   * - V9
+     - The run column of R8 to R11 still named early runs as open.
+     - minor
+     - Each row names the run that decides it.
+     - this table
+
 Open points
 -----------
 
 The block synthesizes to 94,177 cells at commit 95bbefd against about 48,000
-planned (see the Terrapin-LAR specification, section Size). The clock tree
-and the TX window of the routed layout (runs/004, runs/005) miss their
-limits, and no sign-off check has run on a layout yet.
+planned (see the Terrapin-LAR specification, section Size). Control mutants
+95 and 104 survive (V2, V3). The Python reference model keeps the three
+points of V8 in their old form, so only the Murphi model was brought to the
+RTL. In the XOFF derivation the words already sent still take 2 RX + 5 core
+cycles to reach the queue, one RX cycle more than the corrected latency
+count, which leaves the threshold on the safe side.

@@ -727,6 +727,16 @@ engines' clock with it. Only a launch flop's offset from that mean counts,
 not the insertion. The ring ports have 40% of the ring period (4 ns) both
 ways.
 
+The result inputs have a minimum input delay of 0 ps from the same mean, so a
+register at the mean needs about 33 ps of delay in front of it at FF: the 5%
+derates on about 190 ps of insertion, which no common clock path offsets at a
+port, the 8 ps of hold uncertainty and the flop's hold time. The result input
+registers are therefore clocked one buffer stage early, their clock gates
+hanging above their leaf buffers. At SS they stand 33.5 ps before the mean,
+within the 44.4 ps (5% of the period) that sign-off allows a port register
+(runs/012), and the delay cells in front of them fell by a third
+(runs/011).
+
 The RX lanes are center-aligned. Data is valid from 300 ps before to 300 ps
 after each rising edge at the pins, which gives input delays of 300 ps
 minimum and 766.4 ps maximum against the lane's clock pin. Within a lane the
