@@ -32,7 +32,8 @@ is described in the Terrapin-LAR hand-off views, section Abstract. Check
 that section before you place the PCS macros.
 
 The block was planned at 211 um a side. It grew with its cell count (94,114
-synthesized cells in the sign-off run full008, against about 48,000 planned),
+synthesized cells in the release run of runs/012, against about 48,000
+planned),
 so your floorplan must take the outline above and not the planned one.
 
 Pins
@@ -266,10 +267,9 @@ data, comes out of your own margin.
 The forwarded clock column is the arrival of a ``core_clk`` edge at the TX
 clock pin, counted from the ``core_clk`` pin. The report times each corner
 without the 5% OCV derate. The window with the derate and the clock
-uncertainty is part of the sign-off slack check. That check passed on the
-layout of runs/009 (sign-off run 009_pdn, least setup slack +4.0 ps and least
-hold slack +3.1 ps over the whole block). Its result on the layout of runs/012
-is not yet in these notes.
+uncertainty is part of the sign-off slack check. That check passed in the
+release run of runs/012, with a least setup slack of +4.5 ps and a least hold
+slack of +3.3 ps over the whole block, both at TX pins at SS.
 
 Clocks
 ------
@@ -320,8 +320,8 @@ The engine output delay (445 ps) and the result input delay (355 ps) are
 counted from the mean arrival of ``core_clk`` at the block's registers, not
 from the ``core_clk`` pin. Your tree must therefore clock the engines and
 the result sources so that their edge lines up with that mean arrival. The
-sign-off run full008 put it at 277.4 ps at SS, 218.3 ps at TT and 187.7 ps at
-FF on the layout of runs/008. The hand-off SDC files of runs/012 already hold
+release run of runs/012 put it at 287.2 ps at SS, 226.5 ps at TT and 195.2 ps
+at FF. The hand-off SDC files of runs/012 already hold
 the port delays resolved against the arrival on that layout, one file for each
 corner. The ring ports have 4 ns both ways against the mean arrival of
 ``ring_clk``.
@@ -517,20 +517,19 @@ limit less the block's share.
      - Limit
      - Worst point
    * - ``VDD``
-     - 0.90% (6.27 mV)
+     - 0.91% (6.34 mV)
      - 2%
-     - supply pin of bank 0's low macro, (169.9, 23.3) um
+     - supply pin of bank 0's low macro, (170.5, 22.8) um
    * - ``VSS``
-     - 0.92% (6.47 mV)
+     - 0.91% (6.40 mV)
      - 2%
-     - supply pin of bank 3's low macro, (217.7, 69.3) um
+     - supply pin of bank 3's low macro, (218.2, 68.7) um
 
-These are sign-off's figures on the layout of runs/009 (sign-off run
-009_pdn), at TT with the activity of the testbench's full-rate workload and
+These are sign-off's figures in the release run of runs/012, at TT with the activity of the testbench's full-rate workload and
 3 mW in each macro. They rest on the SRAM's abstract power, so they are
-estimates. The block is signed off against 2%, so a later layout can take
-more than runs/009 did. Budget the measured share only once the signed-off
-layout confirms it, and the full 2% until then.
+estimates. The block is signed off against 2%, so a later release can take
+more than this one does. Budget the measured share for this release and the
+full 2% for a later one.
 
 Power at TT
 ~~~~~~~~~~~
@@ -547,7 +546,7 @@ full-rate workload (both ports at full RX rate, counted from 1,824 to
      - Power (mW)
      - Note
    * - total
-     - 84.0
+     - 84.5
      - estimate
    * - macros
      - 49.4
@@ -556,19 +555,18 @@ full-rate workload (both ports at full RX rate, counted from 1,824 to
      - 17.2
      -
    * - clock network
-     - 8.4
+     - 8.6
      -
    * - combinational cells
-     - 9.0
+     - 9.2
      -
    * - leakage
      - 1.3
      - included in the parts above
 
-These are the figures of the sign-off run full008 on the layout of runs/008.
-The total is an estimate, because the macros' share rests on their abstract
-model, and glitch power is left out. The partial sign-off run 009_pdn read
-84.4 mW on the layout of runs/009.
+These are the figures of the release run of runs/012. The total is an
+estimate, because the macros' share rests on their abstract model, and glitch
+power is left out.
 
 Scan
 ----
@@ -598,13 +596,10 @@ parasitics of that same layout.
 What is not yet known
 ---------------------
 
-* The layout of runs/012 is not yet signed off, and no sign-off figure of it
-  is in these notes. Its pins were read from its DEF, and its lane windows
-  and clock insertion come from the project's own lane skew report and clock
-  tree check. The sign-off slack and the IR drop still come from sign-off run
-  009_pdn on the layout of runs/009, and the power and the mean ``core_clk``
-  arrival from sign-off run full008 on the layout of runs/008. They will be
-  replaced by the figures of the sign-off run of runs/012.
+* The pins of runs/012 were read from its DEF, and its lane windows and
+  clock insertion come from the project's own lane skew report and clock
+  tree check. The slack, IR drop, power and mean ``core_clk`` arrival come
+  from the sign-off command in the release run of runs/012.
 * The abstract has not been placed and routed in a chip, with or without
   the PCS macros in the notch.
 * The TX window has been measured into the 5 fF of the specification only,
