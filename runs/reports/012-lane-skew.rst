@@ -1,9 +1,9 @@
-.. Written by ``python3 scripts/lane_skew.py --def build/snap/012/final/terrapin_lar.def --spef build/docs012/parasitics/terrapin_lar.spef --run 012``.
+.. Written by ``python3 scripts/lane_skew.py --def build/flow/final/terrapin_lar.def --spef build/checks/parasitics/terrapin_lar.spef --run 012``.
 
 Lane skew of runs/012
 =====================
 
-These figures come from the layout of runs/012 (build/snap/012/final/terrapin_lar.def) with parasitics extracted from it (build/docs012/parasitics/terrapin_lar.spef). Each corner (SS and FF) is timed on its own, with every input driven by BUFx4_ASAP7_75t_R and every output loaded as the functional constraints set it, and without the OCV derates that the timing check adds. The load on every TX pin is read back from the timer and must be 5 fF.
+These figures come from the layout of runs/012 (build/flow/final/terrapin_lar.def) with parasitics extracted from it (build/checks/parasitics/terrapin_lar.spef). Each corner (SS and FF) is timed on its own, with every input driven by BUFx4_ASAP7_75t_R and every output loaded as the functional constraints set it, and without the OCV derates that the timing check adds. The load on every TX pin is read back from the timer and must be 5 fF.
 
 Every lane meets its window, span and insertion budgets at SS and at FF.
 
