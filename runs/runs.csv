@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 011-outline-and-hold-cells,3dab20f,final,3.5,0,3.8,1,0,20985,111320,trial E2 (uncommitted variant of 3dab20f): hold repaired on the ECO's extraction alone; 1291 endpoints missed by up to 45.7 ps before it; 4319 delay cells; not kept
 011-outline-and-hold-cells,494a9e6,final,4.2,0,4.0,0,0,20935,110817,trial E3: result input registers clocked a stage early; 3577 delay cells; utilization 52.7%; no overflow; sign-off slack and electrical pass
 012-release-signoff,cfff0ee,signoff,4.5,0,3.3,0,0,20781,111485,clean make signoff: 28 checks pass; record fails on its stale pending row; IR 0.91% and 0.91%; power 84.5 mW; utilization 52.8%; 3987 delay cells
+012-release-signoff,17823d9,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0: clean make signoff ends in SIGNOFF PASS with an empty pending list; own checks pass; the same layout as at cfff0ee; make handoff passes
