@@ -50,7 +50,7 @@ With the pending list empty and runs/signoff.csv committed, the same command ran
 The run took 117 minutes: 7 for the flow, 106 for the sign-off command (the routing check alone 94, and the
 timing audits of the clocks, sdc, constrained and exceptions checks 105, side by side) and 4 for the own checks.
 It rewrote runs/signoff.csv with the same figures, which is why the record check had nothing to compare (not applicable). ``make handoff`` then built every view from it and passed its
-checks in 7 minutes.
+checks in 6 minutes.
 
 Figures
 -------
