@@ -368,9 +368,10 @@ Found after the first full sign-off
      - minor
      - None. The write half then acknowledges a flush in the cycle that
        zeroes its pointer. As a unit it differs at ``rd_valid`` in a trace
-       that pulses the read-side reset while words are written. At the
-       ports the only effect is a flush after a short core reset that ends
-       one RX cycle earlier, which the interface leaves open.
+       that pulses the read-side reset while words are written. Read from
+       the RTL, its only effect at the ports is a flush after a short core
+       reset that ends one RX cycle earlier, which the interface leaves
+       open. No simulation has shown that effect.
      - mutants check: 18 of 20 control mutants caught (at least 14).
        ``make equivalence-mutants``: unit different, whole design no answer
        after 540 s. Survivor

@@ -10,9 +10,9 @@ your chip must provide and what it can rely on. The ports and registers are
 defined in the Terrapin-LAR interface specification, and the sizes and margins
 behind the numbers below in the Terrapin-LAR specification.
 
-Unless a figure names another run, it was measured on the layout of runs/012
-(the routed layout saved as ``build/snap/012``), which is the layout put to
-sign-off for the release. Figures that rest on the SRAM's abstract model are
+Unless a figure names another run, it was measured on the layout of runs/012,
+which ``make signoff`` rebuilds at the release commit and which is signed
+off. Figures that rest on the SRAM's abstract model are
 marked as estimates.
 
 Outline and notch
@@ -33,8 +33,7 @@ that section before you place the PCS macros.
 
 The block was planned at 211 um a side. It grew with its cell count (94,114
 synthesized cells in the release run of runs/012, against about 48,000
-planned),
-so your floorplan must take the outline above and not the planned one.
+planned), so your floorplan must take the outline above and not the planned one.
 
 Pins
 ----
@@ -321,9 +320,8 @@ counted from the mean arrival of ``core_clk`` at the block's registers, not
 from the ``core_clk`` pin. Your tree must therefore clock the engines and
 the result sources so that their edge lines up with that mean arrival. The
 release run of runs/012 put it at 287.2 ps at SS, 226.5 ps at TT and 195.2 ps
-at FF. The hand-off SDC files of runs/012 already hold
-the port delays resolved against the arrival on that layout, one file for each
-corner. The ring ports have 4 ns both ways against the mean arrival of
+at FF. The hand-off SDC files of runs/012 already hold the port delays
+resolved against the arrival on that layout, one file for each corner. The ring ports have 4 ns both ways against the mean arrival of
 ``ring_clk``.
 
 Resets
@@ -525,8 +523,8 @@ limit less the block's share.
      - 2%
      - supply pin of bank 3's low macro, (218.2, 68.7) um
 
-These are sign-off's figures in the release run of runs/012, at TT with the activity of the testbench's full-rate workload and
-3 mW in each macro. They rest on the SRAM's abstract power, so they are
+These are sign-off's figures in the release run of runs/012, at TT with the
+activity of the testbench's full-rate workload and 3 mW in each macro. They rest on the SRAM's abstract power, so they are
 estimates. The block is signed off against 2%, so a later release can take
 more than this one does. Budget the measured share for this release and the
 full 2% for a later one.

@@ -10,6 +10,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 008-shift-hold-and-clock-gates,ce2a81b,final,3.5,0,3.3,0,0,20817,112236,RTL 95bbefd; both modes timed from the tree on; shift hold +9.5 ps at FF; TX window 3.3 ps or more a side; ICGx2 SLVT gates; core_clk 237 to 317 ps at SS; 4388 hold cells; sign-off slack passes; IR estimate 5.35%
 009-power-grid,dfbe78a,final,4.5,0,3.2,0,0,20859,112484,RTL 95bbefd; M5 straps 0.216 um every 2.16 um with 2x2 cuts to M8; IR estimate 1.66% VDD and 1.57% VSS (from 5.35% and 5.03%); sign-off IR 0.90% and 0.92%; utilization 53.5%; 4412 hold cells; SLVT 9.6%; TX windows re-centred by threshold on the final wires
 010-full-signoff,ce2a81b,signoff,4.1,0,3.4,0,0,20817,112236,whole sign-off of the layout of runs/008: 28 checks pass; record open; IR 1.56% VDD and 1.80% VSS; power 84.0 mW at TT
+011-outline-and-hold-cells,23d276e,placement,,,,,,,113361,trial with a 1.08 um core margin (uncommitted): the floorplan check failed, 50.7% placed against 53% +- 2 points
+011-outline-and-hold-cells,23d276e,route,,,,1,,,,trial with a 1.62 um core margin and macros off the M4 track grid (uncommitted): detailed routing stopped with no access point on 1112 macro pins
 011-outline-and-hold-cells,3dab20f,final,3.4,0,3.9,3,0,21036,112531,trial D: S 263.52 um with a 1.62 um margin; utilization 52.9%; routed past one global-route overflow edge; 5487 delay cells
 011-outline-and-hold-cells,3dab20f,final,2.9,0,4.0,1,0,20985,111313,trial E1 (uncommitted variant of 3dab20f): no hold repair on global-route parasitics; 4161 delay cells; utilization 52.8%
 011-outline-and-hold-cells,3dab20f,final,3.5,0,3.8,1,0,20985,111320,trial E2 (uncommitted variant of 3dab20f): hold repaired on the ECO's extraction alone; 1291 endpoints missed by up to 45.7 ps before it; 4319 delay cells; not kept
