@@ -9,8 +9,8 @@ below.
 
 Each run is ``make signoff`` in a fresh clone with ``build/`` a link to an empty folder, at 8 threads: synthesis and
 every stage to GDS (7 minutes), the sign-off command with ``--record`` (``-j 8``), then the project's own checks. The
-layout came out identical in both runs and in the earlier run of the same flow saved as build/snap/012 (the same
-DEF and netlist, byte for byte).
+layout came out identical in both runs and in an earlier run of the same flow in the working checkout (the same
+DEF and netlist, byte for byte), on which the correlation below was first taken.
 
 First run, commit cfff0ee
 -------------------------
