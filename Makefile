@@ -121,6 +121,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include eco/eco.mk
 
 # Sign-off runs, each in its own folder
 SIGNOFF_CORES ?= 8

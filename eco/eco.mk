@@ -1,0 +1,80 @@
+# Release 1.1: ring checks, a functional ECO on the routed database of release 1.0
+#
+# The frozen design's sources stay as they are. Each patch below changes a copy of them under
+# build/eco1/src, from which the ECO is synthesized, simulated and signed off.
+
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_FROZEN := rtl tb tests/unit tests/cases model design.json
+ECO_STAMP := $(ECO_DIR)/stamps
+
+$(eval $(call stamp,eco1_sources,$(shell find $(filter-out design.json,$(ECO_FROZEN)) -type f -not -name '*.pyc' | sort) \
+	design.json $(ECO_PATCHES),eco1))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/.applied
+$(ECO_SRC)/.applied: $(STAMPS)/eco1_sources
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/unit tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: applying $$patch"; \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@cd $(ECO_SRC) && find . -type f -not -name .applied -not -name '*.pyc' | sort | xargs sha256sum > .applied
+
+# The patched RTL, synthesized by the flow's own script
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_PATCH := $(ECO_DIR)/patch/patch.txt
+ECO_DB := $(ECO_DIR)/eco/$(TOP).odb
+ECO_FINAL_DEF := $(ECO_DIR)/final/$(TOP).def
+ECO_FINAL_GDS := $(ECO_DIR)/final/$(TOP).gds
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_LOGS := $(ECO_DIR)/logs
+
+$(eval $(call stamp,eco1_synth,$(ECO_SRC)/.applied tools/synth.tcl constraints/func.sdc,$(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(FLOW_THREADS)))
+$(eval $(call stamp,eco1_patch,$(ECO_SYNTH) $(FINAL_DEF) flow/eco1_patch.py,$(SLOW_LIBS)))
+$(eval $(call stamp,eco1_layout,$(ECO_PATCH) $(FINAL_DB) flow/settings.tcl flow/hooks.tcl flow/modes.tcl flow/eco1.tcl \
+	constraints/func.sdc constraints/shift.sdc,$(ROUTER_VERSION) $(FLOW_THREADS)))
+$(eval $(call stamp,eco1_final,$(ECO_DB) flow/settings.tcl flow/final.tcl constraints/func.sdc,$(ROUTER_VERSION) $(FLOW_THREADS)))
+
+.PHONY: eco1 eco1-synth eco1-patch eco1-release-check
+eco1: $(ECO_FINAL_GDS)
+
+# Check that the released layout is the one that release 1.0 signed off
+eco1-release-check: $(FINAL_DEF)
+	@sha256sum --check --status eco/release-1.0.def.sha256 || { \
+		echo "eco1: $(FINAL_DEF) is not the release 1.0 layout (eco/release-1.0.def.sha256)"; exit 1; }
+	@echo "eco1: the released layout matches release 1.0"
+
+eco1-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): $(STAMPS)/eco1_synth
+	@mkdir -p $(@D) $(ECO_LOGS)
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f > $(ECO_DIR)/files.f
+	$(SYNTHESIS) $(TOP) $(ECO_DIR)/files.f constraints/func.sdc $(@D) 2>&1 | tee $(ECO_LOGS)/synth.log
+	$(call check_constraints,$(ECO_LOGS)/synth.log,eco1 synthesis)
+
+# Plan the patch of the routed netlist from the synthesized one
+eco1-patch: $(ECO_PATCH)
+$(ECO_PATCH): $(STAMPS)/eco1_patch | eco1-release-check
+	@mkdir -p $(@D) $(ECO_LOGS)
+	python3 flow/eco1_patch.py --released-synth $(FLOW_DIR)/final/$(TOP).v --routed $(FLOW_DIR)/final/$(TOP).v \
+		--patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) --patch $@ --report $(@D)/report.json \
+		--prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' --skip-outputs 'scan_out*' 'tx?_clk' \
+		2>&1 | tee $(ECO_LOGS)/patch.log
+
+# Apply the patch to the routed database, place, route and repair the new cells
+$(ECO_DB): $(STAMPS)/eco1_layout | eco1-release-check
+	@mkdir -p $(@D) $(ECO_LOGS)
+	ECO1_DIR=$(ECO_DIR) $(ROUTER) flow/eco1.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
+
+# Fill, the sign-off DEF and netlist, and the GDS
+$(ECO_DIR)/final/$(TOP).odb $(ECO_FINAL_DEF): $(STAMPS)/eco1_final
+	@mkdir -p $(@D) $(ECO_LOGS)
+	FLOW_DIR=$(ECO_DIR) $(ROUTER) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(ECO_FINAL_DEF) -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
+		-rd empty='fakeram_256x64' 2>&1 | tee $(ECO_LOGS)/gds.log
