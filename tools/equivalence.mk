@@ -92,6 +92,7 @@ endef
 
 # Prove one unit, synthesized from a file list, against the same unit of the RTL: $(1) mutant,
 # $(2) folder name, $(3) file list
+# A unit may name a job of its own in EQUIVALENCE_UNIT_JOB_NAME, such as one that starts from a reset.
 define run_unit_equivalence
 	@rm -rf $(EQUIVALENCE_DIR)/$(1)/$(2)
 	@mkdir -p $(EQUIVALENCE_DIR)/$(1)/$(2)/inputs
@@ -107,8 +108,9 @@ define run_unit_equivalence
 		|| { cat $(EQUIVALENCE_DIR)/$(1)/$(2)/reference.log; exit 1; }
 	@sed -e 's|@TOP@|$(word 2,$(EQUIVALENCE_UNIT_$(1)))|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
 		-e 's|@WALL@|$(EQUIVALENCE_WALL)|' -e 's|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(EQUIVALENCE_UNIT_CLOCKS_$(1)))|' \
+		-e 's|@RESET@|$(firstword $(EQUIVALENCE_UNIT_RESETS_$(1)))|' \
 		-e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
-		tools/equivalence_unit.yaml > $(EQUIVALENCE_DIR)/$(1)/$(2)/job.yaml
+		$(or $(EQUIVALENCE_UNIT_JOB_$(1)),tools/equivalence_unit.yaml) > $(EQUIVALENCE_DIR)/$(1)/$(2)/job.yaml
 	@echo "equivalence: $(1), $(2), proving, at most $(EQUIVALENCE_WALL) s on CPUs $(EQUIVALENCE_CPUS)"
 	@cd $$(realpath $(EQUIVALENCE_DIR)/$(1)/$(2)) && \
 		{ timeout $$(( $(EQUIVALENCE_WALL) + 300 )) taskset -c $(EQUIVALENCE_CPUS) eqcheck --config job.yaml \
@@ -163,3 +165,37 @@ equivalence-mutants: $(addprefix equivalence-,$(EQUIVALENCE_MUTANTS))
 		case "$$unit $$top" in 0\ *|*\ 0|*\ 1) ;; \
 		*) echo "equivalence-mutants: FAIL, $$mutant has no answer for the whole design"; status=1;; esac; \
 	done; exit $$status
+
+# Mutant 104 behind the burst parser
+# The allocator alone differs from mutant 104 only where the burst channel changes inside a burst or
+# a command is accepted in the cycle of a close, and the parser never does either. The wrapper from
+# the release 1.1 sources holds the parser and the allocator of port B, with every other input free,
+# and both start from a reset, because the proof rests on the parser's burst state. Set
+# EQUIVALENCE_FRONT_MUTANT to another patch of rtl/ to check the target against a real change.
+EQUIVALENCE_FRONT_DIR := $(EQUIVALENCE_DIR)/parser_allocator
+EQUIVALENCE_FRONT_SOURCES := rtl/terrapin_pkg.sv rtl/burst_parser.sv rtl/tag_allocator.sv tests/unit/parser_allocator.sv
+EQUIVALENCE_FRONT_MUTANT ?= $(ECO_SRC)/tests/unit/mutant_104_open_chan.patch
+EQUIVALENCE_UNIT_parser_allocator := --top parser_allocator -G PORT=1
+EQUIVALENCE_UNIT_CLOCKS_parser_allocator := clk
+EQUIVALENCE_UNIT_RESETS_parser_allocator := rst_n
+EQUIVALENCE_UNIT_JOB_parser_allocator := tools/equivalence_reset.yaml
+
+.PHONY: equivalence-parser-allocator
+equivalence-parser-allocator: EQUIVALENCE_WALL = 600
+equivalence-parser-allocator: EQUIVALENCE_RTL_FILES = $(addprefix $(ECO_SRC)/,$(EQUIVALENCE_FRONT_SOURCES))
+equivalence-parser-allocator: eco-sources
+	@rm -rf $(EQUIVALENCE_FRONT_DIR)
+	@mkdir -p $(EQUIVALENCE_FRONT_DIR)/source
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tests $(EQUIVALENCE_FRONT_DIR)/source/
+	@echo "equivalence: parser_allocator, patching a copy with $(EQUIVALENCE_FRONT_MUTANT)"
+	@patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(EQUIVALENCE_FRONT_DIR)/source < $(EQUIVALENCE_FRONT_MUTANT)
+	@printf '%s\n' $(EQUIVALENCE_RTL_FILES) > $(EQUIVALENCE_FRONT_DIR)/release.f
+	@printf '%s\n' $(addprefix $(EQUIVALENCE_FRONT_DIR)/source/,$(EQUIVALENCE_FRONT_SOURCES)) > $(EQUIVALENCE_FRONT_DIR)/mutant.f
+	$(call run_unit_equivalence,parser_allocator,control,$(EQUIVALENCE_FRONT_DIR)/release.f)
+	@test "$$(cat $(EQUIVALENCE_FRONT_DIR)/control/exit_code)" = 0 \
+		|| { echo "equivalence: FAIL, the wrapper of the release sources does not prove against itself"; exit 1; }
+	$(call run_unit_equivalence,parser_allocator,mutant,$(EQUIVALENCE_FRONT_DIR)/mutant.f)
+	$(call write_verdict,$(EQUIVALENCE_FRONT_DIR)/mutant,parser_allocator with $(notdir $(EQUIVALENCE_FRONT_MUTANT)))
+	@test "$$(cat $(EQUIVALENCE_FRONT_DIR)/mutant/exit_code)" = 0 \
+		|| { echo "equivalence-parser-allocator: FAIL, no proof"; exit 1; }
+	@echo "equivalence-parser-allocator: PASS, the mutant changes no output of the parser and allocator"
