@@ -78,3 +78,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$(ECO_FINAL_DEF) -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd cells="$(CELL_GDS)" \
 		-rd empty='fakeram_256x64' 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Write the frozen table of the ECO's sign-off from the stage's list of changes
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO_DB)
+	python3 scripts/eco1_frozen.py $(ECO_DIR)/eco/changes.txt --output signoff/$(TOP)_eco1.frozen.toml

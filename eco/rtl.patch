@@ -199,20 +199,20 @@ diff -ruN a/rtl/tag_allocator.sv c/rtl/tag_allocator.sv
  
    always_comb begin
      for (int c = 0; c < CHANNELS; c++) begin
-@@ -178,11 +178,13 @@
+@@ -178,11 +178,14 @@
    end
  
    // Decode the configuration write
--  logic [TAG_WIDTH:0] cfg_end;
 +  // The end is summed in 12 bits, because a size of up to 2,047 on a base of up to 1,023 wraps
-+  // 11 bits to an end that passes the compare.
-+  logic [TAG_WIDTH+1:0] cfg_end;
++  // 11 bits to an end that passes the compare. The carry is tested apart from the 11-bit compare.
+   logic [TAG_WIDTH:0] cfg_end;
++  logic cfg_end_carry;
    logic cfg_legal;
  
 -  assign cfg_end = {1'b0, cfg_write_base} + cfg_write_size;
 -  assign cfg_legal = cfg_write_size != '0 && cfg_end <= SIZE_WIDTH'(TAGS);
-+  assign cfg_end = {2'b0, cfg_write_base} + {1'b0, cfg_write_size};
-+  assign cfg_legal = cfg_write_size != '0 && cfg_end <= (TAG_WIDTH + 2)'(TAGS);
++  assign {cfg_end_carry, cfg_end} = {2'b0, cfg_write_base} + {1'b0, cfg_write_size};
++  assign cfg_legal = cfg_write_size != '0 && cfg_end <= SIZE_WIDTH'(TAGS) && !cfg_end_carry;
  
    // Update each channel
    for (genvar c = 0; c < CHANNELS; c++) begin : g_chan

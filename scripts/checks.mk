@@ -6,8 +6,9 @@ CHECK_NETLIST ?= build/flow/$(CHECK_STAGE)/terrapin_lar.v
 CHECK_DEF ?= build/flow/$(CHECK_STAGE)/terrapin_lar.def
 CHECK_SPEF ?= build/checks/parasitics/terrapin_lar.spef
 CHECK_SYNTH_NETLIST ?= build/flow/synth/terrapin_lar.v
+CHECK_SOURCES ?= .
 
-CHECK_ENV = SIMULATOR="$(SIMULATOR)" CHECK_THREADS=3
+CHECK_ENV = SIMULATOR="$(SIMULATOR)" CHECK_THREADS=3 $(if $(CHECK_BUILD),CHECK_BUILD=$(CHECK_BUILD))
 CHECK_TARGETS = check-scan check-reset-rtl check-reset-netlist check-clocks check-lanes check-usage
 
 .PHONY: checks check-tests parasitics $(CHECK_TARGETS)
@@ -23,7 +24,7 @@ check-scan:
 	$(CHECK_ENV) python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST)
 
 check-reset-rtl:
-	$(CHECK_ENV) python3 scripts/reset_outputs.py --view rtl
+	$(CHECK_ENV) python3 scripts/reset_outputs.py --view rtl --sources $(CHECK_SOURCES)
 
 # The final netlist; the synthesized one serves until a layout exists
 check-reset-netlist:
@@ -51,3 +52,13 @@ $(CHECK_SPEF): $(CHECK_DEF)
 # Each check must fail on its bad case
 check-tests:
 	$(CHECK_ENV) python3 scripts/check_cases.py
+
+# The same checks on the layout of the release 1.1 ECO, from its patched sources
+ECO_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco1 CHECK_STAGE=final \
+	CHECK_NETLIST=build/eco1/final/terrapin_lar.v CHECK_DEF=build/eco1/final/terrapin_lar.def \
+	CHECK_SPEF=build/checks_eco1/parasitics/terrapin_lar.spef CHECK_SYNTH_NETLIST=build/eco1/synth/terrapin_lar.v \
+	CHECK_SOURCES=build/eco1/src
+
+.PHONY: checks-eco1
+checks-eco1: eco-sources
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -11,12 +11,12 @@ MIN_CORE_SAMPLES = 3000
 MIN_RING_SAMPLES = 250
 
 
-def rtl_files(check):
+def rtl_files(check, sources):
     listed = []
-    for line in (ROOT / "rtl" / "files.f").read_text().splitlines():
+    for line in check.need(sources / "rtl" / "files.f", "file list").read_text().splitlines():
         line = line.strip()
         if line and not line.startswith(("#", "//")):
-            listed.append(check.need(ROOT / line, f"source {line}"))
+            listed.append(check.need(sources / line, f"source {line}"))
     if not listed:
         raise CheckError("rtl/files.f lists no sources")
     return listed
@@ -26,6 +26,7 @@ def body(check):
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", choices=["rtl", "netlist"], required=True)
     parser.add_argument("--netlist")
+    parser.add_argument("--sources", default=".", help="folder that holds rtl/ and tb/, such as a patched copy")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -34,11 +35,12 @@ def body(check):
     check.work.mkdir(exist_ok=True)
 
     # List the sources
-    model = check.need(ROOT / "tb" / "fakeram_256x64_model.sv", "SRAM model")
+    sources = ROOT / args.sources
+    model = check.need(sources / "tb" / "fakeram_256x64_model.sv", "SRAM model")
     bench = check.need(ROOT / "scripts" / "reset_outputs_tb.sv", "bench")
     cells = kit_cell_models(check)
     if args.view == "rtl":
-        design = rtl_files(check)
+        design = rtl_files(check, sources)
     else:
         if not args.netlist:
             raise CheckError("--netlist is needed for the netlist view")

@@ -1,0 +1,508 @@
+# Release 1.1 functional ECO
+
+source flow/settings.tcl
+source flow/hooks.tcl
+source flow/modes.tcl
+set eco_dir $::env(ECO1_DIR)
+set out_dir $eco_dir/eco
+file mkdir $out_dir
+
+# Read the released layout
+set ::clock_tree_built 1
+read_stage final
+read_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Remove the fillers, which the final stage places again
+remove_fillers
+
+# Record every release cell with its place
+set release_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lappend release_cells $name
+    set release_place($name) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+puts "eco1: [llength $release_cells] release cells"
+
+# Extract the released wires and report
+# The same extracted parasitics serve every corner and mode, as the kit has one set of rules.
+define_process_corner -ext_model_index 0 X
+proc extract_and_report {name} {
+    global platform out_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/$name.spef
+    read_spef $out_dir/$name.spef
+    reread_modes
+    set report [open $out_dir/$name.rpt w]
+    puts $report "setup_wns_ps [sta::worst_slack -max]"
+    puts $report "setup_tns_ps [sta::total_negative_slack -max]"
+    puts $report "hold_wns_ps [sta::worst_slack -min]"
+    puts $report "hold_tns_ps [sta::total_negative_slack -min]"
+    foreach scene {slow fast shift_slow shift_fast} {
+        puts $report "hold_wns_${scene}_ps [sta::worst_slack -min -scene $scene]"
+        puts $report "setup_wns_${scene}_ps [sta::worst_slack -max -scene $scene]"
+    }
+    close $report
+    report_checks -corner slow -path_delay max -group_path_count 10 -format end > $out_dir/${name}_setup.rpt
+    report_checks -scenes {fast shift_slow shift_fast} -path_delay min -group_path_count 10 -format end \
+        > $out_dir/${name}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${name}_electrical.rpt
+    puts "eco1: $name: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+extract_and_report before
+
+# Fix every release cell
+# Legalizing the new cells then never pushes a release cell aside, and repair can only add and
+# size new cells.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+global_route -start_incremental
+
+# Apply the functional patch
+# Each line makes a new cell, connects a new cell's input, or moves a release cell's input to
+# another net. A net is named by a release net, a release cell's pin, a port or a new cell's pin.
+set new_cells {}
+set new_flops {}
+set touched_nets {}
+set net_count 0
+proc patch_net {words} {
+    global block
+    lassign $words kind first second
+    switch $kind {
+        net {
+            set net [$block findNet $first]
+        }
+        pin {
+            set net [[[$block findInst $first] findITerm $second] getNet]
+        }
+        port {
+            set net [[$block findBTerm $first] getNet]
+        }
+        new {
+            set net [[[$block findInst $first] findITerm $second] getNet]
+        }
+        default {
+            error "eco1: cannot read the net $words"
+        }
+    }
+    if {$net eq "NULL" || $net eq ""} {
+        error "eco1: no net for $words"
+    }
+    return $net
+}
+
+set patch [open $eco_dir/patch/patch.txt]
+set lines [split [read $patch] "\n"]
+close $patch
+foreach line $lines {
+    if {[lindex $line 0] ne "cell"} {
+        continue
+    }
+    lassign $line - name master_name
+    # Make registers scan flops of the same threshold, as the scan step does
+    if {[regexp {^DFFHQNx1_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+        set master_name SDFHx1_ASAP7_75t_$vt
+        lappend new_flops $name
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco1: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_cells $name
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [odb::dbNet_create $block eco1_net_[incr net_count]]
+            $iterm connect $net
+        }
+    }
+}
+foreach line $lines {
+    switch [lindex $line 0] {
+        connect {
+            set iterm [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]]
+            connect_pin $iterm [patch_net [lrange $line 3 end]]
+        }
+        rewire {
+            set iterm [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]]
+            lappend touched_nets [[$iterm getNet] getName]
+            connect_pin $iterm [patch_net [lrange $line 3 end]]
+        }
+    }
+}
+puts "eco1: [llength $new_cells] cells added, [llength $new_flops] of them registers"
+
+# Remove the gates left dead
+# A release gate whose outputs drive nothing is removed, and so in turn are the gates that only
+# it read.
+proc driver_name {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+proc dead {inst} {
+    if {[regexp {^(SDF|DFF|ICG|TAPCELL|fakeram)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set removed {}
+set work {}
+foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend work [driver_name $net]
+    }
+}
+while {[llength $work]} {
+    set name [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set inst [$block findInst $name]
+    if {$name eq "" || $inst eq "NULL" || [lsearch -exact $new_cells $name] >= 0 || ![dead $inst]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    lappend removed [$inst getName]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        } else {
+            lappend work [driver_name $net]
+        }
+    }
+}
+puts "eco1: [llength $removed] dead release cells removed"
+
+# Hang the new registers on a core_clk leaf
+# Their clock pins load the leaf and delay its other sinks by up to about 11 ps, so the leaf is the
+# one beside the configuration registers whose sinks arrive earliest, among those whose latest sink
+# then still arrives before the tree's latest. The tree's skew then does not grow.
+set leaf_delay 12.0
+set candidates {}
+set tree_latest 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
+        continue
+    }
+    set sinks 0
+    set config 0
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr sinks
+        set inst [$iterm getInst]
+        set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        if {[string match u_config_regs.* [$inst getName]]} {
+            incr config
+        }
+    }
+    set tree_latest [expr {max($tree_latest, $latest)}]
+    if {$config} {
+        lappend candidates [list [$net getName] $sinks $config $latest]
+    }
+}
+set leaf_table [open $out_dir/clock_leaf.rpt w]
+puts $leaf_table [format "%-44s %6s %8s %12s" leaf sinks config latest_ps]
+set chosen ""
+foreach candidate [lsort -real -index 3 $candidates] {
+    lassign $candidate name sinks config latest
+    puts $leaf_table [format "%-44s %6d %8d %12.1f" $name $sinks $config $latest]
+    if {$chosen eq "" && $latest + $leaf_delay <= $tree_latest} {
+        set chosen $name
+    }
+}
+puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
+close $leaf_table
+if {$chosen eq ""} {
+    error "eco1: no core_clk leaf beside the configuration registers arrives early enough"
+}
+set leaf_net [$block findNet $chosen]
+foreach name $new_flops {
+    connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
+}
+puts "eco1: new registers on $chosen"
+
+# Place the new cells beside the cells that they connect to
+# Each new cell starts at the mean place of the release cells on its signal nets, or of the
+# configuration registers where it has none, and legalizing moves only new cells.
+set config_x 0
+set config_y 0
+set config_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_config_regs.* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        incr config_x $x
+        incr config_y $y
+        incr config_count
+    }
+}
+set config_place [list [expr {$config_x / $config_count}] [expr {$config_y / $config_count}]]
+foreach name $new_cells {
+    set place($name) $config_place
+}
+for {set round 0} {$round < 4} {incr round} {
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set other_name [$other_inst getName]
+                if {$other_name eq $name} {
+                    continue
+                }
+                if {[info exists place($other_name)]} {
+                    lassign $place($other_name) x y
+                } else {
+                    lassign [$other_inst getLocation] x y
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+foreach name $new_cells {
+    set inst [$block findInst $name]
+    $inst setLocation {*}$place($name)
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+set moved {}
+foreach name $release_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne $release_place($name)} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "eco1: [llength $moved] release cells moved or changed, such as [lrange $moved 0 4]"
+}
+puts "eco1: new cells placed, no release cell moved"
+
+# Stitch the new registers into the scan chain of the configuration register nearest to them
+# They go in by place between that register and its successor, on the enable of the scan flop
+# nearest to each.
+proc scan_successor {net} {
+    # the SI pin that a scan output reaches, past hop delay cells and buffers
+    for {set hops 0} {$hops < 16} {incr hops} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[regexp {^(HB|BUF)} [$master getName]] && [llength [$net getITerms]] == 2} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+set sum_x 0
+set sum_y 0
+foreach name $new_flops {
+    lassign [[$block findInst $name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $new_flops]}]
+set centre_y [expr {$sum_y / [llength $new_flops]}]
+set host ""
+set best 1e30
+foreach inst [$block getInsts] {
+    if {![string match u_config_regs.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]
+            || [lsearch -exact $new_flops [$inst getName]] >= 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $best && [scan_successor [scan_source_net $inst]] ne ""} {
+        set best $distance
+        set host $inst
+    }
+}
+if {$host eq ""} {
+    error "eco1: no configuration register with a scan successor"
+}
+set successor [scan_successor [scan_source_net $host]]
+set chain_net [$successor getNet]
+set order {}
+set left $new_flops
+lassign [$host getLocation] last_x last_y
+while {[llength $left]} {
+    set best 1e30
+    foreach name $left {
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set next $name
+        }
+    }
+    lappend order $next
+    set left [lsearch -all -inline -not -exact $left $next]
+    lassign [[$block findInst $next] getLocation] last_x last_y
+}
+set scan_in $chain_net
+foreach name $order {
+    set inst [$block findInst $name]
+    connect_pin [$inst findITerm SI] $scan_in
+    set scan_in [[$inst findITerm QN] getNet]
+}
+connect_pin $successor $scan_in
+puts "eco1: [llength $order] registers stitched after [$host getName], before [[$successor getInst] getName]"
+foreach name $new_flops {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best 1e30
+    set enable ""
+    foreach other [$block getInsts] {
+        if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_flops [$other getName]] >= 0} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set enable [[$other findITerm SE] getNet]
+        }
+    }
+    connect_pin [$inst findITerm SE] $enable
+}
+set chain [open $out_dir/scan_chain.rpt w]
+puts $chain "host [$host getName]"
+puts $chain "successor [[$successor getInst] getName]"
+foreach name $order {
+    puts $chain "new $name"
+}
+close $chain
+
+# Route the changed nets
+set sorted_new_cells [lsort $new_cells]
+set sorted_touched [lsort $touched_nets]
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+extract_and_report routed
+
+# Repair the new cells only
+# Every release cell and every net that the patch left alone is held, so repair can only size new
+# cells and add buffers and delay cells on the nets that the patch made or moved. Hold keeps the
+# release ECO's margin of 3 ps, which covers the difference measured against sign-off. Setup keeps
+# 5 ps, because the new cells sit on paths that the release left with a few picoseconds to spare.
+foreach name $release_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+set held_nets 0
+foreach net [$block getNets] {
+    set new 0
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact -sorted $sorted_new_cells [[$iterm getInst] getName]] >= 0} {
+            set new 1
+            break
+        }
+    }
+    if {!$new && [lsearch -exact -sorted $sorted_touched [$net getName]] < 0} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+puts "eco1: repair holds [llength $release_cells] release cells and $held_nets nets"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_hold 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+detailed_route -output_drc $out_dir/drc_repaired.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+extract_and_report after
+check_placement -verbose
+
+# List what changed
+set listing [open $out_dir/changes.txt w]
+foreach name $removed {
+    puts $listing "removed $name"
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists release_place($name)]} {
+        puts $listing "added $name [[$inst getMaster] getName]"
+    } elseif {[[$inst getMaster] getName] ne [lindex $release_place($name) 3]} {
+        puts $listing "resized $name [lindex $release_place($name) 3] [[$inst getMaster] getName]"
+    }
+}
+close $listing
+
+# Save
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
+puts "eco1: saved $out_dir/$top.odb"
