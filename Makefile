@@ -126,12 +126,14 @@ include eco/eco.mk
 # Sign-off runs, each in its own folder
 SIGNOFF_CORES ?= 8
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+SIGNOFF_ECO = signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: ci ci-bench ci-early ci-equivalence signoff unit
+.PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 signoff unit unit-eco1
 
-# Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and equivalence
-ci: lint unit ci-bench place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+# Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and
+# equivalence, and the release 1.1 sources' unit benches, model self-test, bench, coverage and mutants
+ci: lint unit ci-bench ci-eco1 place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
 
 # Unit testbenches of the lane, dispatch, retire and ring units
 unit:
@@ -143,14 +145,33 @@ unit:
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
+# The release 1.1 sources: the ring unit bench, the model's self-test, and the sign-off bench checks
+unit-eco1: eco-sources
+	cd $(ECO_SRC) && sh tests/unit/run_ring.sh
+	cd $(ECO_SRC) && python3 -m model.selftest
+
+ci-eco1: unit-eco1
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_bench
+
 ci-early: $(PLACE_DB)
 	$(SIGNOFF) --early $(FLOW_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
 
 ci-equivalence: $(PLACE_DB)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/place/$(TOP).v
 
-# Full sign-off from a clean checkout: every stage to GDS, the command with its figures recorded in
-# runs/signoff.csv, then the project's own checks
-signoff: final
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full
+# Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, both
+# configurations of the command side by side on their own cores with their figures recorded in
+# runs/signoff.csv, then the project's own checks on both layouts
+SIGNOFF_SIDE_CORES ?= 7
+signoff: final eco1
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: terrapin_lar on CPUs 0-6 and terrapin_lar_eco1 on CPUs 7-13"
+	@taskset -c 0-6 signoff run signoff/$(TOP).toml -j $(SIGNOFF_SIDE_CORES) --record --out $(SIGNOFF_OUT)/full \
+		> $(SIGNOFF_OUT)/full.log 2>&1 & release=$$!; \
+	taskset -c 7-13 signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_SIDE_CORES) --record --out $(SIGNOFF_OUT)/eco1 \
+		> $(SIGNOFF_OUT)/eco1.log 2>&1 & eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
+	tail -n 3 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/eco1.log; \
+	test $$release_status -eq 0 && test $$eco_status -eq 0
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-eco1

@@ -591,6 +591,53 @@ constraints set against the mean clock arrival are resolved in it into plain
 delays for one routed layout, so you must read each file with the netlist and
 parasitics of that same layout.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only how the block takes ring configuration writes. It
+is built as a functional ECO on the routed layout of release 1.0. The
+Terrapin-LAR interface specification, sections Ring configuration and
+Handshake time, gives the rules in full. Your ring master software sees the
+following changes.
+
+* An enable-1 ``CHAN_CFG`` write is loaded only when its channel is
+  DISABLED with no tag in use, its size is 1 to 1,024, base + size is at
+  most 1,024, and its ring shares no tag with the ring of any other channel
+  that is enabled or still holds tags. Every other enable-1 write is ignored
+  and counted in the new read-only register ``CFG_REJECTS`` (0x45, 16 bits,
+  wrapping). Enable-0 writes are unchanged.
+* The handshake of an enable-1 ``CHAN_CFG`` write takes 6 to 7 ring cycles
+  instead of 5 to 6, because the core first checks it against all 16
+  channels. The next frame to the node is served when it comes 8 or more
+  ring cycles after the write. A frame that comes sooner may come back not
+  done, and the master then retries it.
+* A write frame marked done has still only been launched. Confirm every
+  enable-1 write by reading ``CHAN_CFG`` back. This matters after a ring
+  reset, because a write launched just before it can be applied while its
+  frame is lost, and the master's retry is then rejected and counted.
+* A disabled channel that releases its last tag during the check can make
+  the write pass or fail. To avoid the race, wait until ``CHAN_STATUS``
+  shows no tag in use on the channel that you configure and on every
+  disabled channel whose ring the new one overlaps.
+
+Software that already keeps the rings apart and inside the 1,024 tags works
+on release 1.1 unchanged, apart from the longer handshake.
+
+Release 1.0 fault
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 does not check rings against each other, and its tag allocator
+sums base and size in 11 bits although size is an 11-bit field. A write
+whose end reaches 2,048 therefore wraps and is loaded. For example, disable
+channel 0 and wait until ``CHAN_STATUS``\ [0] shows DISABLED with no tag in
+use. ``CHAN_CFG``\ [0] = 0x8401_03FF (enable 1, size 1,025, base 1,023)
+then ends at 2,048, which wraps to 0 and passes the test. The ring is
+loaded, and channel 0 hands out tag 1,023 for every command, a tag that
+channel 15 owns as well. Base 1 with size 2,047 loads a ring over tags 1 to
+1,023 in the same way. On release 1.0 your software must itself keep size
+and base + size at most 1,024 and the rings apart. Release 1.1 rejects and
+counts both writes.
+
 What is not yet known
 ---------------------
 
@@ -602,3 +649,5 @@ What is not yet known
   the PCS macros in the notch.
 * The TX window has been measured into the 5 fF of the specification only,
   and the RX window with a ``BUFx4_ASAP7_75t_R`` driving each input.
+* Every figure in these notes is of the release 1.0 layout of runs/012. The
+  layout of release 1.1 has not yet been measured for them.

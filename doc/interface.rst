@@ -6,6 +6,10 @@ the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
 for the sizes and margins are in the Terrapin-LAR specification.
 
+It describes release 1.1, which checks every ring configuration write against
+the rings of all channels. Section Release 1.0 gives what release 1.0 does
+where it differs.
+
 Ports
 -----
 
@@ -595,12 +599,61 @@ frame addressed to it with ``done`` = 0 the node acts as follows.
    * - handshake pending, or core in reset
      - the frame leaves not done, and the ring master retries
 
-A write is marked done when it is launched, before the core has applied it.
-A read is answered on its first retry when the master sends it again 7 or
-more ring cycles later, since the handshake takes 5 to 6 ring cycles. A read
-returns the register's value at the time the core served the handshake. The
-stored read result is discarded when it is sent, when any read or write is
+A write is marked done when it is launched, before the core has applied it,
+so the mark does not tell you whether the write was loaded. A read returns
+the register's value at the time the core served the handshake. The stored
+read result is discarded when it is sent, when any read or write is
 launched, and while the node sees the core in reset.
+
+Handshake time
+~~~~~~~~~~~~~~
+
+The node holds a handshake from its launch until it has seen the core's
+acknowledge rise and fall again. The core acknowledges an enable-1
+``CHAN_CFG`` write 18 core cycles (16.0 ns) later than other accesses,
+because it first checks the write against every channel (section Ring
+configuration). The steps below count from the ring edge *L* at which the
+node raises its request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Step
+     - Other accesses
+     - Enable-1 ``CHAN_CFG`` write
+   * - the core captures the request
+     - 1.8 to 2.7 ns after *L*
+     - 1.8 to 2.7 ns after *L*
+   * - the core raises ``acknowledge``
+     - 2.7 to 3.6 ns after *L*
+     - 18.7 to 19.6 ns after *L*
+   * - the node sees it and lowers its request
+     - ring edge *L* + 3
+     - ring edge *L* + 4
+   * - the node sees ``acknowledge`` low and is free
+     - ring edge *L* + 5
+     - ring edge *L* + 6
+
+A synchronizer that resolves a cycle late adds one ring cycle, so the
+handshake takes 5 to 6 ring cycles for other accesses and 6 to 7 for an
+enable-1 ``CHAN_CFG`` write. Frames start at least 7 ring cycles apart, so
+the frame after any other access is served. After an enable-1 ``CHAN_CFG``
+write, the next frame to the node is served when the master sends it 8 or
+more ring cycles after the write. A frame sent right behind the write (7
+ring cycles) may leave not done, and the master then retries it. A read is
+answered on its first retry that comes 7 or more ring cycles after the try
+that launched it. For example, a read-back of ``CHAN_CFG`` sent 8 ring
+cycles after an enable-1 write is launched, and it is answered when the
+master sends it again 7 ring cycles later.
+
+No access meets a write whose check is still running. The check ends at
+most 19 core cycles (16.9 ns) after the core captures the request, which is
+at most 19.6 ns after *L*. Without a ring reset the node launches its next
+request only after it has seen the acknowledge that ends the check. After a
+ring reset the node first needs a whole new six-byte frame, so its next
+request comes at least 60 ns after *L*. This bound holds while 22
+``core_clk`` cycles are shorter than six ``ring_clk`` cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -645,12 +698,30 @@ All registers are 32 bits in the core domain, reset by ``core_rst_n``.
      - ``STALE_RESULTS``
      - RO
      - results dropped at the bank write, wrapping
+   * - 0x45
+     - ``CFG_REJECTS``
+     - RO
+     - [15:0] enable-1 ``CHAN_CFG`` writes that were not loaded, wrapping.
+       Bits [31:16] read 0
 
 *g* is the global channel, 0 to 7 for port A and 8 to 15 for port B. A write
 to any other address, or to a read-only register, is marked done and has no
 effect, and a read of any other address returns 0.
 
-A ``CHAN_CFG`` write takes effect as follows.
+Ring configuration
+~~~~~~~~~~~~~~~~~~
+
+Channel *g*'s ring is the tags from base up to base + size - 1. An enable-1
+write to ``CHAN_CFG``\ [*g*] is loaded only when all of the following hold:
+
+* channel *g* is DISABLED and has no tag in use,
+* size is 1 to 1024,
+* base + size, summed in 12 bits so that it cannot wrap, is at most 1024,
+* the new ring shares no tag with the ring of any other channel that is not
+  DISABLED or has tags in use.
+
+Rings that only touch, where one ends just below the other's base, do not
+overlap. A disabled channel that holds no tag may overlap any ring.
 
 .. list-table::
    :header-rows: 1
@@ -660,21 +731,25 @@ A ``CHAN_CFG`` write takes effect as follows.
      - Result
    * - enable 0
      - the channel becomes DISABLED from any state, base and size are
-       ignored
-   * - enable 1 to a DISABLED channel with no tag in use, size nonzero,
-       base + size at most 1024
+       ignored. It is never counted.
+   * - enable 1 that meets every rule above
      - base and size are loaded, head and tail move to base, the channel
        enters QUIET
-   * - enable 1 to a channel that is not DISABLED, or that holds tags, or
-       with an illegal base and size
-     - ignored
+   * - enable 1 that breaks any rule above
+     - ignored, and ``CFG_REJECTS`` goes up by one
+
+The core checks the 16 channels in turn, one per core cycle, against their
+base, size, state and tags in use as they stand in that cycle. While the
+check runs, a channel can only move towards passing. Tags are released and
+channels disabled, but no channel is enabled, because every enable waits for
+this same check. A write that passes is therefore still legal when it is
+applied. The core applies or rejects the write in the cycle in which it
+raises the acknowledge.
 
 A read of ``CHAN_CFG`` returns the current base and size, with enable 1 in
-every state but DISABLED. A channel's ring must not overlap the ring of
-another channel that is enabled or still holds tags (``CHAN_STATUS`` tags in
-use nonzero). The block does not check this, and overlapping rings return
-results to the wrong channel. A disabled channel that holds no tag may
-overlap.
+every state but DISABLED. To confirm an enable-1 write, read ``CHAN_CFG``
+back and compare base, size and enable with what you wrote.
+``CFG_REJECTS`` tells you that writes were rejected, not which ones.
 
 Resets at the ports
 -------------------
@@ -716,6 +791,13 @@ was not launched. A core reset that asserts before a launched write reaches
 the core cancels it, and the reset returns that register to its default in
 any case.
 
+A core reset during the check of an enable-1 ``CHAN_CFG`` write cancels the
+write, which is neither applied nor counted. A ring reset does not stop the
+check, so a write launched just before a ring reset can be applied while
+its frame is lost. The master's retry then finds the channel enabled and is
+rejected and counted. Read ``CHAN_CFG`` back after a ring reset to learn
+whether the write was loaded.
+
 Where requests meet
 -------------------
 
@@ -748,7 +830,11 @@ Where requests meet
    * - a discard and a result on one tag
      - cannot happen, since a discarded command never reached an engine
    * - a ``CHAN_CFG`` write with enable 1 to an enabled channel
-     - ignored, the frame is marked done
+     - rejected and counted in ``CFG_REJECTS``, the frame is marked done
+   * - an enable-1 ``CHAN_CFG`` write, and a DISABLED channel that releases
+       its last tag during the check, where that channel is the written one
+       or its ring overlaps the new one
+     - loaded, or rejected and counted. Which one is free.
    * - a ``CHAN_CFG`` write with enable 0 during an open burst of that
        channel
      - commands parsed before the write are committed or discarded with
@@ -760,5 +846,31 @@ Where requests meet
    * - a core reset while a ring handshake is pending
      - the handshake is cancelled, a pending write may be lost, and the next
        frame is served normally
+   * - a core reset during the check of an enable-1 ``CHAN_CFG`` write
+     - the write is neither applied nor counted
+   * - a ring reset during the check of an enable-1 ``CHAN_CFG`` write
+     - the write is applied or rejected as checked and its frame is lost. A
+       retry of an applied write is rejected and counted.
    * - an RX control word that echoes and reports one channel in FLAG
      - the channel becomes READY, the report's grant is not taken
+
+Release 1.0
+-----------
+
+Release 1.0 differs only in its ``CHAN_CFG`` writes and has no
+``CFG_REJECTS``, so a read of 0x45 returns 0. It does not check rings
+against each other. An enable-1 write to a DISABLED channel with no tag in
+use is loaded even where its ring overlaps the ring of a channel that is
+enabled or holds tags, and results then return to the wrong channel. Writes
+that are ignored are not counted, and an enable-1 write is acknowledged like
+any other access, in 5 to 6 ring cycles.
+
+Its own legality test is also wrong. The tag allocator sums base and size in
+11 bits, although size is an 11-bit field, so an end of 2048 or more wraps
+and can pass the test. To see it, disable channel 0, wait until
+``CHAN_STATUS``\ [0] shows DISABLED with no tag in use, and write
+``CHAN_CFG``\ [0] = 0x8401_03FF (enable 1, size 1025, base 1023). The end,
+2048, wraps to 0, the ring is loaded, and channel 0 hands out tag 1023 for
+every command, a tag that channel 15 owns as well. Base 1 with size 2047
+loads a ring over tags 1 to 1023 in the same way. Release 1.1 rejects and
+counts both writes.
