@@ -437,6 +437,91 @@ Found after the first full sign-off
      - Each row names the run that decides it.
      - this table
 
+Release 1.1 review
+------------------
+
+The plan's section on release 1.1 (ring checks by functional ECO) was
+reviewed by one reviewer who had no part in it and worked from the
+requirements, the plan and the released design. The fault of E1 is in
+release 1.0 itself (the README, section Release 1.0, lists it). Runs named
+here are those of runs/013, on the release 1.1 sources that ``make
+eco-sources`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The allocator adds base and size in 11 bits, but size is an 11-bit
+       field. After disabling and draining channel 0, ``CHAN_CFG[0]`` =
+       0x8401_03FF (base 1,023, size 1,025) gives an end of 2,048, which
+       wraps to 0, passes "at most 1,024" and is loaded. Base 1 with size
+       2,047 loads a ring over tags 1 to 1,023. Channel 0 then hands out tag
+       1,023 for every command and shares it with channel 15. Release 1.0
+       has this fault, and the plan's 11-bit compares repeated it.
+     - serious
+     - Size must be 1 to 1,024 and the end is computed in 12 bits, in the
+       check and in the allocator. Both writes are rejected and counted.
+     - test=ring_check: E1_RESULT
+   * - E2
+     - Repair on the touched nets adds or resizes cells, and detailed
+       placement at 52.8% pushes an abutting release cell aside. The frozen
+       placement item and the goal of no cells moved then fail.
+     - serious
+     - Every release cell is fixed before the new cells are placed, and
+       repair holds every release cell, so it can only add and size new
+       cells. The ECO stage fails if any release cell moved.
+     - ECO sign-off: frozen placement and the cells_moved goal, E2_RESULT
+   * - E3
+     - About 23 new clock pins (about 12 fF) on one leaf delay every sink of
+       that leaf by 4 to 11 ps, against 10.2 ps of core_clk skew margin.
+     - minor
+     - The leaf is the one beside the configuration registers whose sinks
+       arrive earliest, so that 12 ps more cannot pass the tree's latest
+       sink, and the whole tree is timed again.
+     - Own clock check on the ECO layout: E3_RESULT
+   * - E4
+     - The longest scan chain holds 1,965 of 2,000 flops, and an odd number
+       of new flops flips a chain's inversion.
+     - minor
+     - The 23 new flops go into the chain of the configuration register
+       nearest to them, and the shift simulation follows each chain's
+       inversion from the netlist.
+     - Own scan shift check on the ECO layout: E4_RESULT
+   * - E5
+     - A write applied just before a ring reset loses its frame, so the
+       master's retry is rejected and counted. A tag released during the
+       check can give either outcome. The handshake of an enable-1 write
+       grows by one to two ring cycles.
+     - minor
+     - The interface says to confirm a write by reading it back, marks the
+       drain race's outcome as free, restates the handshake and first-retry
+       timing, and gives the bound (19 core cycles of check against the
+       handshake return and the 60 ns frame after a ring reset).
+     - test=ring_check (ring reset and drain during the check): E5_RESULT.
+       Ring unit testbench (drain at every step of the walk): pass
+   * - E6
+     - The area estimate omitted the in-use bits, the other ring's end
+       adder and the counter, and 100 um\ :sup:`2` is about 450 cells, not
+       500.
+     - minor
+     - Recomputed in the specification (section Size of the ECO) for the
+       walk through the read path: about 36 um\ :sup:`2` after growth,
+       inside 104 um\ :sup:`2` of headroom.
+     - Own cell check on the ECO layout: E6_RESULT
+   * - E7
+     - The detailed router reroutes untouched nets beside an ECO, which a
+       tight nets-rerouted goal would fail.
+     - minor
+     - The goal is twice the specification's estimate, which counts the
+       router's neighbours.
+     - ECO sign-off: the nets_rerouted goal, E7_RESULT
+
 Open points
 -----------
 

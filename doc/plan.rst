@@ -966,3 +966,130 @@ synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after the first global placement. In the layout of
 runs/004 each ``core_clk`` chain holds 1,935 or 1,936 flops, each RX chain
 613 and the ring chain 103.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ring size and overlap checks of ``CHAN_CFG`` to the
+block (the interface, section Ring configuration) and widens the tag
+allocator's own end sum to 12 bits. It is a functional ECO on the routed
+database of release 1.0, so the release 1.0 RTL, testbench, constraints and
+flow scripts stay as they are and make still rebuilds that database
+unchanged. The release 1.1 sources are patches in ``eco/`` that
+``make eco-sources`` applies to a copy under ``build/eco1/src``.
+
+Ring check
+~~~~~~~~~~
+
+An enable-1 ``CHAN_CFG`` write starts the check in the cycle of its access,
+instead of the write pulse, and the acknowledge is held back. Size and end
+are checked once, from the captured write fields. The 16 channels are then
+walked one per cycle through the register read path: the channel field of
+the access address steps from 0 to 15, and each cycle loads ``read_data``
+with that channel's ``CHAN_CFG`` (base, size and enable), as a read would. A
+write's handshake never returns read data, so the walk needs no multiplexer
+of its own. In the same cycle the walked channel's drained flag, its match
+with the written channel and the last-channel mark are registered beside
+``read_data``. In the next cycle the other ring's end (an 11-bit sum) and the
+two compares fold a conflict into the fail flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Core cycle
+     - Step
+   * - C0
+     - the synchronized request is captured
+   * - C1
+     - access: size and end checked, the walk starts at channel 0
+   * - C2 to C17
+     - channel C - 2 is loaded into ``read_data`` with its drained flag
+   * - C3 to C18
+     - channel C - 3 is compared, and a conflict sets the fail flag
+   * - C19
+     - the write pulse to the allocators (passed) or the ``CFG_REJECTS``
+       increment (failed), and the acknowledge
+
+The acknowledge of any other access rises at the end of C1, so an enable-1
+write is acknowledged 18 core cycles (16.0 ns) later. The request is not
+captured again until the acknowledge has fallen. A core reset clears the walk
+and the pulse, so a write whose check it cuts is neither applied nor
+counted. A channel's state can only move towards passing while the walk goes
+on, because enables come through this same path, so a write that passes is
+still safe when it is applied.
+
+The walk takes ``read_data`` and the read multiplexer, which are released
+before the next access. No later access meets a walk, because the ring node
+launches its next request only after it has seen the acknowledge, and after
+a ring reset only after a whole six-byte frame (60 ns), against the 19 core
+cycles (16.9 ns) from capture to the end of the check.
+
+The walk reads a channel's drained flag (free tags equal to the ring size)
+from the allocator, where it already decides the load of a ring, and not
+the disabled channel's draining mark, which is one cycle late for a tag taken
+in the cycle of the disable.
+
+ECO method
+~~~~~~~~~~
+
+The ECO starts from the final database of release 1.0, and fails unless the
+DEF that make rebuilds equals the release run's (its hash is in
+``eco/release-1.0.def.sha256``). The patched RTL is synthesized by the flow's
+own script. No tool computes a functional patch, so
+``flow/eco1_patch.py`` plans it from the patched netlist and the routed one,
+whose registers share their names:
+
+1. Both netlists are simulated on the same random register and port values,
+   in five rounds (uniform, biased, mostly 0, mostly 1, and every register
+   bit alike), and every register whose next state simulation cannot tell
+   apart in the configuration registers and the tag allocators is proved
+   unchanged by an SMT solver. The rest are the changed registers (951, of
+   which 880 are the allocators' ring registers behind the legality test).
+2. Every net of the changed and new cones is matched to a routed net that
+   simulation cannot tell apart from it or its complement, and the solver
+   proves each match.
+3. A routed net with no patched equal whose leaves are those of a patched
+   net (or a subset, the rest new registers) may be the net that the change
+   replaces. Each such replacement is tried, and kept where the solver
+   proves that it sets more changed registers right. The two legality nets
+   of the allocators are replaced in this way.
+4. The cones of the other changed registers and of the new ones are copied
+   from the patched netlist down to routed nets proved equal, and the whole
+   plan is proved register by register before it is written.
+
+``flow/eco1.tcl`` then applies the plan to the database. Every release cell
+is fixed first, so that placing the new cells never moves one. The release
+gates that the patch leaves without loads are removed. The new registers
+hang on one ``core_clk`` leaf, chosen as the leaf beside the configuration
+registers whose sinks arrive earliest, so that the delay that their clock
+pins add (about 11 ps) cannot raise the tree's latest arrival, and they are
+stitched into the chain of the configuration register nearest to them. New
+cells start at the mean place of the cells that they connect to and are
+legalized into free sites. The changed nets are routed incrementally, and
+repair then sizes and adds only new cells, on new or moved nets, with 5 ps of
+setup and 3 ps of hold margin. The final stage fills the rows and writes the
+DEF, netlist and GDS as for release 1.0.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The final layout of release 1.0 holds 26,600 um\ :sup:`2` of cells, taps and
+macros in the 50,385 um\ :sup:`2` L (52.8%), so the ECO has 104 um\ :sup:`2`
+before it crosses the specification's 53%. Synthesis of the patched RTL adds
+30.9 um\ :sup:`2` of cells (23 flops and 493 logic cells). Counted as scan
+flops (0.073 um\ :sup:`2` more each) and grown by the factor 1.095 that the
+flow adds by the final layout, that is about 36 um\ :sup:`2`. The walk through
+the read path is what keeps it small. A first form of the check, with a
+16-to-1 select of its own over base, size and tags in use, added
+63 um\ :sup:`2` in synthesis, and a parallel check of all 16 channels takes
+about the whole budget.
+
+The planned patch adds 550 cells and moves 82 release pins, and about 270
+release gates are left dead. Repair adds a few buffers, so the ECO adds about
+560 cells and removes about 270. The nets that it routes again are the 550
+new nets, the 539 release nets that the new cells read and the nets that
+lose pins, about 1,200 in all, and the detailed router takes up about a
+quarter as many untouched neighbours again, so about 1,500. The sign-off
+goals hold the cells added to 1,120, the cells moved to none and the nets
+rerouted to 3,000, twice these estimates.

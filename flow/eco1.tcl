@@ -109,12 +109,15 @@ foreach line $lines {
     # Make registers scan flops of the same threshold, as the scan step does
     if {[regexp {^DFFHQNx1_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
         set master_name SDFHx1_ASAP7_75t_$vt
-        lappend new_flops $name
+        lappend new_flops [string map {[ \\[ ] \\]} $name]
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco1: no master $master_name"
     }
+    # Escape the bus brackets of register names, as the release's own names are stored, so that the
+    # DEF and the router read them as one name
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block $master $name]
     lappend new_cells $name
     foreach iterm [$inst getITerms] {
@@ -444,8 +447,41 @@ foreach name $order {
 close $chain
 
 # Route the changed nets
+# Their old wires no longer reach every pin, so every net of a new cell and every net that lost a
+# pin is routed again whole.
 set sorted_new_cells [lsort $new_cells]
 set sorted_touched [lsort $touched_nets]
+proc clear_changed_wires {} {
+    global block release_place touched_nets
+    array set nets {}
+    foreach inst [$block getInsts] {
+        if {[info exists release_place([$inst getName])] && [[$inst getMaster] getName] eq [lindex $release_place([$inst getName]) 3]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set nets([$net getName]) $net
+            }
+        }
+    }
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            set nets($name) $net
+        }
+    }
+    set cleared 0
+    foreach name [array names nets] {
+        set wire [$nets($name) getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco1: wires of $cleared changed nets cleared"
+}
+clear_changed_wires
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -482,6 +518,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_hold 3
 detailed_placement
+clear_changed_wires
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 detailed_route -output_drc $out_dir/drc_repaired.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 extract_and_report after

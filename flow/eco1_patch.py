@@ -434,6 +434,10 @@ class Prover:
 
 
 def main():
+    # Fix the string hash seed, so that sets of net names iterate alike and the patch repeats exactly
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.execve(sys.executable, [sys.executable, *sys.argv], {**os.environ, "PYTHONHASHSEED": "0"})
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--released-synth", required=True)
     parser.add_argument("--patched-synth", required=True)

@@ -14,7 +14,8 @@ def main():
     removed = []
     registers = []
     for line in open(args.changes):
-        words = line.split()
+        # The database escapes bus brackets in names, and the sign-off command prints them plain
+        words = line.replace("\\", "").split()
         if not words:
             continue
         if words[0] == "removed":

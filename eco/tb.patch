@@ -1,0 +1,493 @@
+--- a/tb/terrapin_lar_tb.sv
++++ b/tb/terrapin_lar_tb.sv
+@@ -27,6 +27,7 @@
+   localparam logic [7:0] REG_DISCARDS_A = 8'h40;
+   localparam logic [7:0] REG_DROPS_A = 8'h42;
+   localparam logic [7:0] REG_STALE_RESULTS = 8'h44;
++  localparam logic [7:0] REG_CFG_REJECTS = 8'h45;
+ 
+   // Burst faults
+   localparam int FAULT_NONE = 0;
+@@ -293,6 +294,7 @@
+   int cfg_base [CHANNELS] = '{default: 0};
+   int cfg_size [CHANNELS] = '{default: 0};
+   bit cfg_enabled [CHANNELS] = '{default: 0};
++  int expected_rejects = 0;
+ 
+   function automatic void config_defaults();
+     for (int g = 0; g < CHANNELS; g++) begin
+@@ -2604,6 +2606,466 @@
+     check_counters(0, 0, 0, 0);
+   endtask
+ 
++  // Channel registers as the bench expects them
++  function automatic logic [31:0] config_word(bit enable, int base, int size);
++    return {enable, 4'd0, 11'(size), 6'd0, 10'(base)};
++  endfunction
++
++  // Read back a channel's status and configuration, then CFG_REJECTS. A state of -1 stands for any
++  // state but DISABLED, and tags of -1 for any count.
++  task automatic check_channel(int g, int state, int tags);
++    logic [31:0] value;
++    string expected;
++    ring_read(REG_CHAN_STATUS + 8'(g), value);
++    if ((state >= 0 && value[17:16] != 2'(state)) || (state < 0 && value[17:16] == 2'd0)
++        || (tags >= 0 && value[10:0] != 11'(tags)) || value[31:18] != 14'd0 || value[15:11] != 5'd0) begin
++      expected = state < 0 ? "enabled" : $sformatf("state %0d", state);
++      if (tags >= 0) begin
++        expected = $sformatf("%s with %0d tags in use", expected, tags);
++      end
++      fail($sformatf("channel %0d: status %h, expected %s", g, value, expected));
++    end
++    ring_read(REG_CHAN_CFG + 8'(g), value);
++    if (value != config_word(state != 0, cfg_base[g], cfg_size[g])) begin
++      fail($sformatf("channel %0d: CHAN_CFG reads %h, expected %h", g, value,
++                     config_word(state != 0, cfg_base[g], cfg_size[g])));
++    end
++    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++  endtask
++
++  // Write enable 1 with a ring, and check that it was loaded or ignored as expected
++  task automatic config_write(int g, int base, int size, bit loaded);
++    string outcome;
++    outcome = loaded ? "loaded" : "ignored";
++    $display("[%0.3f ns] channel %0d: base %0d size %0d, expected to be %s", $realtime, g, base, size, outcome);
++    ring_write(REG_CHAN_CFG + 8'(g), config_word(1'b1, base, size));
++    if (loaded) begin
++      cfg_base[g] = base;
++      cfg_size[g] = size;
++      cfg_enabled[g] = 1'b1;
++      next_tag[g] = base;
++      check_channel(g, 1, 0);
++    end else begin
++      expected_rejects++;
++      check_channel(g, cfg_enabled[g] ? -1 : 0, -1);
++    end
++  endtask
++
++  // Write enable 0, with base and size fields that must be ignored
++  task automatic config_disable(int g, int base, int size, int tags);
++    channel_on[g] = 1'b0;
++    ring_write(REG_CHAN_CFG + 8'(g), config_word(1'b0, base, size));
++    cfg_enabled[g] = 1'b0;
++    disabled_since[g] = core_cycle;
++    check_channel(g, 0, tags);
++  endtask
++
++  // Send one command on a channel and keep its result back, so the channel holds one tag
++  task automatic hold_one_command(int g, output int id);
++    int p;
++    p = g / 8;
++    hold_channel[g] = 1'b1;
++    for (int c = 0; c < 8; c++) begin
++      channel_on[8 * p + c] = 8 * p + c == g;
++    end
++    random_bursts[p] = 1'b0;
++    full_bursts[p] = 1'b0;
++    burst_max[p] = 1;
++    key_mode[p] = 0;
++    budget[p] = 1;
++    traffic_on[p] = 1'b1;
++    for (int waited = 0; waited < 400 && (pending[g].size() == 0 || executions[pending[g][0]] == 0); waited++) begin
++      @(posedge core_clk);
++    end
++    traffic_on[p] = 1'b0;
++    for (int c = 0; c < 8; c++) begin
++      channel_on[8 * p + c] = 1'b0;
++    end
++    id = pending[g].size() > 0 ? pending[g][0] : 0;
++    if (pending[g].size() != 1 || executions[id] == 0) begin
++      fail($sformatf("channel %0d: the command that holds a tag did not reach its engine", g));
++    end
++  endtask
++
++  // Send one write frame and call back at the rising ring edge that samples its last byte
++  event last_byte_sampled;
++  real last_byte_time = 0.0;
++  localparam int RACES = 8;
++
++  task automatic timed_write(input logic [7:0] register, input logic [31:0] value, output bit launched);
++    logic [47:0] frame;
++    logic [47:0] returned;
++    bit arrived;
++    frame = {value[31:24], value[23:16], value[15:8], value[7:0], register, 1'b1, 1'b0, NODE_ADDR};
++    fork
++      ring_exchange(frame, returned, arrived);
++      begin
++        wait (ring_in_valid === 1'b1);
++        repeat (6) @(posedge ring_clk);
++        last_byte_time = $realtime;
++        -> last_byte_sampled;
++      end
++    join
++    launched = arrived && returned[6];
++    $display("[%0.3f ns] ring write %h = %h %s", $realtime, register, value, launched ? "launched" : "not launched");
++  endtask
++
++  // Drain race: a disabled channel gives up its last tag around the check of a ring over its own.
++  // Releases long before the check must load and long after it must be ignored, and in between
++  // either outcome is allowed, as long as CFG_REJECTS agrees with it.
++  task automatic drain_race();
++    int holders [RACES] = '{1, 2, 3, 4, 6, 7, 8, 9};
++    int release_delay [RACES] = '{0, 62, 66, 70, 74, 78, 82, 200};
++    int ids [RACES];
++    int loaded_count;
++    int writer;
++    logic [31:0] value;
++    writer = 14;
++    loaded_count = 0;
++    $display("[%0.3f ns] drain race on channels %p", $realtime, holders);
++    foreach (holders[i]) begin
++      hold_one_command(holders[i], ids[i]);
++      repeat_allowed[holders[i]] = 1'b1;
++      config_disable(holders[i], 0, 0, 1);
++    end
++
++    foreach (holders[i]) begin
++      int h;
++      bit launched;
++      int base;
++      h = holders[i];
++      base = 64 * h + 8 * i;
++      wait_cycles(20);
++      fork
++        timed_write(REG_CHAN_CFG + 8'(writer), config_word(1'b1, base, 8), launched);
++        begin
++          wait (ring_in_valid === 1'b1);
++          release_cycle[ids[i]] = core_cycle + release_delay[i];
++        end
++      join
++      if (!launched) begin
++        fail($sformatf("drain race %0d: the write was not launched", i));
++      end
++      hold_channel[h] = 1'b0;
++      ring_read(REG_CHAN_STATUS + 8'(writer), value);
++      if (value[17:16] != 2'd0) begin
++        loaded_count++;
++        cfg_base[writer] = base;
++        cfg_size[writer] = 8;
++        cfg_enabled[writer] = 1'b1;
++        $display("[%0.3f ns] drain race %0d: result released %0d cycles after the frame, write loaded", $realtime, i,
++                 release_delay[i]);
++        if (i == RACES - 1) begin
++          fail("drain race: a write loaded although the tag was released long after its check");
++        end
++      end else begin
++        expected_rejects++;
++        $display("[%0.3f ns] drain race %0d: result released %0d cycles after the frame, write ignored", $realtime, i,
++                 release_delay[i]);
++        if (i == 0) begin
++          fail("drain race: a write ignored although the tag was released long before its check");
++        end
++      end
++      check_channel(writer, cfg_enabled[writer] ? -1 : 0, 0);
++      ring_read(REG_CHAN_STATUS + 8'(h), value);
++      if (value != 32'd0) begin
++        fail($sformatf("drain race %0d: channel %0d status %h, expected DISABLED and drained", i, h, value));
++      end
++      if (cfg_enabled[writer]) begin
++        config_disable(writer, 0, 0, 0);
++      end
++    end
++    $display("[%0.3f ns] drain race: %0d of %0d writes loaded", $realtime, loaded_count, RACES);
++  endtask
++
++  // Ring reset while the core checks a write that passes. The core still applies it, the frame
++  // is lost, and the master's retry in the first cycle after the reset is ignored and counted.
++  task automatic ring_reset_during_check(int g, int base, int size);
++    logic [47:0] frame;
++    logic [47:0] returned;
++    bit arrived;
++    int count;
++    frame = {config_word(1'b1, base, size), REG_CHAN_CFG + 8'(g), 1'b1, 1'b0, NODE_ADDR};
++    $display("[%0.3f ns] channel %0d: ring reset during the check of base %0d size %0d", $realtime, g, base, size);
++    count = ring_frame_count;
++    fork
++      begin
++        for (int i = 0; i < 6; i++) begin
++          @(negedge ring_clk);
++          ring_in_valid = 1'b1;
++          ring_in_data = frame[8 * i +: 8];
++        end
++        @(negedge ring_clk);
++        ring_in_valid = 1'b0;
++      end
++      begin
++        // Reset 15 ns after the last byte is sampled, when the check runs whether the node
++        // launched on that edge or on the next one
++        wait (ring_in_valid === 1'b1);
++        repeat (6) @(posedge ring_clk);
++        #15.0;
++        ring_rst_n = 1'b0;
++        repeat (3) @(negedge ring_clk);
++        ring_rst_n = 1'b1;
++        repeat (2) @(negedge ring_clk);
++        if (ring_frame_count != count) begin
++          fail("a frame came back across the ring reset");
++        end
++        ring_exchange(frame, returned, arrived, 1'b1);
++      end
++    join
++    if (!arrived || !returned[6]) begin
++      fail($sformatf("the retry in the first cycle after the ring reset came back as %h", returned));
++    end
++    cfg_base[g] = base;
++    cfg_size[g] = size;
++    cfg_enabled[g] = 1'b1;
++    next_tag[g] = base;
++    expected_rejects++;
++    check_channel(g, 1, 0);
++  endtask
++
++  // Core reset at a sweep of times across the check. The check starts about 2 ns after the node
++  // launches the write, on the edge that samples the last byte or the one after, so the sweep covers
++  // both. Legal and illegal writes alternate, and none may leave a trace after the reset.
++  task automatic core_reset_during_check();
++    logic [31:0] value;
++    real reset_time;
++    for (int step = 0; step < 9; step++) begin
++      int g;
++      bit legal;
++      bit launched;
++      g = 2 + step;
++      legal = step % 2 == 0;
++      ring_write(REG_CHAN_CFG + 8'(g), config_word(1'b0, 0, 0));
++      cfg_enabled[g] = 1'b0;
++      fork
++        timed_write(REG_CHAN_CFG + 8'(g), config_word(1'b1, 64 * g, legal ? 64 : 0), launched);
++        begin
++          @(last_byte_sampled);
++          #(3.0 * (step + 1));
++          // Hold the reset until the write frame is back, so the next frame meets the reset's end
++          core_reset(100, 1'b0);
++        end
++        begin
++          @(last_byte_sampled);
++          wait (core_rst_n === 1'b0);
++          reset_time = $realtime;
++        end
++      join
++      $display("[%0.3f ns] core reset came %0.2f ns after the last byte of a write of size %0d", $realtime,
++               reset_time - last_byte_time, legal ? 64 : 0);
++
++      // First access after the reset, in one of three kinds. Every channel is QUIET for 512 cycles
++      // from here, so the third kind also checks a ring over a QUIET channel.
++      expected_rejects = 0;
++      case (step % 3)
++        0: begin
++          ring_read(REG_CHAN_STATUS + 8'(g), value);
++          if (value != 32'h0001_0000) begin
++            fail($sformatf("channel %0d: status %h in the first access after a core reset", g, value));
++          end
++        end
++        1: check_counter(REG_CFG_REJECTS, "CFG_REJECTS", 0, 0);
++        default: begin
++          ring_write(REG_CHAN_CFG + 8'd15, config_word(1'b1, 960, 64));
++          channel_on[14] = 1'b0;
++          ring_write(REG_CHAN_CFG + 8'd14, config_word(1'b0, 0, 0));
++          cfg_enabled[14] = 1'b0;
++          ring_write(REG_CHAN_CFG + 8'd14, config_word(1'b1, 1000, 4));
++          expected_rejects += 2;
++        end
++      endcase
++
++      // Neither the write nor its count survives
++      ring_read(REG_CHAN_STATUS + 8'(g), value);
++      if (value[17:16] == 2'd0 || value[10:0] != 11'd0) begin
++        fail($sformatf("channel %0d: status %h after a core reset during its check", g, value));
++      end
++      ring_read(REG_CHAN_CFG + 8'(g), value);
++      if (value != config_word(1'b1, 64 * g, 64)) begin
++        fail($sformatf("channel %0d: CHAN_CFG reads %h after a core reset during its check", g, value));
++      end
++      check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++    end
++  endtask
++
++  // Write a small ring inside the ring of every other channel in turn. Each write has exactly one
++  // conflicting channel, so each must be ignored and counted.
++  task automatic overlap_sweep(int writer);
++    for (int h = 0; h < CHANNELS; h++) begin
++      if (h != writer) begin
++        ring_write(REG_CHAN_CFG + 8'(writer), config_word(1'b1, cfg_base[h] + 16, 4));
++        expected_rejects++;
++      end
++    end
++    check_channel(writer, 0, 0);
++  endtask
++
++  // The rest of the run builds on a correct channel 0, so stop at the first fault
++  function automatic void stop_on_failure(string step);
++    if (failures > 0) begin
++      $display("%s not rejected, stopping", step);
++      $display("BENCH FAIL");
++      $finish;
++    end
++  endfunction
++
++  task automatic test_ring_check();
++    int id;
++    int held [CHANNELS];
++    int layout_base [CHANNELS] = '{768, 612, 63, 130, 289, 512, 384, 960, 832, 0, 640, 717, 128, 448, 835, 256};
++    int layout_size [CHANNELS] = '{64, 28, 65, 126, 95, 100, 64, 64, 3, 63, 77, 51, 2, 64, 125, 33};
++    watchdog_us = 200.0;
++    start_up();
++    for (int g = 0; g < CHANNELS; g++) begin
++      channel_on[g] = 1'b0;
++    end
++
++    // Wrapping ends first, since release 1.0 summed base and size in 11 bits and loaded both.
++    // Channel 15 is disabled as well, so only the end test can refuse the first write.
++    $display("[%0.3f ns] wrapping ends on the drained channel 0", $realtime);
++    config_disable(0, 0, 0, 0);
++    config_disable(15, 0, 0, 0);
++    config_write(0, 1023, 1025, 1'b0);
++    stop_on_failure("write of base 1023 size 1025");
++    config_write(0, 1, 2047, 1'b0);
++    stop_on_failure("write of base 1 size 2047");
++
++    // Sizes and ends
++    config_write(0, 0, 0, 1'b0);
++    config_write(0, 0, 1025, 1'b0);
++    config_write(0, 961, 64, 1'b0);
++    config_write(0, 1023, 2, 1'b0);
++    config_write(0, 1023, 1, 1'b1);
++    config_disable(0, 1023, 2047, 0);
++
++    // Channel 0 over the drained channel 15
++    config_write(0, 960, 64, 1'b1);
++
++    // Enable 1 to enabled channels, in QUIET and in READY
++    config_write(0, 960, 64, 1'b0);
++    config_write(3, 192, 64, 1'b0);
++
++    // Overlaps with enabled channels by one tag at each end, then rings that touch both
++    $display("[%0.3f ns] overlaps and touching rings", $realtime);
++    config_disable(13, 0, 0, 0);
++    config_disable(14, 0, 0, 0);
++    config_write(13, 831, 10, 1'b0);
++    config_write(13, 951, 10, 1'b0);
++    config_write(13, 832, 128, 1'b1);
++    config_write(14, 900, 4, 1'b0);
++    config_write(14, 700, 200, 1'b0);
++
++    // Channel 5 disabled while it holds tags
++    $display("[%0.3f ns] channel 5 disabled with tags in use", $realtime);
++    hold_one_command(5, id);
++    repeat_allowed[5] = 1'b1;
++    config_disable(5, 0, 0, 1);
++    config_write(14, 330, 4, 1'b0);
++    config_write(5, 320, 64, 1'b0);
++    release_cycle[id] = core_cycle + 5;
++    hold_channel[5] = 1'b0;
++    wait_cycles(100);
++    check_channel(5, 0, 0);
++    config_write(14, 330, 4, 1'b1);
++    config_disable(14, 0, 0, 0);
++    config_write(5, 320, 64, 1'b1);
++
++    // CFG_REJECTS is read-only
++    ring_write(REG_CFG_REJECTS, 32'd0);
++    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++    ring_write(REG_CFG_REJECTS, 32'hFFFF_FFFF);
++    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++
++    wait_ready(16'h3FFF, 4000);
++    drain_race();
++
++    // Ring reset, then channel 1 to the tags that channel 0 left
++    ring_reset_during_check(14, 64, 64);
++    config_write(1, 0, 64, 1'b1);
++    for (int g = 2; g < 10; g++) begin
++      if (!cfg_enabled[g]) begin
++        config_write(g, cfg_base[g], cfg_size[g], 1'b1);
++      end
++    end
++    wait_ready(16'h7FFF, 4000);
++
++    // Traffic on the new rings
++    $display("[%0.3f ns] traffic on the new rings", $realtime);
++    for (int g = 0; g < CHANNELS; g++) begin
++      channel_on[g] = cfg_enabled[g];
++    end
++    traffic(0, 1'b0, 8, 2, 2);
++    traffic(1, 1'b0, 8, 2, 2);
++    wait_cycles(2000);
++    drain(4000);
++    check_counters(0, 0, 0, 0);
++
++    // Core resets during the check, then the block as after any core reset
++    core_reset_during_check();
++    wait_ready(16'hFFFF, 4000);
++    config_write(0, 0, 64, 1'b0);
++
++    // Every channel alone against channel 14, first enabled, then disabled with one tag held
++    $display("[%0.3f ns] channel 14 over each enabled channel", $realtime);
++    config_disable(14, 0, 0, 0);
++    overlap_sweep(14);
++    $display("[%0.3f ns] channel 14 over each disabled channel that holds a tag", $realtime);
++    for (int g = 0; g < CHANNELS; g++) begin
++      if (g != 14) begin
++        hold_one_command(g, held[g]);
++        repeat_allowed[g] = 1'b1;
++        ring_write(REG_CHAN_CFG + 8'(g), config_word(1'b0, 0, 0));
++        cfg_enabled[g] = 1'b0;
++        disabled_since[g] = core_cycle;
++      end
++    end
++    overlap_sweep(14);
++
++    // Release the tags and wait for each channel to drain
++    for (int g = 0; g < CHANNELS; g++) begin
++      if (g != 14) begin
++        hold_channel[g] = 1'b0;
++        release_cycle[held[g]] = core_cycle + random_range(1, 60);
++      end
++    end
++    wait_cycles(100);
++    for (int g = 0; g < CHANNELS; g++) begin
++      logic [31:0] value;
++      value = 32'd1;
++      for (int i = 0; i < 20 && value != 32'd0; i++) begin
++        ring_read(REG_CHAN_STATUS + 8'(g), value);
++      end
++      if (value != 32'd0) begin
++        fail($sformatf("channel %0d: status %h, expected DISABLED and drained", g, value));
++      end
++    end
++
++    // Enable them on a new layout, with sizes from 2 to 126, odd bases and the two ports' rings
++    // interleaved, so every channel's ring registers change
++    for (int g = 0; g < CHANNELS; g++) begin
++      if (g != 14) begin
++        ring_write(REG_CHAN_CFG + 8'(g), config_word(1'b1, layout_base[g], layout_size[g]));
++        cfg_base[g] = layout_base[g];
++        cfg_size[g] = layout_size[g];
++        cfg_enabled[g] = 1'b1;
++        next_tag[g] = layout_base[g];
++      end
++    end
++    config_write(14, layout_base[14], layout_size[14], 1'b1);
++    wait_ready(16'hFFFF, 4000);
++    for (int g = 0; g < CHANNELS; g++) begin
++      channel_on[g] = 1'b1;
++    end
++    traffic(0, 1'b0, 8, 2, 2);
++    traffic(1, 1'b0, 8, 2, 2);
++    wait_cycles(1500);
++    drain(4000);
++    check_expected_counters();
++    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++  endtask
++
+   // Run
+   initial begin : main
+     real nominal;
+@@ -2689,6 +3151,7 @@
+       "tx_loss": test_tx_loss();
+       "ppm": test_ppm();
+       "retire": test_retire();
++      "ring_check": test_ring_check();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     check_idle_credit();
