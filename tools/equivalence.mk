@@ -199,3 +199,13 @@ equivalence-parser-allocator: eco-sources
 	@test "$$(cat $(EQUIVALENCE_FRONT_DIR)/mutant/exit_code)" = 0 \
 		|| { echo "equivalence-parser-allocator: FAIL, no proof"; exit 1; }
 	@echo "equivalence-parser-allocator: PASS, the mutant changes no output of the parser and allocator"
+
+# The release 1.1 ECO layout against the patched RTL
+# This proof stands in for the sign-off command's own equivalence check of the ECO, which leaves
+# the parsers' CRC registers undecided against the resynthesized netlist.
+ECO_EQUIVALENCE_FILES = $(addprefix $(ECO_SRC)/,$(shell grep -v -E '^[[:space:]]*(#|//|$$)' rtl/files.f))
+
+.PHONY: equivalence-eco1
+equivalence-eco1: eco-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_DIR)/final/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
