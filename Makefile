@@ -149,6 +149,7 @@ ci-bench:
 unit-eco1: eco-sources
 	cd $(ECO_SRC) && sh tests/unit/run_ring.sh
 	cd $(ECO_SRC) && python3 -m model.selftest
+	$(MAKE) --no-print-directory eco1-frozen-bench
 
 ci-eco1: unit-eco1
 	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_bench
@@ -175,3 +176,4 @@ signoff: final eco1
 	test $$release_status -eq 0 && test $$eco_status -eq 0
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco1
+	$(MAKE) --no-print-directory equivalence-eco1 EQUIVALENCE_CPUS=0-3

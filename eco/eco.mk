@@ -83,3 +83,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO_DB)
 	python3 scripts/eco1_frozen.py $(ECO_DIR)/eco/changes.txt --output signoff/$(TOP)_eco1.frozen.toml
+
+# The release 1.1 ring check must fail on the release 1.0 RTL, at its first wrapping write
+.PHONY: eco1-frozen-bench
+eco1-frozen-bench: eco-sources
+	sh scripts/eco1_frozen_bench.sh
