@@ -374,7 +374,9 @@ Found after the first full sign-off
        open. No simulation has shown that effect.
      - mutants check: 18 of 20 control mutants caught (at least 14).
        ``make equivalence-mutants``: unit different, whole design no answer
-       after 540 s. Survivor
+       after 540 s. Survivor. Release 1.1: the lane flush bench
+       (``terrapin_lar_mutants_tb``, test=lane_flush) fails with it and
+       passes without it
    * - V3
      - Control mutant 104 (``rtl/tag_allocator.sv`` line 158, the burst
        start loaded in every cycle) survives the testbench.
@@ -384,7 +386,12 @@ Found after the first full sign-off
        close. The parser never does that, and a copy of the RTL that loads
        the burst channel in every cycle passes all eleven runs.
      - ``make equivalence-mutants``: unit different, whole design no answer
-       after 539 s. Survivor
+       after 539 s. Survivor. Release 1.1: the mutant that the command draws loads
+       only ``open_chan_q``, which the parser holds through a burst, so no
+       output changes. The equivalence checker gives no answer on the parser
+       with the allocator (``make equivalence-parser-allocator``, 1,273 s),
+       and a k-induction proof of depth 4 in SymbiYosys shows the equality
+       at every discard. It stays a survivor of the release 1.0 bench
    * - V4
      - The reference model's CRC vectors were generated but never read, so
        a bench CRC that drifted from the model would still pass.
@@ -467,7 +474,9 @@ eco-sources`` builds.
      - serious
      - Size must be 1 to 1,024 and the end is computed in 12 bits, in the
        check and in the allocator. Both writes are rejected and counted.
-     - test=ring_check: E1_RESULT
+     - test=ring_check: pass. On the release 1.0 RTL it fails at the
+       first write (``make eco1-frozen-bench``). Ring unit testbench: both
+       writes rejected, and 508 errors on the release 1.0 RTL
    * - E2
      - Repair on the touched nets adds or resizes cells, and detailed
        placement at 52.8% pushes an abutting release cell aside. The frozen
@@ -476,7 +485,8 @@ eco-sources`` builds.
      - Every release cell is fixed before the new cells are placed, and
        repair holds every release cell, so it can only add and size new
        cells. The ECO stage fails if any release cell moved.
-     - ECO sign-off: frozen placement and the cells_moved goal, E2_RESULT
+     - ECO sign-off of runs/013: frozen placement passes with the 273
+       removed cells listed, and no cell moved
    * - E3
      - About 23 new clock pins (about 12 fF) on one leaf delay every sink of
        that leaf by 4 to 11 ps, against 10.2 ps of core_clk skew margin.
@@ -484,7 +494,8 @@ eco-sources`` builds.
      - The leaf is the one beside the configuration registers whose sinks
        arrive earliest, so that 12 ps more cannot pass the tree's latest
        sink, and the whole tree is timed again.
-     - Own clock check on the ECO layout: E3_RESULT
+     - Own clock check on the ECO layout: core_clk skew 69.3 ps at SS
+       (69.8 ps before), insertion 308.9 ps
    * - E4
      - The longest scan chain holds 1,965 of 2,000 flops, and an odd number
        of new flops flips a chain's inversion.
@@ -492,7 +503,8 @@ eco-sources`` builds.
      - The 23 new flops go into the chain of the configuration register
        nearest to them, and the shift simulation follows each chain's
        inversion from the netlist.
-     - Own scan shift check on the ECO layout: E4_RESULT
+     - Own scan shift check on the ECO layout: all 20 chains shift, the
+       longest holds 1,988 flops
    * - E5
      - A write applied just before a ring reset loses its frame, so the
        master's retry is rejected and counted. A tag released during the
@@ -503,8 +515,9 @@ eco-sources`` builds.
        drain race's outcome as free, restates the handshake and first-retry
        timing, and gives the bound (19 core cycles of check against the
        handshake return and the 60 ns frame after a ring reset).
-     - test=ring_check (ring reset and drain during the check): E5_RESULT.
-       Ring unit testbench (drain at every step of the walk): pass
+     - test=ring_check (a ring reset during the check, then the retry
+       rejected and counted, and the drain race released at eight times):
+       pass. Ring unit testbench (drain at every step of the walk): pass
    * - E6
      - The area estimate omitted the in-use bits, the other ring's end
        adder and the counter, and 100 um\ :sup:`2` is about 450 cells, not
@@ -513,22 +526,46 @@ eco-sources`` builds.
      - Recomputed in the specification (section Size of the ECO) for the
        walk through the read path: about 36 um\ :sup:`2` after growth,
        inside 104 um\ :sup:`2` of headroom.
-     - Own cell check on the ECO layout: E6_RESULT
+     - Own cell check on the ECO layout: 52.9% of the L, from 52.8%
    * - E7
      - The detailed router reroutes untouched nets beside an ECO, which a
        tight nets-rerouted goal would fail.
      - minor
      - The goal is twice the specification's estimate, which counts the
        router's neighbours.
-     - ECO sign-off: the nets_rerouted goal, E7_RESULT
+     - ECO sign-off of runs/013: the nets_rerouted goal
+
+The testbench of release 1.1 found one more fault, present in both releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ring of one tag (size 1, which ``CHAN_CFG`` allows) answers a
+       command twice and hands out its tag while the tag is still in use,
+       so a result returns for the wrong command. Rings of two and three
+       tags pass. Seen by changing the ring test's ``reconfigure(3, 193, 5)``
+       to size 1, on both releases.
+     - serious
+     - None yet. Software must not program a ring of one tag. The release
+       1.1 bench keeps traffic off size-1 rings and lists the fault.
+     - Open
 
 Open points
 -----------
 
 The block synthesizes to 94,177 cells at commit 95bbefd against about 48,000
 planned (see the Terrapin-LAR specification, section Size). Control mutants
-95 and 104 survive (V2, V3). The Python reference model keeps the three
-points of V8 in their old form, so only the Murphi model was brought to the
-RTL. In the XOFF derivation the words already sent still take 2 RX + 5 core
+95 and 104 survive the release 1.0 bench (V2, V3). In release 1.1 the lane
+flush bench kills 95, and 104 rests on an induction proof, since the
+equivalence checker gives no answer. The release 1.1 reference model follows
+the RTL in the three points of V8. A ring of one tag is faulty in both
+releases (F1). In the XOFF derivation the words already sent still take 2 RX + 5 core
 cycles to reach the queue, one RX cycle more than the corrected latency
 count, which leaves the threshold on the safe side.

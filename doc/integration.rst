@@ -623,6 +623,11 @@ following changes.
 Software that already keeps the rings apart and inside the 1,024 tags works
 on release 1.1 unchanged, apart from the longer handshake.
 
+Do not program a ring of one tag on either release. Such a ring answers a
+command twice and hands out its tag while it is still in use, so a result
+can return for the wrong command. Rings of two tags or more are not
+affected.
+
 Release 1.0 fault
 ~~~~~~~~~~~~~~~~~
 
@@ -649,5 +654,8 @@ What is not yet known
   the PCS macros in the notch.
 * The TX window has been measured into the 5 fF of the specification only,
   and the RX window with a ``BUFx4_ASAP7_75t_R`` driving each input.
-* Every figure in these notes is of the release 1.0 layout of runs/012. The
-  layout of release 1.1 has not yet been measured for them.
+* Every figure in these notes is of the release 1.0 layout of runs/012.
+  The layout of release 1.1 (runs/013) keeps every pin, macro and clock tree
+  buffer in place, and its own checks give the same worst RX span (18.6 ps)
+  and the same TX range (-16.8 to -5.3 ps). Its port timing has not been
+  measured for these notes.
