@@ -88,3 +88,8 @@ eco1-frozen: $(ECO_DB)
 .PHONY: eco1-frozen-bench
 eco1-frozen-bench: eco-sources
 	sh scripts/eco1_frozen_bench.sh
+
+# Hand-off views of release 1.1, from the ECO layout, with the checks of release 1.0's views
+.PHONY: handoff-eco1
+handoff-eco1: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR) HANDOFF_DIR=build/handoff_eco1
