@@ -30,7 +30,7 @@ the same views, with the same checks, into ``build/handoff_eco1``. The views
 of release 1.0 stay what ``make handoff`` builds. On the layout of runs/013
 every view of release 1.1 passed its checks (the abstract, the three timing
 models and the six SDC files, each within 0.1 ps of the sign-off timer's
-figures), in about 12 minutes on 3 threads.
+figures), in about 5 minutes on 3 threads.
 
 Views
 -----
