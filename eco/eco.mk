@@ -93,3 +93,11 @@ eco1-frozen-bench: eco-sources
 .PHONY: handoff-eco1
 handoff-eco1: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR) HANDOFF_DIR=build/handoff_eco1
+
+# Picture of the ECO layout, as for release 1.0
+.PHONY: eco1-picture
+eco1-picture: $(ECO_DIR)/pictures/routed.png
+$(ECO_DIR)/pictures/routed.png: $(ECO_FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(@D)/routed_large.png $(PICTURE) flow/picture.tcl
+	$(SHRINK) PNG8:$@ < $(@D)/routed_large.png
