@@ -160,20 +160,13 @@ ci-early: $(PLACE_DB)
 ci-equivalence: $(PLACE_DB)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/place/$(TOP).v
 
-# Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, both
-# configurations of the command side by side on their own cores with their figures recorded in
-# runs/signoff.csv, then the project's own checks on both layouts
-SIGNOFF_SIDE_CORES ?= 7
+# Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, the command on
+# each configuration with its figures recorded in runs/signoff.csv, then the project's own checks on
+# both layouts. The two runs go one after the other: side by side they took more than the machine's
+# 48 GB, and the kernel killed the ECO's run for memory (runs/013).
 signoff: final eco1
-	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: terrapin_lar on CPUs 0-6 and terrapin_lar_eco1 on CPUs 7-13"
-	@taskset -c 0-6 signoff run signoff/$(TOP).toml -j $(SIGNOFF_SIDE_CORES) --record --out $(SIGNOFF_OUT)/full \
-		> $(SIGNOFF_OUT)/full.log 2>&1 & release=$$!; \
-	taskset -c 7-13 signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_SIDE_CORES) --record --out $(SIGNOFF_OUT)/eco1 \
-		> $(SIGNOFF_OUT)/eco1.log 2>&1 & eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	tail -n 3 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/eco1.log; \
-	test $$release_status -eq 0 && test $$eco_status -eq 0
+	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco1
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco1
 	$(MAKE) --no-print-directory equivalence-eco1 EQUIVALENCE_CPUS=0-3
