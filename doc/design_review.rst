@@ -533,7 +533,8 @@ eco-sources`` builds.
      - minor
      - The goal is twice the specification's estimate, which counts the
        router's neighbours.
-     - ECO sign-off of runs/013: the nets_rerouted goal
+     - ECO sign-off of runs/013: the nets_rerouted goal, 1,541 of at most
+       3,000
 
 The testbench of release 1.1 found one more fault, present in both releases:
 

@@ -63,7 +63,7 @@ Figure                                        Release 1.0     Release 1.1
 Cells added                                                   554
 Cells removed (left dead by the patch)                        273
 Release cells resized or moved                                0
-Nets rerouted (sign-off frozen check)                         NETS_REROUTED
+Nets rerouted (sign-off frozen check)                         1,541
 Cells, taps and macros                        26,600 um2      26,630 um2
 Utilization of the L (own cell check)         52.8%           52.9%
 SLVT share                                    8.8%            8.8%
@@ -96,7 +96,51 @@ Faults found on the way, each mended before the next run:
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The layout came from commit 08e67b3 in a fresh clone with ``build/`` a link to an empty folder: ``make signoff``
+rebuilt release 1.0 to GDS (its DEF equal to the release run's, byte for byte, as the ECO stage checks) and the
+ECO to GDS, with the same patch and the same DEF as in the working checkout. The first attempt ran both
+configurations side by side, and the kernel killed the ECO's run for memory once the machine's 48 GB were used
+(``Out of memory: Killed process 974 (python3)``); the disk had also filled with earlier build folders, which were
+removed. ``make signoff`` now runs the configurations one after the other. The ECO's configuration was then run
+alone in the same clone (87 minutes at 8 jobs)::
+
+    PASS  frozen       7 of 7 items passed, 350 s
+            note: placement: frozen.except allows 273 changes
+            note: clock_tree: frozen.except allows 23 changes
+    PASS  lvs          7 of 7 items passed, 607 s
+    PASS  slack        39 of 39 items passed, 1181 s
+    PASS  drc          3 of 3 items passed, 1517 s
+    PASS  mutants      2 of 2 items passed, 1554 s
+    PASS  routing      6 of 6 items passed, 4752 s
+    PASS  clocks       28 of 28 items passed, 5212 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN terrapin_lar_eco1 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt,
+        levels, faults, record
+
+The open check is the command's equivalence of the final netlist with the resynthesized patched RTL. On the same
+layout in the working checkout it left 35 registers of the two burst parsers undecided::
+
+    ERROR equiv        5 of 6 items passed, 918 s
+            error registers: 35 of 34796 registers' next states are undecided: u_burst_parser_a.burst_doomed,
+            u_burst_parser_a.burst_open, u_burst_parser_a.close_commit, u_burst_parser_a.close_valid, ...
+
+The parsers are unchanged by the ECO, but the resynthesis rebuilt their CRC XOR trees unlike those of the release
+netlist that the ECO patches, and the command's SAT sweep at a conflict limit of 50,000 does not close them. Its
+own solver run again on the saved miter at 20 and 40 times that limit had no answer after 15 minutes. The row
+stands in the pending list with the reason ``tool:``. In its place the equivalence checker proves the final ECO
+netlist equal to the patched RTL (``make equivalence-eco1``: equivalent, exit 0, after 26 s), and the command's
+rtl check of the same netlist against the patched RTL passes, with 174 framer CRC points resting on random runs as
+in release 1.0.
+
+Figures of the run: setup +4.5 ps and hold +3.3 ps at the TX pins (SS), as in release 1.0; power 84.5 mW at TT;
+IR drop 0.91% on each rail; port registers 33.4 ps from the mean core_clk arrival (limit 44.4); clock pin slew
+at TT 46.9 ps, up from 35.4 ps, on the leaf that carries the new registers (limit 60); cells added 554, moved 0,
+nets rerouted 1,541. After the run the project's own checks passed on both layouts in the same clone (scan shift,
+four-state reset on RTL and netlist, clock tree, lanes and cells), and so did the equivalence proof.
+
+The release 1.0 configuration was killed with the first attempt and was started again alone afterwards. Its
+layout is the release run's, byte for byte.
 
 Not run
 -------

@@ -18,3 +18,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 011-outline-and-hold-cells,494a9e6,final,4.2,0,4.0,0,0,20935,110817,trial E3: result input registers clocked a stage early; 3577 delay cells; utilization 52.7%; no overflow; sign-off slack and electrical pass
 012-release-signoff,cfff0ee,signoff,4.5,0,3.3,0,0,20781,111485,clean make signoff: 28 checks pass; record fails on its stale pending row; IR 0.91% and 0.91%; power 84.5 mW; utilization 52.8%; 3987 delay cells
 012-release-signoff,17823d9,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0: clean make signoff ends in SIGNOFF PASS with an empty pending list; own checks pass; the same layout as at cfff0ee; make handoff passes
+013-release-1.1-eco,59fdbd8,eco,-117.7,-22866.7,3.8,,0,,,ECO trial on uncommitted ECO scripts: the patched legality net drove the loads of the buffers that repeated the old one; 176.6 ps short before repair and 117.7 after
+013-release-1.1-eco,5eaaf6e,eco,3.1,0,3.8,,0,,,ECO with the old net replaced ahead of its buffers and a 5 ps setup margin; sign-off parasitics failed on 39 nets whose old wires did not reach the new pins
+013-release-1.1-eco,741af21,eco,3.1,0,3.8,,0,,,ECO with changed nets routed whole; 41 nets of the new registers unrouted because their names kept plain bus brackets
+013-release-1.1-eco,08e67b3,signoff,4.5,0,3.3,,0,20811,111774,release 1.1 ECO in a clean clone: 554 cells added and 273 removed and none moved; 1541 nets rerouted; utilization 52.9%; SIGNOFF OPEN with 28 checks passed and equiv open as a fault of the command; own checks and the equivalence proof pass on both layouts

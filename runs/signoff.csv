@@ -19,3 +19,23 @@ terrapin_lar,setup_slack_ns,0.004462
 terrapin_lar,synth_cells,94114
 terrapin_lar,timed_endpoints,178309
 terrapin_lar,wire_length_um,1.15974e+06
+terrapin_lar_eco1,bench_cycles,8800
+terrapin_lar_eco1,bench_dispatch_latency_slack_ps,4661
+terrapin_lar_eco1,bench_responses_per_kcycle,785
+terrapin_lar_eco1,bench_rx_stall_cycles,0
+terrapin_lar_eco1,bench_window_end_ns,6269
+terrapin_lar_eco1,bench_window_start_ns,1824
+terrapin_lar_eco1,cell_area_um2,20811.1
+terrapin_lar_eco1,core_area_um2,67745.7
+terrapin_lar_eco1,die_area_um2,69442.8
+terrapin_lar_eco1,excepted_endpoints,73650
+terrapin_lar_eco1,exceptions,43
+terrapin_lar_eco1,hold_slack_ns,0.003321
+terrapin_lar_eco1,max_delays_ns,0.888889
+terrapin_lar_eco1,multicycles,-1
+terrapin_lar_eco1,period_ns,0.888889
+terrapin_lar_eco1,power_mw,84.5182
+terrapin_lar_eco1,setup_slack_ns,0.004461
+terrapin_lar_eco1,synth_cells,93130
+terrapin_lar_eco1,timed_endpoints,178424
+terrapin_lar_eco1,wire_length_um,1.1656e+06
