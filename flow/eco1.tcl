@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 puts "eco1: [llength $release_cells] release cells"
 
 # Extract the released wires and report
-# The same extracted parasitics serve every corner and mode, as the kit has one set of rules.
+# The same extracted parasitics serve every corner and mode, as the kit has one set of rules. The
+# release's own ECO stage reports alike, and its script stays as release 1.0 built it.
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {name} {
     global platform out_dir
