@@ -139,8 +139,14 @@ at TT 46.9 ps, up from 35.4 ps, on the leaf that carries the new registers (limi
 nets rerouted 1,541. After the run the project's own checks passed on both layouts in the same clone (scan shift,
 four-state reset on RTL and netlist, clock tree, lanes and cells), and so did the equivalence proof.
 
-The release 1.0 configuration was killed with the first attempt and was started again alone afterwards. Its
-layout is the release run's, byte for byte.
+The release 1.0 configuration was stopped with the first attempt and then run alone in the same clone, after
+the ECO's (78 minutes at 12 jobs). On its layout, the release run's byte for byte, it passed again and wrote the
+same figures to runs/signoff.csv::
+
+    PASS  routing      6 of 6 items passed, 4230 s
+    PASS  clocks       28 of 28 items passed, 4667 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS terrapin_lar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not run
 -------

@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 013-release-1.1-eco,5eaaf6e,eco,3.1,0,3.8,,0,,,ECO with the old net replaced ahead of its buffers and a 5 ps setup margin; sign-off parasitics failed on 39 nets whose old wires did not reach the new pins
 013-release-1.1-eco,741af21,eco,3.1,0,3.8,,0,,,ECO with changed nets routed whole; 41 nets of the new registers unrouted because their names kept plain bus brackets
 013-release-1.1-eco,08e67b3,signoff,4.5,0,3.3,,0,20811,111774,release 1.1 ECO in a clean clone: 554 cells added and 273 removed and none moved; 1541 nets rerouted; utilization 52.9%; SIGNOFF OPEN with 28 checks passed and equiv open as a fault of the command; own checks and the equivalence proof pass on both layouts
+013-release-1.1-eco,08e67b3,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0 configuration run again alone in the clean clone of 08e67b3 after the ECO: SIGNOFF PASS with the same figures; its layout byte for byte the release run's
