@@ -107,18 +107,19 @@ foreach line $lines {
         continue
     }
     lassign $line - name master_name
+    # Escape the bus brackets of register names, as the release's own names are stored, so that the
+    # DEF and the router read them as one name
+    set name [string map {[ \\[ ] \\]} $name]
+
     # Make registers scan flops of the same threshold, as the scan step does
     if {[regexp {^DFFHQNx1_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
         set master_name SDFHx1_ASAP7_75t_$vt
-        lappend new_flops [string map {[ \\[ ] \\]} $name]
+        lappend new_flops $name
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco1: no master $master_name"
     }
-    # Escape the bus brackets of register names, as the release's own names are stored, so that the
-    # DEF and the router read them as one name
-    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block $master $name]
     lappend new_cells $name
     foreach iterm [$inst getITerms] {
