@@ -203,7 +203,7 @@ equivalence-parser-allocator: eco-sources
 # The release 1.1 ECO layout against the patched RTL
 # This proof stands in for the sign-off command's own equivalence check of the ECO, which leaves
 # the parsers' CRC registers undecided against the resynthesized netlist.
-ECO_EQUIVALENCE_FILES = $(addprefix $(ECO_SRC)/,$(shell grep -v -E '^[[:space:]]*(#|//|$$)' rtl/files.f))
+ECO_EQUIVALENCE_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 .PHONY: equivalence-eco1
 equivalence-eco1: eco-sources
