@@ -201,11 +201,17 @@ equivalence-parser-allocator: eco-sources
 	@echo "equivalence-parser-allocator: PASS, the mutant changes no output of the parser and allocator"
 
 # The release 1.1 ECO layout against the patched RTL
-# This proof stands in for the sign-off command's own equivalence check of the ECO, which leaves
-# the parsers' CRC registers undecided against the resynthesized netlist.
+# The sign-off command proves the ECO layout equal to the ECO's synthesized netlist; this proof
+# takes the final netlist to the patched RTL in one step.
 ECO_EQUIVALENCE_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 .PHONY: equivalence-eco1
 equivalence-eco1: eco-sources
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_DIR)/final/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
+
+# The ECO's synthesized netlist (make eco1-netlist) against the patched RTL
+.PHONY: equivalence-eco1-netlist
+equivalence-eco1-netlist: eco-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_DIR)/netlist/$(TOP).v \
 		EQUIVALENCE_RTL_FILES="$(ECO_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
