@@ -40,7 +40,7 @@ $(eval $(call stamp,eco1_layout,$(ECO_PATCH) $(FINAL_DB) flow/settings.tcl flow/
 $(eval $(call stamp,eco1_final,$(ECO_DB) flow/settings.tcl flow/final.tcl constraints/func.sdc,$(ROUTER_VERSION) $(FLOW_THREADS)))
 
 .PHONY: eco1 eco1-synth eco1-patch eco1-release-check
-eco1: $(ECO_FINAL_GDS)
+eco1: $(ECO_FINAL_GDS) $(ECO_NETLIST)
 
 # Check that the released layout is the one that release 1.0 signed off
 eco1-release-check: $(FINAL_DEF)
@@ -63,6 +63,25 @@ $(ECO_PATCH): $(STAMPS)/eco1_patch | eco1-release-check
 		--patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) --patch $@ --report $(@D)/report.json \
 		--prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' --skip-outputs 'scan_out*' 'tx?_clk' \
 		2>&1 | tee $(ECO_LOGS)/patch.log
+
+# The ECO's synthesized netlist: release 1.0's synthesized netlist with the same change
+# The change is planned again against that netlist, as against the routed one above, and applied to
+# its text. Sign-off proves the ECO layout equal to this netlist, as it proved release 1.0's layout
+# equal to release 1.0's synthesized netlist, and make equivalence-eco1 proves it equal to the
+# patched RTL.
+ECO_NETLIST := $(ECO_DIR)/netlist/$(TOP).v
+$(eval $(call stamp,eco1_netlist,$(ECO_SYNTH) $(SYNTH_NETLIST) flow/eco1_patch.py flow/eco1_netlist.py,$(SLOW_LIBS)))
+
+.PHONY: eco1-netlist
+eco1-netlist: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco1_netlist
+	@mkdir -p $(@D) $(ECO_LOGS)
+	python3 flow/eco1_patch.py --released-synth $(SYNTH_NETLIST) --routed $(SYNTH_NETLIST) \
+		--patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) --patch $(@D)/patch.txt --report $(@D)/patch.json \
+		--prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' --skip-outputs 'scan_out*' 'tx?_clk' \
+		2>&1 | tee $(ECO_LOGS)/netlist_patch.log
+	python3 flow/eco1_netlist.py --netlist $(SYNTH_NETLIST) --patch $(@D)/patch.txt --patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
+		--output $@ --report $(@D)/changes.json 2>&1 | tee $(ECO_LOGS)/netlist.log
 
 # Apply the patch to the routed database, place, route and repair the new cells
 $(ECO_DB): $(STAMPS)/eco1_layout | eco1-release-check

@@ -2,12 +2,14 @@ include = ["signoff/terrapin_lar.limits.toml", "signoff/terrapin_lar_eco1.frozen
 design = "eco/terrapin_lar_eco1.json"
 patience = 3
 
-# The ECO's layout, and the netlist synthesized from the patched sources
+# The ECO's layout, and its synthesized netlist: release 1.0's synthesized netlist with the same
+# functional change as the layout (make eco1-netlist). The netlist that synthesis writes from the
+# patched sources, build/eco1/synth, is the source of the change's cones.
 [vars]
 layout = "build/eco1"
 
 [files]
-synth = "$layout/synth/terrapin_lar.v"
+synth = "$layout/netlist/terrapin_lar.v"
 def = "$layout/final/terrapin_lar.def"
 gds = "$layout/final/terrapin_lar.gds"
 
@@ -80,4 +82,4 @@ max = 1120
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11200
+max = 3000
