@@ -162,23 +162,18 @@ ci-equivalence: $(PLACE_DB)
 
 # Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, the command on
 # each configuration with its figures recorded in runs/signoff.csv, then the project's own checks on
-# both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go side by
-# side, each pinned to cores of its own with SIGNOFF_PAIR_JOBS jobs: at 8 jobs each, beside a CI run,
-# they took more than the machine's 48 GB (runs/013). Each run's log lies beside its folder, which the
-# run empties first, and the target fails unless both end in SIGNOFF PASS.
-SIGNOFF_PAIR_JOBS ?= 4
-SIGNOFF_ECO_CPUS ?= 0-6
-SIGNOFF_RELEASE_CPUS ?= 7-13
+# both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go one after
+# the other, each on SIGNOFF_CORES jobs: side by side they do not fit in the machine's 48 GB. At 8 jobs
+# each, beside a CI run, the kernel killed one for memory (runs/013); at 4 jobs each, pinned to 7 cores
+# apiece, the two used 44.9 GB within four minutes, of which the two sign-off processes themselves
+# held 12.8 and 9.0 GB (runs/014). Each run's log lies beside its folder, which the run empties first,
+# and the target fails unless both end in SIGNOFF PASS.
 signoff: final eco1
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: $(TOP)_eco1 on CPUs $(SIGNOFF_ECO_CPUS) and $(TOP) on CPUs $(SIGNOFF_RELEASE_CPUS), side by side"
-	@taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_PAIR_JOBS) --record \
-		--out $(SIGNOFF_OUT)/eco1 > $(SIGNOFF_OUT)/eco1.log 2>&1 & eco=$$!; \
-	taskset -c $(SIGNOFF_RELEASE_CPUS) signoff run signoff/$(TOP).toml -j $(SIGNOFF_PAIR_JOBS) --record \
-		--out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; release=$$?; wait $$eco; eco=$$?; \
-	tail -n 1 $(SIGNOFF_OUT)/eco1.log $(SIGNOFF_OUT)/full.log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco1.log && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log \
-		|| { echo "signoff: not signed off (exit $$eco and $$release), see $(SIGNOFF_OUT)/*.log"; exit 1; }
+	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco1 2>&1 | tee $(SIGNOFF_OUT)/eco1.log
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco1.log && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log \
+		|| { echo "signoff: not signed off, see $(SIGNOFF_OUT)/eco1.log and full.log"; exit 1; }
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco1
 	$(MAKE) --no-print-directory equivalence-eco1 EQUIVALENCE_CPUS=0-3

@@ -26,6 +26,7 @@ $(ECO_SRC)/.applied: $(STAMPS)/eco1_sources
 
 # The patched RTL, synthesized by the flow's own script
 ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_NETLIST := $(ECO_DIR)/netlist/$(TOP).v
 ECO_PATCH := $(ECO_DIR)/patch/patch.txt
 ECO_DB := $(ECO_DIR)/eco/$(TOP).odb
 ECO_FINAL_DEF := $(ECO_DIR)/final/$(TOP).def
@@ -69,7 +70,6 @@ $(ECO_PATCH): $(STAMPS)/eco1_patch | eco1-release-check
 # its text. Sign-off proves the ECO layout equal to this netlist, as it proved release 1.0's layout
 # equal to release 1.0's synthesized netlist, and make equivalence-eco1 proves it equal to the
 # patched RTL.
-ECO_NETLIST := $(ECO_DIR)/netlist/$(TOP).v
 $(eval $(call stamp,eco1_netlist,$(ECO_SYNTH) $(SYNTH_NETLIST) flow/eco1_patch.py flow/eco1_netlist.py,$(SLOW_LIBS)))
 
 .PHONY: eco1-netlist
