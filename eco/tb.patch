@@ -16,7 +16,23 @@
  
    function automatic void config_defaults();
      for (int g = 0; g < CHANNELS; g++) begin
-@@ -2604,6 +2606,466 @@
+@@ -394,6 +396,7 @@
+   int responses [2] = '{default: 0};
+   int lost_count = 0;
+   int answered_count = 0;
++  int responses_on [CHANNELS] = '{default: 0};
+   bit window_open = 1'b0;
+   int window_responses = 0;
+ 
+@@ -835,6 +838,7 @@
+       fail($sformatf("channel %0d: response beyond the granted total %0d", g, grant_sent[g]));
+     end
+     answered_count++;
++    responses_on[g]++;
+     responses[p]++;
+     if (window_open) begin
+       window_responses++;
+@@ -2604,6 +2608,510 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -480,14 +496,59 @@
 +    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
 +  endtask
 +
++  // Rings of odd sizes on every channel, each turned at least three times
++  // A ring's last tag is its base + size - 1. With an even size, an error in the low bit of
++  // size - 1 leaves that tag unchanged, so every channel here takes an odd size, at an odd base on
++  // every other channel, and traffic runs until each ring has answered three times its size.
++  task automatic test_odd_rings();
++    int start [CHANNELS];
++    bit turned;
++    int waited;
++    watchdog_us = 150.0;
++    start_up();
++    for (int g = 0; g < CHANNELS; g++) begin
++      config_disable(g, 0, 0, 0);
++    end
++    for (int g = 0; g < CHANNELS; g++) begin
++      config_write(g, 64 * g + g % 2, 63 - 2 * (g % 4), 1'b1);
++    end
++    wait_ready(16'hFFFF, 4000);
++    $display("[%0.3f ns] traffic on rings of 57 to 63 tags", $realtime);
++    for (int g = 0; g < CHANNELS; g++) begin
++      channel_on[g] = 1'b1;
++      start[g] = responses_on[g];
++    end
++    traffic(0, 1'b0, 8, 2, 2);
++    traffic(1, 1'b0, 8, 2, 2);
++    turned = 1'b0;
++    for (waited = 0; waited < 40000 && !turned; waited += 100) begin
++      wait_cycles(100);
++      turned = 1'b1;
++      for (int g = 0; g < CHANNELS; g++) begin
++        turned &= responses_on[g] - start[g] >= 3 * cfg_size[g];
++      end
++    end
++    for (int g = 0; g < CHANNELS; g++) begin
++      if (responses_on[g] - start[g] < 3 * cfg_size[g]) begin
++        fail($sformatf("channel %0d: %0d responses in %0d cycles, fewer than three turns of its ring of %0d", g,
++                       responses_on[g] - start[g], waited, cfg_size[g]));
++      end
++    end
++    $display("[%0.3f ns] every ring turned three times in %0d cycles", $realtime, waited);
++    drain(4000);
++    check_expected_counters();
++    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++  endtask
++
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3151,7 @@
+@@ -2689,6 +3197,8 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
 +      "ring_check": test_ring_check();
++      "odd_rings": test_odd_rings();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      check_idle_credit();
