@@ -32,7 +32,7 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -2604,6 +2608,510 @@
+@@ -2604,6 +2608,531 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -496,6 +496,27 @@
 +    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
 +  endtask
 +
++  // Each fault alone on port B, with port A busy, with every counter checked after each
++  // test=errors gives each fault alone to port A only, and port B three drawn at random besides
++  // eight bad CRCs, so a fault check of port B's parser alone could go unseen there.
++  task automatic test_errors_b();
++    watchdog_us = 60.0;
++    start_up();
++    traffic(0, 1'b0, 8, 2, 5);
++    traffic(1, 1'b0, 8, 2, 5);
++    wait_cycles(800);
++    for (int step = 0; step < 9; step++) begin
++      int fault;
++      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
++      $display("[%0.3f ns] port B: fault %0d", $realtime, fault);
++      fault_and_recover(1, fault);
++      check_expected_counters();
++    end
++    drain(6000);
++    check_expected_counters();
++    check_counter(REG_STALE_RESULTS, "STALE_RESULTS", 0, 0);
++  endtask
++
 +  // Rings of odd sizes on every channel, each turned at least three times
 +  // A ring's last tag is its base + size - 1. With an even size, an error in the low bit of
 +  // size - 1 leaves that tag unchanged, so every channel here takes an odd size, at an odd base on
@@ -543,12 +564,13 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3197,8 @@
+@@ -2689,6 +3218,9 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
 +      "ring_check": test_ring_check();
 +      "odd_rings": test_odd_rings();
++      "errors_b": test_errors_b();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      check_idle_credit();

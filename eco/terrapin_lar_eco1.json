@@ -92,7 +92,8 @@
       "+test=ppm +ppm_a=-200 +ppm_b=200 +seed=10",
       "+test=retire +seed=11",
       "+test=ring_check +seed=12",
-      "+test=odd_rings +seed=13"
+      "+test=odd_rings +seed=13",
+      "+test=errors_b +seed=14"
     ],
     "timescale": "1ns/1fs"
   },
