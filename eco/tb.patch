@@ -32,7 +32,26 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -2604,6 +2608,531 @@
+@@ -1779,7 +1783,7 @@
+   endtask
+ 
+   task automatic test_errors();
+-    watchdog_us = 60.0;
++    watchdog_us = 100.0;
+     start_up();
+     traffic(0, 1'b0, 8, 2, 5);
+     traffic(1, 1'b0, 8, 2, 5);
+@@ -1829,6 +1833,9 @@
+     wait_cycles(1500);
+     drain(4000);
+     check_expected_counters();
++
++    // Then each fault alone on port B
++    port_b_faults();
+   endtask
+ 
+   function automatic bit totals_between(int p, int low, int high);
+@@ -2604,6 +2611,530 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -346,7 +365,7 @@
 +    int held [CHANNELS];
 +    int layout_base [CHANNELS] = '{768, 612, 63, 130, 289, 512, 384, 960, 832, 0, 640, 717, 128, 448, 835, 256};
 +    int layout_size [CHANNELS] = '{64, 28, 65, 126, 95, 100, 64, 64, 3, 63, 77, 51, 2, 64, 125, 33};
-+    watchdog_us = 200.0;
++    watchdog_us = 300.0;
 +    start_up();
 +    for (int g = 0; g < CHANNELS; g++) begin
 +      channel_on[g] = 1'b0;
@@ -494,14 +513,15 @@
 +    drain(4000);
 +    check_expected_counters();
 +    check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
++
++    // Then rings of odd sizes on every channel
++    odd_rings();
 +  endtask
 +
 +  // Each fault alone on port B, with port A busy, with every counter checked after each
-+  // test=errors gives each fault alone to port A only, and port B three drawn at random besides
-+  // eight bad CRCs, so a fault check of port B's parser alone could go unseen there.
-+  task automatic test_errors_b();
-+    watchdog_us = 60.0;
-+    start_up();
++  // The first part of test=errors gives each fault alone to port A only, and port B three drawn at
++  // random besides eight bad CRCs, so a fault check of port B's parser alone could go unseen there.
++  task automatic port_b_faults();
 +    traffic(0, 1'b0, 8, 2, 5);
 +    traffic(1, 1'b0, 8, 2, 5);
 +    wait_cycles(800);
@@ -521,12 +541,10 @@
 +  // A ring's last tag is its base + size - 1. With an even size, an error in the low bit of
 +  // size - 1 leaves that tag unchanged, so every channel here takes an odd size, at an odd base on
 +  // every other channel, and traffic runs until each ring has answered three times its size.
-+  task automatic test_odd_rings();
++  task automatic odd_rings();
 +    int start [CHANNELS];
 +    bit turned;
 +    int waited;
-+    watchdog_us = 150.0;
-+    start_up();
 +    for (int g = 0; g < CHANNELS; g++) begin
 +      config_disable(g, 0, 0, 0);
 +    end
@@ -564,13 +582,11 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3218,9 @@
+@@ -2689,6 +3220,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
 +      "ring_check": test_ring_check();
-+      "odd_rings": test_odd_rings();
-+      "errors_b": test_errors_b();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      check_idle_credit();

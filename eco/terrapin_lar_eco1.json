@@ -91,9 +91,7 @@
       "+test=ppm +ppm_a=200 +ppm_b=-200 +seed=9",
       "+test=ppm +ppm_a=-200 +ppm_b=200 +seed=10",
       "+test=retire +seed=11",
-      "+test=ring_check +seed=12",
-      "+test=odd_rings +seed=13",
-      "+test=errors_b +seed=14"
+      "+test=ring_check +seed=12"
     ],
     "timescale": "1ns/1fs"
   },
