@@ -533,8 +533,8 @@ eco-sources`` builds.
      - minor
      - The goal is twice the specification's estimate, which counts the
        router's neighbours.
-     - ECO sign-off of runs/013: the nets_rerouted goal, 1,541 of at most
-       3,000
+     - ECO sign-off of runs/014: the nets_rerouted goal, 1,541 of at most
+       3,000 (the configuration of runs/013 still held a stale 11,200)
 
 The testbench of release 1.1 found one more fault, present in both releases:
 
@@ -567,6 +567,9 @@ planned (see the Terrapin-LAR specification, section Size). Control mutants
 flush bench kills 95, and 104 rests on an induction proof, since the
 equivalence checker gives no answer. The release 1.1 reference model follows
 the RTL in the three points of V8. A ring of one tag is faulty in both
-releases (F1). In the XOFF derivation the words already sent still take 2 RX + 5 core
+releases (F1). Two review draws of mutants on release 1.1 (runs/014) left
+survivors in logic that release 1.1 does not change: a phase of odd ring
+sizes added to ``test=ring_check`` kills one, two in the capture of a write's fields are
+reasoned unobservable without a proof, and eight stay open. In the XOFF derivation the words already sent still take 2 RX + 5 core
 cycles to reach the queue, one RX cycle more than the corrected latency
 count, which leaves the threshold on the safe side.

@@ -1071,6 +1071,22 @@ repair then sizes and adds only new cells, on new or moved nets, with 5 ps of
 setup and 3 ps of hold margin. The final stage fills the rows and writes the
 DEF, netlist and GDS as for release 1.0.
 
+The ECO's synthesized netlist, against which sign-off proves the layout, is
+release 1.0's synthesized netlist with the same change (``make
+eco1-netlist``). The same planner runs again with that netlist in place of
+the routed one, and ``flow/eco1_netlist.py`` applies its plan to the
+netlist's text in the order that the ECO stage uses: the new cells (558, the
+23 registers among them as plain flops, since scan comes with the layout),
+the 115 rewired pins, and the 271 gates left dead removed. Everything else
+stays as release 1.0 synthesized it, so the unchanged units, such as the
+burst parsers' CRC trees, are the same gates on both sides of the proof, as
+they were for release 1.0. The netlist that synthesis writes from the
+patched sources serves only as the source of the cones: its parsers are
+built again, and the sign-off command's equivalence check left 35 of their
+registers undecided against it (runs/013). The equivalence checker proves
+the ECO's synthesized netlist and the final netlist equal to the patched RTL
+(``make equivalence-eco1-netlist`` and ``equivalence-eco1``).
+
 Size of the ECO
 ~~~~~~~~~~~~~~~
 

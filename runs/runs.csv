@@ -23,3 +23,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 013-release-1.1-eco,741af21,eco,3.1,0,3.8,,0,,,ECO with changed nets routed whole; 41 nets of the new registers unrouted because their names kept plain bus brackets
 013-release-1.1-eco,08e67b3,signoff,4.5,0,3.3,,0,20811,111774,release 1.1 ECO in a clean clone: 554 cells added and 273 removed and none moved; 1541 nets rerouted; utilization 52.9%; SIGNOFF OPEN with 28 checks passed and equiv open as a fault of the command; own checks and the equivalence proof pass on both layouts
 013-release-1.1-eco,08e67b3,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0 configuration run again alone in the clean clone of 08e67b3 after the ECO: SIGNOFF PASS with the same figures; its layout byte for byte the release run's
+014-release-1.1-signoff,5ed3a55,signoff,,,,,,,,first clean clone: the two configurations side by side at 4 jobs each used 44.9 GB of 48 in four minutes and the release configuration's run was stopped; make eco1 had not built the ECO's synthesized netlist (its variable was set after the rule) so the ECO's size and equiv checks had no file
+014-release-1.1-signoff,b784992,signoff,4.5,0,3.3,,0,20811,111774,release 1.1 in a clean clone: the ECO's synthesized netlist is release 1.0's with the same change; SIGNOFF PASS with 29 checks passed and an empty pending list in 88 minutes at 8 jobs; ECO DEF byte for byte that of runs/013
+014-release-1.1-signoff,b784992,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0 configuration after the ECO's in the same clone: SIGNOFF PASS with the same figures in 93 minutes at 8 jobs; its DEF the release run's byte for byte; own checks pass on both layouts

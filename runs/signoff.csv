@@ -36,6 +36,6 @@ terrapin_lar_eco1,multicycles,-1
 terrapin_lar_eco1,period_ns,0.888889
 terrapin_lar_eco1,power_mw,84.5182
 terrapin_lar_eco1,setup_slack_ns,0.004461
-terrapin_lar_eco1,synth_cells,93130
+terrapin_lar_eco1,synth_cells,94401
 terrapin_lar_eco1,timed_endpoints,178424
 terrapin_lar_eco1,wire_length_um,1.1656e+06
