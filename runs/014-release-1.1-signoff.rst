@@ -182,6 +182,8 @@ configuration also listed control mutant 105 as a survivor, as in the working ch
 Not run
 -------
 
-The ECO configuration was not run again in full with the two new phases; its design, bench, coverage and mutant
-checks were (above, and CI). The release 1.1 abstract has not been placed in a chip. ``CFG_REJECTS``'s 16-bit wrap
+The ECO configuration was not run again in full with the two new phases. Its design, bench, coverage and mutant
+checks were (above, and CI), and so was its gatesim check on the ECO's synthesized and final netlists (``--only
+gatesim`` at 93813de in the working checkout: 24 of 24 items passed, 324 s). The other checks do not read the
+bench but for power, whose workload run the phases leave as it was. The release 1.1 abstract has not been placed in a chip. ``CFG_REJECTS``'s 16-bit wrap
 runs only in the ring unit testbench. The size-1 ring fault of both releases (review table, F1) is not mended.
