@@ -179,11 +179,17 @@ design, bench, coverage and mutant checks, the flow through placement, its early
 placed netlist, the tests of the project's checks and the four-state reset check. Its mutant check of the ECO
 configuration also listed control mutant 105 as a survivor, as in the working checkout.
 
+Whole run with the new phases
+-----------------------------
+
+The whole ECO configuration then ran again at bf0ef22, with the two new phases, in the working checkout on its
+unchanged layout (``make eco1`` rebuilt only the patched RTL's synthesis and the ECO's synthesized netlist, both
+as before), without ``--record`` and with nothing else on the machine: SIGNOFF PASS, 30 checks passed, the
+record check comparing its figures with runs/signoff.csv (22 of 22 items), in 103 minutes at 8 jobs. Its mutant
+check set control mutant 105 aside as equivalent again (95% of control mutants by the design's own bench).
+
 Not run
 -------
 
-The ECO configuration was not run again in full with the two new phases. Its design, bench, coverage and mutant
-checks were (above, and CI), and so was its gatesim check on the ECO's synthesized and final netlists (``--only
-gatesim`` at 93813de in the working checkout: 24 of 24 items passed, 324 s). The other checks do not read the
-bench but for power, whose workload run the phases leave as it was. The release 1.1 abstract has not been placed in a chip. ``CFG_REJECTS``'s 16-bit wrap
+The release 1.1 abstract has not been placed in a chip. ``CFG_REJECTS``'s 16-bit wrap
 runs only in the ring unit testbench. The size-1 ring fault of both releases (review table, F1) is not mended.
