@@ -32,16 +32,44 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -1779,7 +1783,7 @@
+@@ -1778,8 +1782,20 @@
+     wait_cycles(200);
    endtask
  
++  // Each fault alone on one port, then illegal control bits twice more, with every counter checked
++  // after each
++  task automatic each_fault_alone(int p);
++    for (int step = 0; step < 9; step++) begin
++      int fault;
++      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
++      $display("[%0.3f ns] port %s: fault %0d", $realtime, p == 0 ? "A" : "B", fault);
++      fault_and_recover(p, fault);
++      check_expected_counters();
++    end
++  endtask
++
    task automatic test_errors();
 -    watchdog_us = 60.0;
 +    watchdog_us = 100.0;
      start_up();
      traffic(0, 1'b0, 8, 2, 5);
      traffic(1, 1'b0, 8, 2, 5);
-@@ -1829,6 +1833,9 @@
+@@ -1787,13 +1803,7 @@
+ 
+     // Each fault alone on port A, with port B busy, then illegal control bits twice more, with every
+     // counter checked after each
+-    for (int step = 0; step < 9; step++) begin
+-      int fault;
+-      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
+-      $display("[%0.3f ns] port A: fault %0d", $realtime, fault);
+-      fault_and_recover(0, fault);
+-      check_expected_counters();
+-    end
++    each_fault_alone(0);
+ 
+     // Faults while traffic goes on, then eight bad bursts in a row and full rate
+     $display("[%0.3f ns] faults under traffic on both ports", $realtime);
+@@ -1829,6 +1839,9 @@
      wait_cycles(1500);
      drain(4000);
      check_expected_counters();
@@ -51,7 +79,7 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -2604,6 +2611,530 @@
+@@ -2604,6 +2617,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -525,13 +553,7 @@
 +    traffic(0, 1'b0, 8, 2, 5);
 +    traffic(1, 1'b0, 8, 2, 5);
 +    wait_cycles(800);
-+    for (int step = 0; step < 9; step++) begin
-+      int fault;
-+      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
-+      $display("[%0.3f ns] port B: fault %0d", $realtime, fault);
-+      fault_and_recover(1, fault);
-+      check_expected_counters();
-+    end
++    each_fault_alone(1);
 +    drain(6000);
 +    check_expected_counters();
 +    check_counter(REG_STALE_RESULTS, "STALE_RESULTS", 0, 0);
