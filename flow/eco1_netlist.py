@@ -229,17 +229,14 @@ def main():
         for pin, net in instance.pins.items():
             if is_output(instance.master, pin):
                 drivers.pop(net, None)
-                if not loads.get(net) and net in wires:
-                    wires.discard(net)
             else:
                 loads[net].discard((name, pin))
                 if net in drivers:
                     work.append(drivers[net][0])
         del instances[name]
         removed.append(name)
-    # A net that nothing reads or drives any more is no longer declared
-    dropped = {net for net in wires if net not in drivers and not loads.get(net)} - set(new_wires)
-    dropped |= {net for net in re.findall(r"^  wire (\w+);\n", text[body_start:end], re.M) if net not in wires}
+    # A declared net that nothing reads or drives any more is no longer declared
+    dropped = {net for net in wires - set(new_wires) if net not in drivers and not loads.get(net)}
     log(f"{len(removed)} dead cells removed, {len(dropped)} wires dropped")
 
     # Write the netlist: unchanged text as it stands, changed statements written again, removed
