@@ -57,18 +57,22 @@ $(ECO_SYNTH): $(STAMPS)/eco1_synth
 	$(call check_constraints,$(ECO_LOGS)/synth.log,eco1 synthesis)
 
 # Plan the patch of the routed netlist from the synthesized one
+# The solver proves the registers of the units that the change touches unchanged where simulation
+# finds them alike, and the outputs that the layout adds or drives from a clock tree are not compared.
+ECO_PLAN_OPTIONS := --liberty $(SLOW_LIBS) --prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' \
+	--skip-outputs 'scan_out*' 'tx?_clk'
 eco1-patch: $(ECO_PATCH)
 $(ECO_PATCH): $(STAMPS)/eco1_patch | eco1-release-check
 	@mkdir -p $(@D) $(ECO_LOGS)
 	python3 flow/eco1_patch.py --released-synth $(FLOW_DIR)/final/$(TOP).v --routed $(FLOW_DIR)/final/$(TOP).v \
-		--patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) --patch $@ --report $(@D)/report.json \
-		--prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' --skip-outputs 'scan_out*' 'tx?_clk' \
+		--patched-synth $(ECO_SYNTH) --patch $@ --report $(@D)/report.json \
+		$(ECO_PLAN_OPTIONS) \
 		2>&1 | tee $(ECO_LOGS)/patch.log
 
 # The ECO's synthesized netlist: release 1.0's synthesized netlist with the same change
 # The change is planned again against that netlist, as against the routed one above, and applied to
 # its text. Sign-off proves the ECO layout equal to this netlist, as it proved release 1.0's layout
-# equal to release 1.0's synthesized netlist, and make equivalence-eco1 proves it equal to the
+# equal to release 1.0's synthesized netlist, and make equivalence-eco1-netlist proves it equal to the
 # patched RTL.
 $(eval $(call stamp,eco1_netlist,$(ECO_SYNTH) $(SYNTH_NETLIST) flow/eco1_patch.py flow/eco1_netlist.py,$(SLOW_LIBS)))
 
@@ -77,8 +81,8 @@ eco1-netlist: $(ECO_NETLIST)
 $(ECO_NETLIST): $(STAMPS)/eco1_netlist
 	@mkdir -p $(@D) $(ECO_LOGS)
 	python3 flow/eco1_patch.py --released-synth $(SYNTH_NETLIST) --routed $(SYNTH_NETLIST) \
-		--patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) --patch $(@D)/patch.txt --report $(@D)/patch.json \
-		--prove 'u_config_regs.*' 'u_dispatch.g_port*.u_tags.*' --skip-outputs 'scan_out*' 'tx?_clk' \
+		--patched-synth $(ECO_SYNTH) --patch $(@D)/patch.txt --report $(@D)/patch.json \
+		$(ECO_PLAN_OPTIONS) \
 		2>&1 | tee $(ECO_LOGS)/netlist_patch.log
 	python3 flow/eco1_netlist.py --netlist $(SYNTH_NETLIST) --patch $(@D)/patch.txt --patched-synth $(ECO_SYNTH) --liberty $(SLOW_LIBS) \
 		--output $@ --report $(@D)/changes.json 2>&1 | tee $(ECO_LOGS)/netlist.log
