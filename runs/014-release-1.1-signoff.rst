@@ -164,10 +164,10 @@ With both phases in place (43d5f47), the command's design, bench, coverage and m
 checkout. Bench 18 of 18 items, lines 99.8% and branches 99.7% as before. The seed-2 draw caught 29 of 30
 general and 16 of 20 control mutants, with the survivors above but 22. The command's own draw caught 30 of 30
 general mutants, and of the control mutants it listed 105 (a port B retire arbiter's disabled flag stuck at 0 in
-``credit_ok``) as a survivor, which the clean run's mutant check had set aside as equivalent. The command's help
-says that this analysis may not finish on a large design, and the machine was loaded at the time (a sign-off run,
-a CI run and the draw); the proof's log ends after about 15 s of progress there, where the clean run's
-proof of the same mutant ended ``Property proved`` after 33 s.
+``credit_ok``) as a survivor, which the clean run's mutant check had set aside as equivalent. Its proof log
+ends after about 15 s of progress there, where the clean run's proof of the same mutant ended ``Property
+proved`` after 33 s. The same happened in both CI runs below, while both whole runs of the configuration set the
+mutant aside; only runs with ``--only`` cut its proof short. The cause was not found.
 
 CI
 --
@@ -187,6 +187,17 @@ unchanged layout (``make eco1`` rebuilt only the patched RTL's synthesis and the
 as before), without ``--record`` and with nothing else on the machine: SIGNOFF PASS, 30 checks passed, the
 record check comparing its figures with runs/signoff.csv (22 of 22 items), in 103 minutes at 8 jobs. Its mutant
 check set control mutant 105 aside as equivalent again (95% of control mutants by the design's own bench).
+
+Refactors after that run
+------------------------
+
+Three later commits change no output. The port B fault phase and the first part of ``test=errors`` share one
+task (5d42c52): all twelve runs printed the same logs as before, line for line, and the design and bench checks
+passed. The ECO netlist script finds the wires to drop in one pass (afd178d), and the two patch plans share their
+options in the make rules (d2979e3): ``make eco1-netlist`` rebuilt the ECO's synthesized netlist the same, byte
+for byte. CI in a fresh clone of d2979e3, with an empty ``HOME`` and nothing else on the machine, passed in 23.2
+minutes, and its mutant check of the ECO configuration again listed control mutant 105 as a survivor, its proof
+cut at about 15 s.
 
 Not run
 -------

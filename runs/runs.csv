@@ -26,3 +26,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 014-release-1.1-signoff,5ed3a55,signoff,,,,,,,,first clean clone: the two configurations side by side at 4 jobs each used 44.9 GB of 48 in four minutes and the release configuration's run was stopped; make eco1 had not built the ECO's synthesized netlist (its variable was set after the rule) so the ECO's size and equiv checks had no file
 014-release-1.1-signoff,b784992,signoff,4.5,0,3.3,,0,20811,111774,release 1.1 in a clean clone: the ECO's synthesized netlist is release 1.0's with the same change; SIGNOFF PASS with 29 checks passed and an empty pending list in 88 minutes at 8 jobs; ECO DEF byte for byte that of runs/013
 014-release-1.1-signoff,b784992,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0 configuration after the ECO's in the same clone: SIGNOFF PASS with the same figures in 93 minutes at 8 jobs; its DEF the release run's byte for byte; own checks pass on both layouts
+014-release-1.1-signoff,403eb68,ci,,,,,,,,CI failed the sign-off design check: 14 bench runs where a bench has at most 12; the two new tests became phases of runs 3 and 12
+014-release-1.1-signoff,43d5f47,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 27.5 minutes beside the release configuration's sign-off run
+014-release-1.1-signoff,bf0ef22,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration again in the working checkout with the odd-ring and port B fault phases on its unchanged layout: SIGNOFF PASS with 30 checks passed and the record check within its bars of runs/signoff.csv; 103 minutes at 8 jobs
