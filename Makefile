@@ -125,8 +125,10 @@ include eco/eco.mk
 
 # Sign-off runs, each in its own folder
 SIGNOFF_CORES ?= 8
-SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
-SIGNOFF_ECO = signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES)
+SIGNOFF_RUN = signoff run signoff/$(TOP).toml
+SIGNOFF_ECO_RUN = signoff run signoff/$(TOP)_eco1.toml
+SIGNOFF = $(SIGNOFF_RUN) -j $(SIGNOFF_CORES)
+SIGNOFF_ECO = $(SIGNOFF_ECO_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
 .PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 signoff unit unit-eco1
@@ -162,16 +164,31 @@ ci-equivalence: $(PLACE_DB)
 
 # Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, the command on
 # each configuration with its figures recorded in runs/signoff.csv, then the project's own checks on
-# both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go one after
-# the other, each on SIGNOFF_CORES jobs: side by side they do not fit in the machine's 48 GB. At 8 jobs
-# each, beside a CI run, the kernel killed one for memory (runs/013); at 4 jobs each, pinned to 7 cores
-# apiece, the two used 44.9 GB within four minutes, of which the two sign-off processes themselves
-# held 12.8 and 9.0 GB (runs/014). Each run's log lies beside its folder, which the run empties first,
-# and the target fails unless both end in SIGNOFF PASS.
+# both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go side by
+# side, each pinned to its own 7 cores with SIGNOFF_SIDE_JOBS tools at a time. The machine has 48 GB:
+# at 4 jobs each the two used 44.9 GB within four minutes, of which the two sign-off processes
+# themselves held 12.8 and 9.0 GB (runs/014), so each runs 3. SIGNOFF_SIDE = 0 runs them one after the
+# other on SIGNOFF_CORES jobs, for a smaller machine. Each run's log and exit status lie beside its
+# folder, which the run empties first, and the target fails unless both end in SIGNOFF PASS.
+SIGNOFF_SIDE ?= 1
+SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_ECO_CPUS ?= 0-6
+SIGNOFF_FULL_CPUS ?= 7-13
 signoff: final eco1
 	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/eco1.rc $(SIGNOFF_OUT)/full.rc
+ifeq ($(SIGNOFF_SIDE),1)
+	@echo "signoff: both configurations side by side, $(SIGNOFF_SIDE_JOBS) jobs each, on CPUs $(SIGNOFF_ECO_CPUS) and $(SIGNOFF_FULL_CPUS)"
+	{ taskset -c $(SIGNOFF_ECO_CPUS) $(SIGNOFF_ECO_RUN) -j $(SIGNOFF_SIDE_JOBS) --record \
+		--out $(SIGNOFF_OUT)/eco1 > $(SIGNOFF_OUT)/eco1.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco1.rc; } & \
+	{ taskset -c $(SIGNOFF_FULL_CPUS) $(SIGNOFF_RUN) -j $(SIGNOFF_SIDE_JOBS) --record \
+		--out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; echo $$? > $(SIGNOFF_OUT)/full.rc; } & \
+	wait
+	@tail -n 3 $(SIGNOFF_OUT)/eco1.log $(SIGNOFF_OUT)/full.log
+else
 	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco1 2>&1 | tee $(SIGNOFF_OUT)/eco1.log
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log
+endif
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco1.log && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log \
 		|| { echo "signoff: not signed off, see $(SIGNOFF_OUT)/eco1.log and full.log"; exit 1; }
 	$(MAKE) --no-print-directory checks
