@@ -8,7 +8,15 @@
  
    // Burst faults
    localparam int FAULT_NONE = 0;
-@@ -293,6 +294,7 @@
+@@ -38,6 +39,7 @@
+   localparam int FAULT_KEY_FIRST = 6;
+   localparam int FAULT_OUTSIDE = 7;
+   localparam int FAULT_TAIL = 8;
++  localparam int FAULT_ILLEGAL_REOPEN = 9;
+ 
+   // Run settings
+   string test_name = "workload";
+@@ -293,6 +295,7 @@
    int cfg_base [CHANNELS] = '{default: 0};
    int cfg_size [CHANNELS] = '{default: 0};
    bit cfg_enabled [CHANNELS] = '{default: 0};
@@ -16,7 +24,7 @@
  
    function automatic void config_defaults();
      for (int g = 0; g < CHANNELS; g++) begin
-@@ -394,6 +396,7 @@
+@@ -394,6 +397,7 @@
    int responses [2] = '{default: 0};
    int lost_count = 0;
    int answered_count = 0;
@@ -24,7 +32,58 @@
    bit window_open = 1'b0;
    int window_responses = 0;
  
-@@ -835,6 +838,7 @@
+@@ -515,12 +519,14 @@
+     return id;
+   endfunction
+ 
+-  function automatic void push_command(int p, int id, bit short_key, bit illegal);
++  function automatic void push_command(int p, int id, bit short_key, bit illegal, bit illegal_high = 1'b0);
+     command_t command;
+     logic [2:0] key_ctl;
+     command = commands[id];
+     key_ctl = CTL_DATA;
+-    if (illegal) begin
++    if (illegal_high) begin
++      key_ctl = 3'b110;
++    end else if (illegal) begin
+       illegal_rotation = (illegal_rotation + 1) % 4;
+       case (illegal_rotation)
+         0: key_ctl = 3'b011;
+@@ -557,7 +563,7 @@
+   function automatic bit reaches_allocator(int fault, int index, bit last);
+     case (fault)
+       FAULT_CRC_OPEN, FAULT_KEY_FIRST: return 1'b0;
+-      FAULT_SHORT_KEY, FAULT_ILLEGAL_CTL: return !last;
++      FAULT_SHORT_KEY, FAULT_ILLEGAL_CTL, FAULT_ILLEGAL_REOPEN: return !last;
+       FAULT_TOO_MANY: return index < 8;
+       default: return 1'b1;
+     endcase
+@@ -685,7 +691,8 @@
+     foreach (ids[i]) begin
+       bit last;
+       last = i == ids.size() - 1;
+-      push_command(p, ids[i], fault == FAULT_SHORT_KEY && last, fault == FAULT_ILLEGAL_CTL && last);
++      push_command(p, ids[i], fault == FAULT_SHORT_KEY && last, fault == FAULT_ILLEGAL_CTL && last,
++                   fault == FAULT_ILLEGAL_REOPEN && last);
+       command_burst[ids[i]] = burst_count[p];
+       if (drop_window[g] && reaches_allocator(fault, i, last)) begin
+         expected_drops[p]++;
+@@ -698,8 +705,13 @@
+     end
+ 
+     // Faulty bursts close at once
++    // After a word with control bits 110, the closing word's good CRC covers that word too, and the
++    // empty burst that this word opens is not counted.
+     if (fault != FAULT_NONE) begin
+-      push_control(p, 1'b0, 0, fault == FAULT_CRC_CLOSE);
++      push_control(p, fault == FAULT_ILLEGAL_REOPEN, chosen, fault == FAULT_CRC_CLOSE);
++      if (fault == FAULT_ILLEGAL_REOPEN) begin
++        push_control(p, 1'b0, 0, 1'b0);
++      end
+       open_drop_window(p);
+       $display("[%0.3f ns] port %0d channel %0d: burst of %0d commands sent with fault %0d", $realtime, p, chosen,
+                ids.size(), fault);
+@@ -835,6 +847,7 @@
        fail($sformatf("channel %0d: response beyond the granted total %0d", g, grant_sent[g]));
      end
      answered_count++;
@@ -32,20 +91,63 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -1778,8 +1782,20 @@
+@@ -1752,9 +1765,33 @@
+         latency_burst(p, plan);
+       end
+     end
++
++    // Put every engine last in a burst once, after the queue has been used and emptied
++    // The closing word follows the last key word at once, so the parser passes that command just one
++    // cycle before the commit, which leaves it the least time to reach its slot.
++    for (int p = 0; p < 2; p++) begin
++      gap_percent[p] = 0;
++      $display("[%0.3f ns] port %0d: 24 commands through the queue to engine 0", $realtime, p);
++      for (int i = 0; i < 24; i++) begin
++        engine_plan[p].push_back(0);
++      end
++      key_mode[p] = 0;
++      budget[p] = 24;
++      traffic_on[p] = 1'b1;
++      wait_cycles(150);
++      drain(2000);
++      for (int last = 0; last < 8; last++) begin
++        for (int i = 0; i < 8; i++) begin
++          plan[i] = (last + 1 + i) % 8;
++        end
++        $display("[%0.3f ns] port %0d: burst to engines %p", $realtime, p, plan);
++        latency_burst(p, plan);
++      end
++    end
++
+     $display("[%0.3f ns] %0d commands measured", $realtime, latency_samples);
+-    if (latency_samples != 2 * (6 * 8 + 4 * 7)) begin
+-      fail($sformatf("%0d commands measured, expected %0d", latency_samples, 2 * (6 * 8 + 4 * 7)));
++    if (latency_samples != 2 * (6 * 8 + 4 * 7 + 8 * 8)) begin
++      fail($sformatf("%0d commands measured, expected %0d", latency_samples, 2 * (6 * 8 + 4 * 7 + 8 * 8)));
+     end
+     $display("FIGURE dispatch_latency_slack_ps %0d", int'(worst_slack_ps));
+     check_counters(0, 0, 0, 0);
+@@ -1778,8 +1815,27 @@
      wait_cycles(200);
    endtask
  
-+  // Each fault alone on one port, then illegal control bits twice more, with every counter checked
-+  // after each
++  // Each fault alone on one port, then illegal control bits twice more and once with the closing word
++  // opening an empty burst, and a burst of nine commands in RESYNC, with every counter checked after each
 +  task automatic each_fault_alone(int p);
-+    for (int step = 0; step < 9; step++) begin
++    for (int step = 0; step < 10; step++) begin
 +      int fault;
-+      fault = step < 7 ? FAULT_CRC_CLOSE + step : FAULT_ILLEGAL_CTL;
++      fault = step < 7 ? FAULT_CRC_CLOSE + step : step < 9 ? FAULT_ILLEGAL_CTL : FAULT_ILLEGAL_REOPEN;
 +      $display("[%0.3f ns] port %s: fault %0d", $realtime, p == 0 ? "A" : "B", fault);
 +      fault_and_recover(p, fault);
 +      check_expected_counters();
 +    end
++
++    // Send nine commands in one burst while the port is in RESYNC, where no command takes a tag
++    $display("[%0.3f ns] port %s: fault %0d, then fault %0d in RESYNC", $realtime, p == 0 ? "A" : "B",
++             FAULT_CRC_CLOSE, FAULT_TOO_MANY);
++    faults[p].push_back(FAULT_CRC_CLOSE);
++    fault_and_recover(p, FAULT_TOO_MANY);
++    check_expected_counters();
 +  endtask
 +
    task automatic test_errors();
@@ -54,7 +156,7 @@
      start_up();
      traffic(0, 1'b0, 8, 2, 5);
      traffic(1, 1'b0, 8, 2, 5);
-@@ -1787,13 +1803,7 @@
+@@ -1787,13 +1843,7 @@
  
      // Each fault alone on port A, with port B busy, then illegal control bits twice more, with every
      // counter checked after each
@@ -69,7 +171,7 @@
  
      // Faults while traffic goes on, then eight bad bursts in a row and full rate
      $display("[%0.3f ns] faults under traffic on both ports", $realtime);
-@@ -1829,6 +1839,9 @@
+@@ -1829,6 +1879,9 @@
      wait_cycles(1500);
      drain(4000);
      check_expected_counters();
@@ -79,7 +181,137 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -2604,6 +2617,524 @@
+@@ -1935,6 +1988,110 @@
+     unanswered[p].delete();
+   endfunction
+ 
++  // Fill a port's queue past what XOFF allows, with its XOFF words lost on the link and no result
++  // returned until the words arrive again. Engines 0 to 3 hold 8 commands, and 24 more wait for them
++  // while a command to engine 5 must pass them all. With every engine held, 48 commands fit (8 output
++  // registers, the port's 8 slots and 32 queue entries), and the next burst finds the queue full.
++  task automatic deep_queue(int p);
++    int epoch [8];
++    int first;
++    int id;
++    bit loss;
++    string name;
++    name = p == 0 ? "DISCARDS_A" : "DISCARDS_B";
++    loss = tx_loss[p];
++    full_bursts[p] = 1'b1;
++    random_bursts[p] = 1'b0;
++    burst_max[p] = 8;
++    key_mode[p] = 0;
++    gap_percent[p] = 0;
++
++    // Use the queue with every engine taking
++    $display("[%0.3f ns] port %0d: 24 commands through the queue to engine 0", $realtime, p);
++    for (int i = 0; i < 24; i++) begin
++      engine_plan[p].push_back(0);
++    end
++    budget[p] = 24;
++    traffic_on[p] = 1'b1;
++    wait_cycles(150);
++    drain(2000);
++
++    // Queue 24 commands behind engines 0 to 3
++    $display("[%0.3f ns] port %0d: 24 commands queued for engines 0 to 3, engines 4 to 7 free", $realtime, p);
++    hold_results = 1'b1;
++    tx_corrupt_xoff[p] = 1'b1;
++    for (int e = 0; e < 4; e++) begin
++      engine_hold[e] = 1'b1;
++    end
++    first = command_count;
++    for (int i = 0; i < 32; i++) begin
++      engine_plan[p].push_back(i % 4);
++    end
++    budget[p] = 32;
++    traffic_on[p] = 1'b1;
++    wait_cycles(200);
++    if (command_count != first + 32) begin
++      fail($sformatf("port %0d: %0d of 32 commands for engines 0 to 3 sent", p, command_count - first));
++    end
++
++    // Send one command to a free engine past them
++    id = command_count;
++    engine_plan[p].push_back(5);
++    budget[p] = 1;
++    wait_cycles(60);
++    if (command_count != id + 1 || executions[id] != 1) begin
++      fail($sformatf("port %0d: a command to engine 5 waited behind the commands queued for engines 0 to 3", p));
++    end
++
++    // Release them and check that nothing was discarded
++    engine_hold = '{default: 1'b0};
++    tx_corrupt_xoff[p] = 1'b0;
++    wait_cycles(30);
++    release_held();
++    hold_results = 1'b0;
++    drain(3000);
++    tx_loss[p] = loss;
++    check_expected_counters();
++
++    // Fill the queue with every engine held
++    $display("[%0.3f ns] port %0d: 48 commands with every engine held", $realtime, p);
++    hold_results = 1'b1;
++    tx_corrupt_xoff[p] = 1'b1;
++    engine_hold = '{default: 1'b1};
++    first = command_count;
++    for (int i = 0; i < 56; i++) begin
++      engine_plan[p].push_back(i % 8);
++    end
++    budget[p] = 48;
++    traffic_on[p] = 1'b1;
++    wait_cycles(250);
++    if (command_count != first + 48) begin
++      fail($sformatf("port %0d: %0d of 48 commands sent", p, command_count - first));
++    end
++    check_counter(REG_DISCARDS_A + 8'(p), name, expected_discards[p], 0);
++
++    // Discard the next burst whole, which counts no drop, and recover through RESYNC
++    $display("[%0.3f ns] port %0d: one more burst with the queue full", $realtime, p);
++    for (int c = 0; c < 8; c++) begin
++      epoch[c] = epochs[8 * p + c];
++    end
++    expected_discards[p]++;
++    budget[p] = 8;
++    wait_cycles(60);
++    check_counter(REG_DISCARDS_A + 8'(p), name, expected_discards[p], 0);
++    engine_hold = '{default: 1'b0};
++    tx_corrupt_xoff[p] = 1'b0;
++    wait_cycles(30);
++    release_held();
++    hold_results = 1'b0;
++    for (int c = 0; c < 8; c++) begin
++      wait_epoch(8 * p + c, epoch[c], 4000);
++    end
++    drain(3000);
++    tx_loss[p] = loss;
++    check_expected_counters();
++  endtask
++
+   task automatic test_stall();
+     int epoch;
+     watchdog_us = 60.0;
+@@ -1943,6 +2100,9 @@
+       xoff_timing(p);
+     end
+     for (int p = 0; p < 2; p++) begin
++      deep_queue(p);
++    end
++    for (int p = 0; p < 2; p++) begin
+       traffic(p, 1'b1, 8, 0, 0);
+       xoff_reaction[p] = 14;
+     end
+@@ -1976,7 +2136,7 @@
+     if (xoff_words[0] == 0 || xoff_words[1] == 0) begin
+       fail("XOFF never raised while the engines stalled");
+     end
+-    check_counters(0, 0, 0, 0);
++    check_expected_counters();
+ 
+     // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
+     // and is discarded, and RESYNC drops every later command until its channel's credit reset.
+@@ -2604,6 +2764,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -604,7 +836,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3220,7 @@
+@@ -2689,6 +3367,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
