@@ -24,7 +24,21 @@
  
    function automatic void config_defaults();
      for (int g = 0; g < CHANNELS; g++) begin
-@@ -394,6 +397,7 @@
+@@ -331,6 +334,13 @@
+   bit silent [CHANNELS] = '{default: 0};
+   bit limit_fixed [CHANNELS] = '{default: 0};
+   logic [7:0] fixed_limit [CHANNELS] = '{default: '0};
++  bit refill_armed [CHANNELS] = '{default: 0};
++  bit refill_due [CHANNELS] = '{default: 0};
++  int armed_events [CHANNELS] = '{default: 0};
++  int armed_discards [CHANNELS] = '{default: 0};
++  int flag_events [2] = '{default: 0};
++  int control_words [2] = '{default: 0};
++  int cleared_word [CHANNELS] = '{default: 0};
+   bit hold_channel [CHANNELS] = '{default: 0};
+ 
+   // Host lane state, by port
+@@ -394,6 +404,7 @@
    int responses [2] = '{default: 0};
    int lost_count = 0;
    int answered_count = 0;
@@ -32,7 +46,7 @@
    bit window_open = 1'b0;
    int window_responses = 0;
  
-@@ -515,12 +519,14 @@
+@@ -515,12 +526,14 @@
      return id;
    endfunction
  
@@ -49,7 +63,7 @@
        illegal_rotation = (illegal_rotation + 1) % 4;
        case (illegal_rotation)
          0: key_ctl = 3'b011;
-@@ -557,7 +563,7 @@
+@@ -557,7 +570,7 @@
    function automatic bit reaches_allocator(int fault, int index, bit last);
      case (fault)
        FAULT_CRC_OPEN, FAULT_KEY_FIRST: return 1'b0;
@@ -58,7 +72,7 @@
        FAULT_TOO_MANY: return index < 8;
        default: return 1'b1;
      endcase
-@@ -685,7 +691,8 @@
+@@ -685,7 +698,8 @@
      foreach (ids[i]) begin
        bit last;
        last = i == ids.size() - 1;
@@ -68,7 +82,7 @@
        command_burst[ids[i]] = burst_count[p];
        if (drop_window[g] && reaches_allocator(fault, i, last)) begin
          expected_drops[p]++;
-@@ -698,8 +705,13 @@
+@@ -698,8 +712,13 @@
      end
  
      // Faulty bursts close at once
@@ -83,7 +97,18 @@
        open_drop_window(p);
        $display("[%0.3f ns] port %0d channel %0d: burst of %0d commands sent with fault %0d", $realtime, p, chosen,
                 ids.size(), fault);
-@@ -835,6 +847,7 @@
+@@ -769,6 +788,10 @@
+       end
+     end
+     repeat_allowed[g] = 1'b0;
++    refill_armed[g] = 1'b1;
++    refill_due[g] = 1'b0;
++    armed_events[g] = flag_events[g / 8];
++    armed_discards[g] = expected_discards[g / 8];
+     if (pending[g].size() > 0) begin
+       $display("[%0.3f ns] channel %0d: credit reset, %0d commands to resend", $realtime, g, pending[g].size());
+     end
+@@ -835,6 +858,7 @@
        fail($sformatf("channel %0d: response beyond the granted total %0d", g, grant_sent[g]));
      end
      answered_count++;
@@ -91,7 +116,88 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -1752,9 +1765,33 @@
+@@ -856,6 +880,8 @@
+     int words;
+     int report;
+     int skipped;
++    int window;
++    logic [7:0] cleared;
+ 
+     // Check the CRC and close the burst
+     crc = crc_word(tx_crc[p], CTL_CONTROL, {data[63:24], 24'd0});
+@@ -908,6 +934,8 @@
+ 
+     // Credit-reset flags, then the rotating report
+     flags = data[31:24];
++    cleared = '0;
++    control_words[p]++;
+     for (int c = 0; c < 8; c++) begin
+       g = 8 * p + c;
+       if (flags[c] && !host_flag[g]) begin
+@@ -919,6 +947,10 @@
+         host_echo[g] = 1'b0;
+         host_ready[g] = 1'b1;
+         epochs[g]++;
++        cleared[c] = 1'b1;
++        refill_due[g] = refill_armed[g] && armed_events[g] == flag_events[p] && armed_discards[g] == expected_discards[p];
++        refill_armed[g] = 1'b0;
++        cleared_word[g] = control_words[p];
+       end
+       host_flag[g] = flags[c];
+     end
+@@ -928,6 +960,17 @@
+       fail($sformatf("port %0d: credit limit %0d reported for channel %0d while its flag is set", p, data[55:48],
+                      report));
+     end
++
++    // After an echo the limit is refilled from the free tags, and only the word that clears the flag
++    // may still show 0. The channel holds no tag until the host sends on it.
++    if (refill_due[g] && !flags[report] && !cleared[report]) begin
++      refill_due[g] = 1'b0;
++      window = cfg_size[g] > 127 ? 127 : cfg_size[g];
++      if (host_ready[g] && cfg_enabled[g] && sent_total[g] == 8'd0 && data[55:48] != 8'(window)) begin
++        fail($sformatf("channel %0d: credit limit %0d reported %0d control words after its flag cleared, expected its %0d free tags",
++                       g, data[55:48], control_words[p] - cleared_word[g], window));
++      end
++    end
+     if (limit_fixed[g] && host_ready[g] && !flags[report] && data[55:48] != fixed_limit[g]) begin
+       fail($sformatf("channel %0d: credit limit %0d reported, expected exactly %0d", g, data[55:48], fixed_limit[g]));
+     end
+@@ -1025,6 +1068,11 @@
+     end
+   endtask
+ 
++  // Count the events that clear a credit-reset flag without an echo
++  always @(negedge core_rst_n) flag_events = '{flag_events[0] + 1, flag_events[1] + 1};
++  always @(negedge rxa_rst_n) flag_events[0]++;
++  always @(negedge rxb_rst_n) flag_events[1]++;
++
+   always @(posedge txa_clk) tx_rise[0] = $realtime;
+   always @(posedge txb_clk) tx_rise[1] = $realtime;
+   always @(txa_data or txa_ctl or txa_valid) tx_edge_check(0);
+@@ -1248,6 +1296,10 @@
+     int count;
+     int sent_cycle;
+     count = ring_frame_count;
++    if (frame[7]) begin
++      flag_events[0]++;
++      flag_events[1]++;
++    end
+     if (!at_once) begin
+       @(negedge ring_clk);
+     end
+@@ -1268,6 +1320,10 @@
+       end
+     end
+     returned = ring_frame;
++    if (frame[7]) begin
++      flag_events[0]++;
++      flag_events[1]++;
++    end
+     if (arrived && ring_frame_cycle - sent_cycle != RING_DELAY) begin
+       fail($sformatf("ring frame came back after %0d cycles", ring_frame_cycle - sent_cycle));
+     end
+@@ -1752,9 +1808,33 @@
          latency_burst(p, plan);
        end
      end
@@ -127,7 +233,7 @@
      end
      $display("FIGURE dispatch_latency_slack_ps %0d", int'(worst_slack_ps));
      check_counters(0, 0, 0, 0);
-@@ -1778,8 +1815,27 @@
+@@ -1778,8 +1858,27 @@
      wait_cycles(200);
    endtask
  
@@ -156,7 +262,7 @@
      start_up();
      traffic(0, 1'b0, 8, 2, 5);
      traffic(1, 1'b0, 8, 2, 5);
-@@ -1787,13 +1843,7 @@
+@@ -1787,13 +1886,7 @@
  
      // Each fault alone on port A, with port B busy, then illegal control bits twice more, with every
      // counter checked after each
@@ -171,7 +277,7 @@
  
      // Faults while traffic goes on, then eight bad bursts in a row and full rate
      $display("[%0.3f ns] faults under traffic on both ports", $realtime);
-@@ -1829,6 +1879,9 @@
+@@ -1829,6 +1922,9 @@
      wait_cycles(1500);
      drain(4000);
      check_expected_counters();
@@ -181,7 +287,7 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -1935,6 +1988,110 @@
+@@ -1935,6 +2031,110 @@
      unanswered[p].delete();
    endfunction
  
@@ -292,7 +398,7 @@
    task automatic test_stall();
      int epoch;
      watchdog_us = 60.0;
-@@ -1943,6 +2100,9 @@
+@@ -1943,6 +2143,9 @@
        xoff_timing(p);
      end
      for (int p = 0; p < 2; p++) begin
@@ -302,7 +408,7 @@
        traffic(p, 1'b1, 8, 0, 0);
        xoff_reaction[p] = 14;
      end
-@@ -1976,7 +2136,7 @@
+@@ -1976,7 +2179,7 @@
      if (xoff_words[0] == 0 || xoff_words[1] == 0) begin
        fail("XOFF never raised while the engines stalled");
      end
@@ -311,7 +417,7 @@
  
      // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
      // and is discarded, and RESYNC drops every later command until its channel's credit reset.
-@@ -2604,6 +2764,524 @@
+@@ -2604,6 +2807,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -836,7 +942,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3367,7 @@
+@@ -2689,6 +3410,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
