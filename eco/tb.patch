@@ -116,43 +116,40 @@
      responses[p]++;
      if (window_open) begin
        window_responses++;
-@@ -856,6 +880,8 @@
+@@ -856,6 +880,7 @@
      int words;
      int report;
      int skipped;
 +    int window;
-+    logic [7:0] cleared;
  
      // Check the CRC and close the burst
      crc = crc_word(tx_crc[p], CTL_CONTROL, {data[63:24], 24'd0});
-@@ -908,6 +934,8 @@
+@@ -908,6 +933,7 @@
  
      // Credit-reset flags, then the rotating report
      flags = data[31:24];
-+    cleared = '0;
 +    control_words[p]++;
      for (int c = 0; c < 8; c++) begin
        g = 8 * p + c;
        if (flags[c] && !host_flag[g]) begin
-@@ -919,6 +947,10 @@
+@@ -919,6 +945,9 @@
          host_echo[g] = 1'b0;
          host_ready[g] = 1'b1;
          epochs[g]++;
-+        cleared[c] = 1'b1;
 +        refill_due[g] = refill_armed[g] && armed_events[g] == flag_events[p] && armed_discards[g] == expected_discards[p];
 +        refill_armed[g] = 1'b0;
 +        cleared_word[g] = control_words[p];
        end
        host_flag[g] = flags[c];
      end
-@@ -928,6 +960,17 @@
+@@ -928,6 +957,17 @@
        fail($sformatf("port %0d: credit limit %0d reported for channel %0d while its flag is set", p, data[55:48],
                       report));
      end
 +
 +    // After an echo the limit is refilled from the free tags, and only the word that clears the flag
-+    // may still show 0. The channel holds no tag until the host sends on it.
-+    if (refill_due[g] && !flags[report] && !cleared[report]) begin
++    // and the next one may still show 0. The channel holds no tag until the host sends on it.
++    if (refill_due[g] && !flags[report] && control_words[p] - cleared_word[g] >= 2) begin
 +      refill_due[g] = 1'b0;
 +      window = cfg_size[g] > 127 ? 127 : cfg_size[g];
 +      if (host_ready[g] && cfg_enabled[g] && sent_total[g] == 8'd0 && data[55:48] != 8'(window)) begin
@@ -163,7 +160,7 @@
      if (limit_fixed[g] && host_ready[g] && !flags[report] && data[55:48] != fixed_limit[g]) begin
        fail($sformatf("channel %0d: credit limit %0d reported, expected exactly %0d", g, data[55:48], fixed_limit[g]));
      end
-@@ -1025,6 +1068,11 @@
+@@ -1025,6 +1065,11 @@
      end
    endtask
  
@@ -175,7 +172,7 @@
    always @(posedge txa_clk) tx_rise[0] = $realtime;
    always @(posedge txb_clk) tx_rise[1] = $realtime;
    always @(txa_data or txa_ctl or txa_valid) tx_edge_check(0);
-@@ -1248,6 +1296,10 @@
+@@ -1248,6 +1293,10 @@
      int count;
      int sent_cycle;
      count = ring_frame_count;
@@ -186,7 +183,7 @@
      if (!at_once) begin
        @(negedge ring_clk);
      end
-@@ -1268,6 +1320,10 @@
+@@ -1268,6 +1317,10 @@
        end
      end
      returned = ring_frame;
@@ -197,7 +194,7 @@
      if (arrived && ring_frame_cycle - sent_cycle != RING_DELAY) begin
        fail($sformatf("ring frame came back after %0d cycles", ring_frame_cycle - sent_cycle));
      end
-@@ -1752,9 +1808,33 @@
+@@ -1752,9 +1805,33 @@
          latency_burst(p, plan);
        end
      end
@@ -233,7 +230,7 @@
      end
      $display("FIGURE dispatch_latency_slack_ps %0d", int'(worst_slack_ps));
      check_counters(0, 0, 0, 0);
-@@ -1778,8 +1858,27 @@
+@@ -1778,8 +1855,27 @@
      wait_cycles(200);
    endtask
  
@@ -262,7 +259,7 @@
      start_up();
      traffic(0, 1'b0, 8, 2, 5);
      traffic(1, 1'b0, 8, 2, 5);
-@@ -1787,13 +1886,7 @@
+@@ -1787,13 +1883,7 @@
  
      // Each fault alone on port A, with port B busy, then illegal control bits twice more, with every
      // counter checked after each
@@ -277,7 +274,7 @@
  
      // Faults while traffic goes on, then eight bad bursts in a row and full rate
      $display("[%0.3f ns] faults under traffic on both ports", $realtime);
-@@ -1829,6 +1922,9 @@
+@@ -1829,6 +1919,9 @@
      wait_cycles(1500);
      drain(4000);
      check_expected_counters();
@@ -287,7 +284,7 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -1935,6 +2031,110 @@
+@@ -1935,6 +2028,110 @@
      unanswered[p].delete();
    endfunction
  
@@ -398,7 +395,7 @@
    task automatic test_stall();
      int epoch;
      watchdog_us = 60.0;
-@@ -1943,6 +2143,9 @@
+@@ -1943,6 +2140,9 @@
        xoff_timing(p);
      end
      for (int p = 0; p < 2; p++) begin
@@ -408,7 +405,7 @@
        traffic(p, 1'b1, 8, 0, 0);
        xoff_reaction[p] = 14;
      end
-@@ -1976,7 +2179,7 @@
+@@ -1976,7 +2176,7 @@
      if (xoff_words[0] == 0 || xoff_words[1] == 0) begin
        fail("XOFF never raised while the engines stalled");
      end
@@ -417,7 +414,7 @@
  
      // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
      // and is discarded, and RESYNC drops every later command until its channel's credit reset.
-@@ -2604,6 +2807,524 @@
+@@ -2604,6 +2804,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -942,7 +939,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3410,7 @@
+@@ -2689,6 +3407,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
