@@ -536,7 +536,7 @@ eco-sources`` builds.
      - ECO sign-off of runs/014: the nets_rerouted goal, 1,541 of at most
        3,000 (the configuration of runs/013 still held a stale 11,200)
 
-The testbench of release 1.1 found one more fault, present in both releases:
+The testbench of release 1.1 found two more faults, present in both releases:
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +547,7 @@ The testbench of release 1.1 found one more fault, present in both releases:
      - Severity
      - Fix
      - Covered by
-   * - F1
+   * - F7
      - A ring of one tag (size 1, which ``CHAN_CFG`` allows) answers a
        command twice and hands out its tag while the tag is still in use,
        so a result returns for the wrong command. Rings of two and three
@@ -557,6 +557,20 @@ The testbench of release 1.1 found one more fault, present in both releases:
      - None yet. Software must not program a ring of one tag. The release
        1.1 bench keeps traffic off size-1 rings and lists the fault.
      - Open
+   * - F8
+     - The interface allowed a ``credit_limit`` of 0 only in the first TX
+       control word that shows a channel's credit-reset flag clear. The
+       block also reports 0 in the next control word, because the framer
+       takes the limit a cycle before the flag, so a host waiting for credit
+       sends one core cycle later than the interface said.
+     - minor
+     - The interface (section Channel states) and the integration notes now
+       allow 0 in that word and the next. The block is unchanged. The path
+       is the same in release 1.0, which was read from the RTL patch and not
+       run.
+     - Refill check of the release 1.1 bench: at a bound of one word it
+       failed ten times in five runs, each report exactly one word after the
+       clearing word; at the corrected bound it passes (runs/015)
 
 Open points
 -----------
@@ -567,7 +581,7 @@ planned (see the Terrapin-LAR specification, section Size). Control mutants
 flush bench kills 95, and 104 rests on an induction proof, since the
 equivalence checker gives no answer. The release 1.1 reference model follows
 the RTL in the three points of V8. A ring of one tag is faulty in both
-releases (F1). Two review draws of mutants on release 1.1 (runs/014) left
+releases (F7). Two review draws of mutants on release 1.1 (runs/014) left
 survivors in logic that release 1.1 does not change: a phase of odd ring
 sizes added to ``test=ring_check`` kills one, two in the capture of a write's fields are
 reasoned unobservable without a proof, and eight stay open. In the XOFF derivation the words already sent still take 2 RX + 5 core

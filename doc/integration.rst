@@ -459,8 +459,9 @@ at the same point, as follows.
    READY, and the block restarts its own totals. It does not take the
    totals that this word reports for the same channel.
 6. The first TX control word with the flag clear carries the restarted
-   ``resp_sent_total``. Its ``credit_limit`` may still be 0, and the next
-   report of the channel raises it.
+   ``resp_sent_total``. Its ``credit_limit`` may still be 0, and so may the
+   limit in the next TX control word. Every later report of the channel
+   carries the refilled limit.
 7. After the restart the host resends every command of the channel that was
    not answered.
 

@@ -503,8 +503,9 @@ cleared in the last QUIET cycle and stays 0 in FLAG, so every TX control word
 that shows a channel's flag set reports a limit of 0 for it. While the flag
 is set, ``resp_sent_total`` and ``burst_resp_base`` of that channel may
 still carry the count from before the restart. The first control word that
-shows the flag clear carries the restarted count, and its limit may still be
-0.
+shows the flag clear carries the restarted count. Its limit, and the limit in
+the next control word, may still be 0, because the limit is taken a cycle
+before the flag. From the word after that, the limit is the refilled one.
 
 The host restarts its counts for a channel on the first good TX control word
 with the channel's flag set after one with it clear, and echoes the flag it

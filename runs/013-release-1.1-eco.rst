@@ -152,5 +152,5 @@ Not run
 -------
 
 The abstract of release 1.1 has not been placed in a chip. The 16-bit wrap of ``CFG_REJECTS`` was run only in the
-ring unit testbench, not at the top. The size-1 ring fault that the testbench found (review table, F1) is present
+ring unit testbench, not at the top. The size-1 ring fault that the testbench found (review table, F7) is present
 in both releases and is not mended here.

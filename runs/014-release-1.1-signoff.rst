@@ -203,4 +203,4 @@ Not run
 -------
 
 The release 1.1 abstract has not been placed in a chip. ``CFG_REJECTS``'s 16-bit wrap
-runs only in the ring unit testbench. The size-1 ring fault of both releases (review table, F1) is not mended.
+runs only in the ring unit testbench. The size-1 ring fault of both releases (review table, F7) is not mended.
