@@ -284,14 +284,16 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -1935,6 +2028,110 @@
+@@ -1935,6 +2028,125 @@
      unanswered[p].delete();
    endfunction
  
 +  // Fill a port's queue past what XOFF allows, with its XOFF words lost on the link and no result
 +  // returned until the words arrive again. Engines 0 to 3 hold 8 commands, and 24 more wait for them
-+  // while a command to engine 5 must pass them all. With every engine held, 48 commands fit (8 output
-+  // registers, the port's 8 slots and 32 queue entries), and the next burst finds the queue full.
++  // while a command to engine 5 must pass them all. Engine 0 then takes two of its commands while four
++  // more arrive for the others, so new commands fill the queue around waiting ones. With every engine
++  // held, 48 commands fit (8 output registers, the port's 8 slots and 32 queue entries), and the next
++  // burst finds the queue full.
 +  task automatic deep_queue(int p);
 +    int epoch [8];
 +    int first;
@@ -341,6 +343,19 @@
 +    wait_cycles(60);
 +    if (command_count != id + 1 || executions[id] != 1) begin
 +      fail($sformatf("port %0d: a command to engine 5 waited behind the commands queued for engines 0 to 3", p));
++    end
++
++    // Let engine 0 take two, then queue four more for the held engines while engine 0's others wait
++    engine_allow[0] = 2;
++    wait_cycles(20);
++    first = command_count;
++    for (int i = 0; i < 4; i++) begin
++      engine_plan[p].push_back(1 + i % 3);
++    end
++    budget[p] = 4;
++    wait_cycles(60);
++    if (command_count != first + 4) begin
++      fail($sformatf("port %0d: %0d of 4 commands sent behind the held engines", p, command_count - first));
 +    end
 +
 +    // Release them and check that nothing was discarded
@@ -395,7 +410,7 @@
    task automatic test_stall();
      int epoch;
      watchdog_us = 60.0;
-@@ -1943,6 +2140,9 @@
+@@ -1943,6 +2155,9 @@
        xoff_timing(p);
      end
      for (int p = 0; p < 2; p++) begin
@@ -405,7 +420,7 @@
        traffic(p, 1'b1, 8, 0, 0);
        xoff_reaction[p] = 14;
      end
-@@ -1976,7 +2176,7 @@
+@@ -1976,7 +2191,7 @@
      if (xoff_words[0] == 0 || xoff_words[1] == 0) begin
        fail("XOFF never raised while the engines stalled");
      end
@@ -414,7 +429,7 @@
  
      // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
      // and is discarded, and RESYNC drops every later command until its channel's credit reset.
-@@ -2604,6 +2804,524 @@
+@@ -2604,6 +2819,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -939,7 +954,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3407,7 @@
+@@ -2689,6 +3422,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
