@@ -429,7 +429,61 @@
  
      // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
      // and is discarded, and RESYNC drops every later command until its channel's credit reset.
-@@ -2604,6 +2819,524 @@
+@@ -2329,6 +2544,43 @@
+     end
+   endtask
+ 
++  // Restart a channel with its first echo only in a control word that fails its CRC
++  // Such a word's echoes are not used, so the channel must stay in FLAG until a good word echoes. The
++  // port must be idle, since the word would close a burst in progress and discard it.
++  task automatic echo_in_bad_word(int g);
++    int epoch;
++    int waited;
++    $display("[%0.3f ns] channel %0d: first echo in a control word with a bad CRC", $realtime, g);
++    channel_on[g] = 1'b0;
++    wait_channel_idle(g, 4000);
++    ring_write(REG_CHAN_CFG + 8'(g), 32'd0);
++    echo_hold[g] = 1'b1;
++    epoch = epochs[g];
++    ring_write(REG_CHAN_CFG + 8'(g), {1'b1, 4'd0, 11'(cfg_size[g]), 6'd0, 10'(cfg_base[g])});
++    next_tag[g] = cfg_base[g];
++    for (waited = 0; waited < 1500 && !host_flag[g]; waited++) begin
++      @(posedge core_clk);
++    end
++    if (!host_flag[g]) begin
++      fail($sformatf("channel %0d: no credit-reset flag after the enable", g));
++    end
++
++    // Echo once with a bad CRC between bursts, then check that the flag stays set
++    for (waited = 0; waited < 1000 && (rx_queue[g / 8].size() > 0 || burst_open[g / 8]); waited++) begin
++      @(posedge core_clk);
++    end
++    echo_force[g] = 1'b1;
++    push_control(g / 8, 1'b0, 0, 1'b1);
++    echo_force[g] = 1'b0;
++    wait_cycles(100);
++    if (!host_flag[g] || epochs[g] != epoch) begin
++      fail($sformatf("channel %0d: flag cleared after an echo in a control word that failed its CRC", g));
++    end
++    echo_hold[g] = 1'b0;
++    wait_epoch(g, epoch, 4000);
++    channel_on[g] = 1'b1;
++  endtask
++
+   task automatic test_ring();
+     logic [31:0] value;
+     int epoch;
+@@ -2460,6 +2712,9 @@
+     disable_under_load();
+     wait_cycles(1500);
+     drain(6000);
++    for (int p = 0; p < 2; p++) begin
++      echo_in_bad_word(8 * p);
++    end
+     check_counters(0, 0, 0, 0);
+     ring_read(REG_CHAN_STATUS + 8'd3, value);
+     if (value[17:16] != 2'd3 || value[10:0] != 11'd0) begin
+@@ -2604,6 +2859,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -954,7 +1008,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3422,7 @@
+@@ -2689,6 +3462,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
