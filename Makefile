@@ -165,11 +165,12 @@ ci-equivalence: $(PLACE_DB)
 # Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, the command on
 # each configuration with its figures recorded in runs/signoff.csv, then the project's own checks on
 # both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go side by
-# side, each pinned to its own 7 cores with SIGNOFF_SIDE_JOBS tools at a time. The machine has 48 GB:
-# at 4 jobs each the two used 44.9 GB within four minutes, of which the two sign-off processes
-# themselves held 12.8 and 9.0 GB (runs/014), so each runs 3. SIGNOFF_SIDE = 0 runs them one after the
-# other on SIGNOFF_CORES jobs, for a smaller machine. Each run's log and exit status lie beside its
-# folder, which the run empties first, and the target fails unless both end in SIGNOFF PASS.
+# side, each pinned to its own 7 cores with SIGNOFF_SIDE_JOBS tools at a time. Memory binds: at 3 jobs
+# each they peaked at 47.0 GB of the machine's 47.0, with both routing checks' tile sessions (9.0 and
+# 7.6 GB) beside the two sign-off processes (13.8 and 10.1 GB), and passed (runs/015). Set
+# SIGNOFF_SIDE = 0 on a smaller machine or with other work beside them: the runs then go one after the
+# other on SIGNOFF_CORES jobs. Each run's log and exit status lie beside its folder, which the run
+# empties first, and the target fails unless both end in SIGNOFF PASS.
 SIGNOFF_SIDE ?= 1
 SIGNOFF_SIDE_JOBS ?= 3
 SIGNOFF_ECO_CPUS ?= 0-6
