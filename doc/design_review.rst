@@ -581,9 +581,11 @@ planned (see the Terrapin-LAR specification, section Size). Control mutants
 flush bench kills 95, and 104 rests on an induction proof, since the
 equivalence checker gives no answer. The release 1.1 reference model follows
 the RTL in the three points of V8. A ring of one tag is faulty in both
-releases (F7). Two review draws of mutants on release 1.1 (runs/014) left
-survivors in logic that release 1.1 does not change: a phase of odd ring
-sizes added to ``test=ring_check`` kills one, two in the capture of a write's fields are
-reasoned unobservable without a proof, and eight stay open. In the XOFF derivation the words already sent still take 2 RX + 5 core
-cycles to reach the queue, one RX cycle more than the corrected latency
-count, which leaves the threshold on the safe side.
+releases (F7). Two review draws of mutants on release 1.1 (runs/014 and
+runs/015) left survivors in logic that release 1.1 does not change. Phases
+added to the bench kill eight of them, and the refill check added for one of
+them found F8. Four stay: one has no rule of the specification to check, and
+three are reasoned unobservable without a proof. In the XOFF derivation the
+words already sent still take 2 RX + 5 core cycles to reach the queue, one
+RX cycle more than the corrected latency count, which leaves the threshold on
+the safe side.

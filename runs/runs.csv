@@ -29,3 +29,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 014-release-1.1-signoff,403eb68,ci,,,,,,,,CI failed the sign-off design check: 14 bench runs where a bench has at most 12; the two new tests became phases of runs 3 and 12
 014-release-1.1-signoff,43d5f47,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 27.5 minutes beside the release configuration's sign-off run
 014-release-1.1-signoff,bf0ef22,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration again in the working checkout with the odd-ring and port B fault phases on its unchanged layout: SIGNOFF PASS with 30 checks passed and the record check within its bars of runs/signoff.csv; 103 minutes at 8 jobs
+015-release-1.1-side-by-side,d3120c2,signoff,4.5,0,3.3,,0,20811,111774,make signoff in a clean clone with the two configurations side by side at 3 jobs each on 7 cores apiece: ECO configuration SIGNOFF PASS with 29 checks passed in 155 minutes; memory peaked at 47.0 GB of 47.0
+015-release-1.1-side-by-side,d3120c2,signoff,4.5,0,3.3,0,0,20781,111485,release 1.0 configuration beside it: SIGNOFF PASS with 28 checks passed in 162 minutes; both DEFs byte for byte as recorded; own checks and proofs pass; runs/signoff.csv unchanged
+015-release-1.1-side-by-side,3fb6591,bench,,,,,,,,the refill check at a bound of one control word failed ten times in five runs on the unchanged design; the interface was corrected to two words (F8) and the check passes at c1f639a
+015-release-1.1-side-by-side,b6deb3b,mutants,,,,,,,,review draws on the first new bench: seed 2 kills 102 and 103 (survivors 25 97 105); seed 3 kills 10 23 107 (survivors 29 91 101); own draw 30 of 30 and 20 of 20
+015-release-1.1-side-by-side,796a067,mutants,,,,,,,,seed 2 unchanged; seed 3 with the engine 0 step kills 29 (survivors 91 101)
