@@ -124,8 +124,9 @@ Draw    Mutant     Change                                              Outcome
 3       107 (ctl)  entry 16's engine bit stuck at 1 in ``eligible``    killed (``test=stall``, deep queue)
 ======  =========  ==================================================  =============================================
 
-On the bench of 796a067, the seed-2 draw caught 29 of 30 general and 18 of 20 control mutants and the seed-3 draw
-30 of 30 and 18 of 20. On that of b6deb3b, the command's own draw caught 30 of 30 and 20 of 20, 3 control
+On the final bench (9933555, whose bench is that of 69f8065), the seed-2 draw caught 29 of 30 general and 18 of
+20 control mutants, and the seed-3 draw 30 of 30 and 19 of 20, with the survivors in the table. On the bench of
+796a067 the seed-3 draw had caught 18 of 20 control mutants, with 101 among the survivors. On that of b6deb3b, the command's own draw caught 30 of 30 and 20 of 20, 3 control
 mutants set aside as proved equivalent.
 
 Mutant 29 survived the first form of the deep-queue phase. The command's mutant changes one compare, that of
@@ -158,8 +159,16 @@ unchanged layout (``make eco1`` rebuilt only the patched sources and their synth
 without ``--record`` so that the record check compares its figures with runs/signoff.csv. Its result is not
 in this record yet.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 2220492 with an empty ``HOME``, on cores 8-14 beside the whole run above, passed
+in 27.4 minutes. Its mutant check of the ECO configuration caught 100% of the general and 95% of the control
+mutants by the bench alone. The later commits change only the records.
+
 Not run
 -------
 
-The four-state simulator did not run the new phases. No proof backs the reasoning on mutants 25, 91, 97, 101
-and 105. The release 1.1 abstract has not been placed in a chip.
+The four-state simulator did not run the new phases. No proof backs the reasoning on mutants 25, 91, 97 and 105
+of the review draws. The release 1.0 design was not run with the refill check. ``make handoff-eco1`` was not run
+again, since the layout did not change. The release 1.1 abstract has not been placed in a chip.
