@@ -159,6 +159,15 @@ unchanged layout (``make eco1`` rebuilt only the patched sources and their synth
 without ``--record`` so that the record check compares its figures with runs/signoff.csv. Its result is not
 in this record yet.
 
+Hand-off views
+--------------
+
+``make handoff-eco1`` in the clone of the side-by-side run built the release 1.1 views from its ECO layout and
+passed every check of them in 6.5 minutes (``handoff: every view passed``). The netlist, abstract, parasitics,
+the three timing models and the six SDC files equal those of the working checkout, byte for byte. The GDS files
+have the same 25,775,409 records and differ only in the 279 library and structure headers, which hold the times
+at which the file was written.
+
 CI
 --
 
@@ -170,5 +179,5 @@ Not run
 -------
 
 The four-state simulator did not run the new phases. No proof backs the reasoning on mutants 25, 91, 97 and 105
-of the review draws. The release 1.0 design was not run with the refill check. ``make handoff-eco1`` was not run
-again, since the layout did not change. The release 1.1 abstract has not been placed in a chip.
+of the review draws. The release 1.0 design was not run with the refill check. The release 1.1 abstract has not been placed in a
+chip.
