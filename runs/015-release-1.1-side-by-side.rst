@@ -154,10 +154,24 @@ well. It now runs after the run's traffic has drained and waits until the port i
 Whole run on the final bench
 ----------------------------
 
-The whole ECO configuration was started on the bench of 69f8065 in the clone of the side-by-side run, on its
-unchanged layout (``make eco1`` rebuilt only the patched sources and their synthesis, to the same netlist),
-without ``--record`` so that the record check compares its figures with runs/signoff.csv. Its result is not
-in this record yet.
+The whole ECO configuration then ran on the final bench, at 2220492 in the clone of the side-by-side run, on its
+unchanged layout (``make eco1`` rebuilt only the patched sources and their synthesis, to the same netlist), at 8
+jobs on cores 0-7 beside CI, and without ``--record``, so that the record check compared its figures with
+runs/signoff.csv. It passed in 91 minutes::
+
+    PASS  bench        18 of 18 items passed, 126 s
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  frozen       7 of 7 items passed, 383 s
+    PASS  gatesim      24 of 24 items passed, 916 s
+    PASS  mutants      2 of 2 items passed, 1486 s
+    PASS  routing      6 of 6 items passed, 5144 s
+    PASS  sdc          25 of 25 items passed, 5473 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS terrapin_lar_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lines and branches stayed at 99.8% and 99.7%, and its own draw caught every general mutant and 95% of the control
+mutants by the bench alone.
 
 Hand-off views
 --------------

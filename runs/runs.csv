@@ -37,3 +37,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 015-release-1.1-side-by-side,2220492,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 27.4 minutes beside the whole ECO configuration run; ECO mutants 100% and control 95%
 015-release-1.1-side-by-side,9933555,mutants,,,,,,,,review draws on the final bench: seed 2 29 of 30 and 18 of 20 (survivors 25 97 105); seed 3 30 of 30 and 19 of 20 (survivor 91); 101 killed by the echo with a bad CRC in test=ring
 015-release-1.1-side-by-side,2220492,handoff,,,,,,,,make handoff-eco1 in the side-by-side clone passed every view check in 6.5 minutes; views equal the working checkout byte for byte but the GDS headers with their write times
+015-release-1.1-side-by-side,2220492,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration on the final bench in the side-by-side clone beside CI: SIGNOFF PASS with 30 checks passed and the record check 22 of 22; 91 minutes at 8 jobs
