@@ -99,30 +99,58 @@ Run                Before    After
 The command's review draws (``--only mutants --seed 2`` and ``--seed 3``) ran on the bench of b6deb3b and again
 after each later phase. On the final bench:
 
-======  =========  ==================================================  =============================================
-Draw    Mutant     Change                                              Outcome
-======  =========  ==================================================  =============================================
-2       25         bank 0's ``pick_valid`` stuck at 0 in ``pick_open``  survives: by reading, bank 0 picks again
-                   (``result_crossbar``)                               while a read holds its write stage, which
-                                                                       only reorders its writes, and no rule bounds
-                                                                       that order or time
-2       97 (ctl)   bit 63 stuck at 1 where port A's parser takes a     survives: reasoned equivalent at the ports,
-                   burst's channel                                     since the channel is read only with a
-                                                                       command, and none follows a word with
-                                                                       ``sop`` = 0 before a ``sop`` = 1 word
-                                                                       reloads it
-2       102 (ctl)  a control bit stuck at 0 in port B's CRC step       killed (``test=errors``, control bits 110)
-2       103 (ctl)  ``echo_seen`` stuck at 0 in a port B refill         killed (refill check, seven runs)
-2       105 (ctl)  the write-field capture condition stuck at 1        survives; reasoned unobservable (runs/014)
-3       10         port B's burst command count held in reset          killed (``test=errors``, nine in RESYNC)
-3       23         a queue entry's valid inverted in ``queued_for``    killed (``test=latency``, each engine last)
-3       29         entry 20's compare takes entry 4 in port A's        killed (``test=stall``, engine 0 step)
-                   ``move_entry``
-3       91 (ctl)   the write-field capture condition inverted          survives; reasoned unobservable (runs/014)
-3       101 (ctl)  port B's ``report_valid`` inverted in channel 0's   killed (``test=ring``, echo with a bad CRC)
-                   ``echo_seen``
-3       107 (ctl)  entry 16's engine bit stuck at 1 in ``eligible``    killed (``test=stall``, deep queue)
-======  =========  ==================================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 44
+
+   * - Draw
+     - Mutant
+     - Change
+     - Outcome
+   * - 2
+     - 25
+     - bank 0's ``pick_valid`` stuck at 0 in ``pick_open`` (``result_crossbar``)
+     - survives: by reading, bank 0 picks again while a read holds its write stage, which only reorders its writes, and no rule bounds that order or time
+   * - 2
+     - 97 (ctl)
+     - bit 63 stuck at 1 where port A's parser takes a burst's channel
+     - survives: reasoned equivalent at the ports, since the channel is read only with a command, and none follows a word with ``sop`` = 0 before a ``sop`` = 1 word reloads it
+   * - 2
+     - 102 (ctl)
+     - a control bit stuck at 0 in port B's CRC step
+     - killed (``test=errors``, control bits 110)
+   * - 2
+     - 103 (ctl)
+     - ``echo_seen`` stuck at 0 in a port B refill
+     - killed (refill check, seven runs)
+   * - 2
+     - 105 (ctl)
+     - the write-field capture condition stuck at 1
+     - survives; reasoned unobservable (runs/014)
+   * - 3
+     - 10
+     - port B's burst command count held in reset
+     - killed (``test=errors``, nine in RESYNC)
+   * - 3
+     - 23
+     - a queue entry's valid inverted in ``queued_for``
+     - killed (``test=latency``, each engine last)
+   * - 3
+     - 29
+     - entry 20's compare takes entry 4 in port A's ``move_entry``
+     - killed (``test=stall``, engine 0 step)
+   * - 3
+     - 91 (ctl)
+     - the write-field capture condition inverted
+     - survives; reasoned unobservable (runs/014)
+   * - 3
+     - 101 (ctl)
+     - port B's ``report_valid`` inverted in channel 0's ``echo_seen``
+     - killed (``test=ring``, echo with a bad CRC)
+   * - 3
+     - 107 (ctl)
+     - entry 16's engine bit stuck at 1 in ``eligible``
+     - killed (``test=stall``, deep queue)
 
 On the final bench (9933555, whose bench is that of 69f8065), the seed-2 draw caught 29 of 30 general and 18 of
 20 control mutants, and the seed-3 draw 30 of 30 and 19 of 20, with the survivors in the table. On the bench of
