@@ -284,7 +284,7 @@
    endtask
  
    function automatic bit totals_between(int p, int low, int high);
-@@ -1935,6 +2028,125 @@
+@@ -1935,6 +2028,128 @@
      unanswered[p].delete();
    endfunction
  
@@ -348,6 +348,9 @@
 +    // Let engine 0 take two, then queue four more for the held engines while engine 0's others wait
 +    engine_allow[0] = 2;
 +    wait_cycles(20);
++    if (engine_allow[0] != 0) begin
++      fail($sformatf("port %0d: engine 0 took %0d of 2 commands", p, 2 - engine_allow[0]));
++    end
 +    first = command_count;
 +    for (int i = 0; i < 4; i++) begin
 +      engine_plan[p].push_back(1 + i % 3);
@@ -410,7 +413,7 @@
    task automatic test_stall();
      int epoch;
      watchdog_us = 60.0;
-@@ -1943,6 +2155,9 @@
+@@ -1943,6 +2158,9 @@
        xoff_timing(p);
      end
      for (int p = 0; p < 2; p++) begin
@@ -420,7 +423,7 @@
        traffic(p, 1'b1, 8, 0, 0);
        xoff_reaction[p] = 14;
      end
-@@ -1976,7 +2191,7 @@
+@@ -1976,7 +2194,7 @@
      if (xoff_words[0] == 0 || xoff_words[1] == 0) begin
        fail("XOFF never raised while the engines stalled");
      end
@@ -429,7 +432,7 @@
  
      // Lose port A's XOFF words while every engine stalls. Exactly one burst then finds the queue full
      // and is discarded, and RESYNC drops every later command until its channel's credit reset.
-@@ -2329,6 +2544,43 @@
+@@ -2329,6 +2547,46 @@
      end
    endtask
  
@@ -458,6 +461,9 @@
 +    for (waited = 0; waited < 1000 && (rx_queue[g / 8].size() > 0 || burst_open[g / 8]); waited++) begin
 +      @(posedge core_clk);
 +    end
++    if (rx_queue[g / 8].size() > 0 || burst_open[g / 8]) begin
++      fail($sformatf("channel %0d: port still busy after 1000 cycles", g));
++    end
 +    echo_force[g] = 1'b1;
 +    push_control(g / 8, 1'b0, 0, 1'b1);
 +    echo_force[g] = 1'b0;
@@ -473,7 +479,7 @@
    task automatic test_ring();
      logic [31:0] value;
      int epoch;
-@@ -2460,6 +2712,9 @@
+@@ -2460,6 +2718,9 @@
      disable_under_load();
      wait_cycles(1500);
      drain(6000);
@@ -483,7 +489,7 @@
      check_counters(0, 0, 0, 0);
      ring_read(REG_CHAN_STATUS + 8'd3, value);
      if (value[17:16] != 2'd3 || value[10:0] != 11'd0) begin
-@@ -2604,6 +2859,524 @@
+@@ -2604,6 +2865,524 @@
      check_counters(0, 0, 0, 0);
    endtask
  
@@ -1008,7 +1014,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -2689,6 +3462,7 @@
+@@ -2689,6 +3468,7 @@
        "tx_loss": test_tx_loss();
        "ppm": test_ppm();
        "retire": test_retire();
