@@ -201,6 +201,15 @@ runs/signoff.csv. It passed in 91 minutes::
 Lines and branches stayed at 99.8% and 99.7%, and its own draw caught every general mutant and 95% of the control
 mutants by the bench alone.
 
+A reading of the new phases afterwards found two waits that went on silently when they timed out: the engine 0
+step did not check that engine 0 took its two commands, and the bad-CRC echo did not check that the port had
+gone idle. Both now fail (234ac1c). Each failure was seen on a copy with the wait cut short (``engine 0 took 0
+of 2 commands``, ``port still busy after 1000 cycles``), and all twelve runs pass with the same cycle counts.
+On 234ac1c, in the same clone, the checks that the bench feeds passed (``--only
+lock,design,bench,coverage,mutants,gatesim``: bench 18 of 18, gatesim 24 of 24, lines 99.8% and branches 99.7%,
+mutants 100% and control mutants 95% by the bench alone). That run is partial; the whole configuration was not
+run again after this change.
+
 Hand-off views
 --------------
 

@@ -34,7 +34,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 015-release-1.1-side-by-side,3fb6591,bench,,,,,,,,the refill check at a bound of one control word failed ten times in five runs on the unchanged design; the interface was corrected to two words (F8) and the check passes at c1f639a
 015-release-1.1-side-by-side,b6deb3b,mutants,,,,,,,,review draws on the first new bench: seed 2 kills 102 and 103 (survivors 25 97 105); seed 3 kills 10 23 107 (survivors 29 91 101); own draw 30 of 30 and 20 of 20
 015-release-1.1-side-by-side,796a067,mutants,,,,,,,,seed 2 unchanged; seed 3 with the engine 0 step kills 29 (survivors 91 101)
+015-release-1.1-side-by-side,796a067,bench,,,,,,,,first form of the bad-CRC echo phase (uncommitted on top of 796a067) failed test=ring on the unchanged design: its word closed a burst in flight and the port went into RESYNC; the phase now runs after the traffic drains
 015-release-1.1-side-by-side,2220492,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 27.4 minutes beside the whole ECO configuration run; ECO mutants 100% and control 95%
 015-release-1.1-side-by-side,9933555,mutants,,,,,,,,review draws on the final bench: seed 2 29 of 30 and 18 of 20 (survivors 25 97 105); seed 3 30 of 30 and 19 of 20 (survivor 91); 101 killed by the echo with a bad CRC in test=ring
 015-release-1.1-side-by-side,2220492,handoff,,,,,,,,make handoff-eco1 in the side-by-side clone passed every view check in 6.5 minutes; views equal the working checkout byte for byte but the GDS headers with their write times
 015-release-1.1-side-by-side,2220492,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration on the final bench in the side-by-side clone beside CI: SIGNOFF PASS with 30 checks passed and the record check 22 of 22; 91 minutes at 8 jobs
+015-release-1.1-side-by-side,234ac1c,bench,,,,,,,,bench checks after the two timeout failures were added (--only lock design bench coverage mutants gatesim): all pass; partial run and not a sign-off
