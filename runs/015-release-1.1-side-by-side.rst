@@ -224,7 +224,8 @@ CI
 
 ``.ci/run`` in a fresh clone of 2220492 with an empty ``HOME``, on cores 8-14 beside the whole run above, passed
 in 27.4 minutes. Its mutant check of the ECO configuration caught 100% of the general and 95% of the control
-mutants by the bench alone. The later commits change only the records.
+mutants by the bench alone. CI passed again in a fresh clone of 234ac1c, with an empty ``HOME``, in 21.8
+minutes. The later commits change only the records.
 
 Not run
 -------

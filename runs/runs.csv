@@ -40,3 +40,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 015-release-1.1-side-by-side,2220492,handoff,,,,,,,,make handoff-eco1 in the side-by-side clone passed every view check in 6.5 minutes; views equal the working checkout byte for byte but the GDS headers with their write times
 015-release-1.1-side-by-side,2220492,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration on the final bench in the side-by-side clone beside CI: SIGNOFF PASS with 30 checks passed and the record check 22 of 22; 91 minutes at 8 jobs
 015-release-1.1-side-by-side,234ac1c,bench,,,,,,,,bench checks after the two timeout failures were added (--only lock design bench coverage mutants gatesim): all pass; partial run and not a sign-off
+015-release-1.1-side-by-side,234ac1c,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 21.8 minutes
