@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-# The ECO's synthesized netlist: release 1.0's synthesized netlist with the functional patch
+# Synthesized netlist of a functional ECO
 #
-# The ECO stage patches the routed database of release 1.0 with the cones of the changed and new
-# registers from the synthesized patched RTL. This script applies a patch of the same kind, planned
-# by flow/eco1_patch.py against release 1.0's synthesized netlist, to that netlist's text, so that
-# the ECO has a synthesized netlist that differs from release 1.0's only by the change. Its
-# semantics follow the ECO stage: every new cell is made first, with a new net on each output;
-# then the connect and rewire lines run in their order, each reference read when its line runs;
-# then every gate that drives nothing is removed, and in turn the gates that only it read. New
-# registers stay plain flops, as synthesis writes them, since scan is inserted in the layout.
-# Unchanged statements are copied as they stand, byte for byte. A new register's clock pin, which the
-# patch leaves to the layout's tree, goes to the clock port that the synthesized patched RTL gives it.
+# The ECO stage patches the routed database of the release before. This script applies a patch of
+# the same plan format to the base release's synthesized netlist text, so that the ECO has a
+# synthesized netlist that differs from the base only by the change. Its semantics follow the ECO
+# stage: every new cell is made first, with a new net on each output; then the connect, rewire and
+# move lines run in their order, each reference read when its line runs (move takes every load of a
+# release pin's net, but the new cells', to another net); then every gate that drives nothing is
+# removed, and in turn the gates that only it read. New registers stay plain flops, as synthesis
+# writes them, since scan is inserted in the layout. Unchanged statements are copied as they stand,
+# byte for byte. A new register's clock pin, which the patch leaves to the layout's tree, goes to the
+# clock port that the synthesized patched RTL gives it.
 
 import argparse
 import collections
@@ -29,11 +29,11 @@ IDENTIFIER = re.compile(r"^[A-Za-z_]\w*(\[\d+\])?$")
 
 
 def fail(message):
-    raise SystemExit(f"eco1_netlist: {message}")
+    raise SystemExit(f"eco_netlist: {message}")
 
 
 def log(message):
-    print(f"eco1_netlist: {message}", flush=True)
+    print(f"eco_netlist: {message}", flush=True)
 
 
 def escaped(name):
@@ -51,12 +51,14 @@ class Instance:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="release 1.0's synthesized netlist")
+    parser.add_argument("--netlist", required=True, help="the base release's synthesized netlist")
     parser.add_argument("--patch", required=True, help="patch planned against that netlist")
     parser.add_argument("--patched-synth", required=True, help="the synthesized patched RTL, for the new registers' clocks")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", required=True, help="the release's prefix of new net names")
+    parser.add_argument("--title", required=True, help="the first comment of the written netlist")
     arguments = parser.parse_args()
 
     _, directions = read_liberty(arguments.liberty)
@@ -166,7 +168,7 @@ def main():
         instance = Instance(master, name, {}, None)
         instance.changed = True
         for pin in sorted(pin for pin in directions[master] if is_output(master, pin)):
-            net = f"eco1_net_{len(new_wires) + 1}"
+            net = f"{arguments.prefix}_net_{len(new_wires) + 1}"
             new_wires.append(net)
             wires.add(net)
             instance.pins[pin] = net
@@ -179,6 +181,23 @@ def main():
         if words[0] == "cell":
             continue
         line = " ".join(words)
+        if words[0] == "move":
+            # every load of a release pin's net, but the new cells', moves to another net
+            if len(words) < 6 or words[1] not in instances or instances[words[1]].span is None:
+                fail(f"cannot read {line}")
+            old = reference(["pin", words[1], words[2]], line)
+            if not is_output(instances[words[1]].master, words[2]):
+                fail(f"not an output pin: {line}")
+            net = reference(words[3:], line)
+            moved = sorted(load for load in loads[old] if load[0] not in new_cells)
+            if not moved and old not in outputs:
+                fail(f"the net of {words[1]}/{words[2]} has no load to move: {line}")
+            if old in outputs:
+                fail(f"a net that drives a port is not moved: {line}")
+            for name, pin in moved:
+                connect(instances[name], pin, net)
+            touched.append(old)
+            continue
         if words[0] not in ("connect", "rewire") or len(words) < 4:
             fail(f"cannot read {line}")
         instance = instances.get(words[1])
@@ -207,7 +226,7 @@ def main():
         missing = [pin for pin in directions[instances[name].master] if pin not in instances[name].pins]
         if missing:
             fail(f"the new cell {name} leaves {', '.join(missing)} open")
-    log(f"{len(new_cells)} cells added, {len(touched)} pins rewired")
+    log(f"{len(new_cells)} cells added, {len(touched)} pins rewired or nets moved")
 
     # Remove the gates left dead, as the ECO stage does
     def dead(instance):
@@ -261,8 +280,8 @@ def main():
     # the new wires follow the declared ones, ahead of any statement that reads them
     edits.append(((last_wire, last_wire), "".join(f"  wire {net};\n" for net in new_wires)))
     edits.sort()
-    out = [f"/* ECO netlist of release 1.1, written by flow/eco1_netlist.py from release 1.0's "
-           f"synthesized netlist and the patch {os.path.basename(arguments.patch)} */\n"]
+    out = [f"/* {arguments.title}, written by flow/eco_netlist.py with the patch "
+           f"{os.path.basename(arguments.patch)} */\n"]
     position = 0
     for (start, stop), replacement in edits:
         if start < position:

@@ -1,9 +1,18 @@
-# Release 1.1 functional ECO
+# Functional ECO of a release
 
 source flow/settings.tcl
 source flow/hooks.tcl
 source flow/modes.tcl
-set eco_dir $::env(ECO1_DIR)
+
+# The release: its folder and plan, the prefix of its new names, and the unit that it changes
+# The base release's database is read from FLOW_DIR. ECO_HOST names the cells beside which new
+# cells start, and for new registers the clock leaf and the scan chain that they join.
+set eco_dir $::env(ECO_DIR)
+set prefix $::env(ECO_PREFIX)
+set host_pattern $::env(ECO_HOST)
+set avoid_leaves [expr {[info exists ::env(ECO_AVOID_LEAVES)] ? $::env(ECO_AVOID_LEAVES) : {}}]
+set report_pins [expr {[info exists ::env(ECO_REPORT_PINS)] ? $::env(ECO_REPORT_PINS) : {}}]
+set report_from [expr {[info exists ::env(ECO_REPORT_FROM)] ? $::env(ECO_REPORT_FROM) : {}}]
 set out_dir $eco_dir/eco
 file mkdir $out_dir
 
@@ -25,14 +34,16 @@ foreach inst [$block getInsts] {
     lappend release_cells $name
     set release_place($name) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-puts "eco1: [llength $release_cells] release cells"
+puts "$prefix: [llength $release_cells] release cells"
 
 # Extract the released wires and report
 # The same extracted parasitics serve every corner and mode, as the kit has one set of rules. The
-# release's own ECO stage reports alike, and its script stays as release 1.0 built it.
+# release's own ECO stage reports alike, and its script stays as release 1.0 built it. The pins of
+# ECO_REPORT_PINS get their setup slack at SS listed, one a line, with the worst paths to them from
+# the registers of ECO_REPORT_FROM.
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {name} {
-    global platform out_dir
+    global platform out_dir prefix report_pins report_from
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/$name.spef
     read_spef $out_dir/$name.spef
@@ -51,7 +62,22 @@ proc extract_and_report {name} {
     report_checks -scenes {fast shift_slow shift_fast} -path_delay min -group_path_count 10 -format end \
         > $out_dir/${name}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${name}_electrical.rpt
-    puts "eco1: $name: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+    if {[llength $report_pins]} {
+        set pins_report [open $out_dir/${name}_pins.rpt w]
+        set lines {}
+        foreach pin [get_pins $report_pins] {
+            lappend lines [format "%-64s %8.1f" [get_full_name $pin] [get_property $pin slack_max]]
+        }
+        puts $pins_report [join [lsort $lines] "\n"]
+        close $pins_report
+        report_checks -corner slow -path_delay max -to [get_pins $report_pins] -group_path_count 4 \
+            -fields {fanout cap slew} -digits 1 > $out_dir/${name}_pins_paths.rpt
+        if {[llength $report_from]} {
+            report_checks -corner slow -path_delay max -from [get_cells $report_from] -to [get_pins $report_pins] \
+                -group_path_count 2 -fields {fanout cap slew} -digits 1 > $out_dir/${name}_from_paths.rpt
+        }
+    }
+    puts "$prefix: $name: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 extract_and_report before
 
@@ -67,8 +93,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Apply the functional patch
-# Each line makes a new cell, connects a new cell's input, or moves a release cell's input to
-# another net. A net is named by a release net, a release cell's pin, a port or a new cell's pin.
+# Each line makes a new cell, connects a new cell's input, moves a release cell's input to another
+# net, or moves every load of a release pin's net, but the new cells', to another net. A net is
+# named by a release net, a release cell's pin, a port or a new cell's pin.
 set new_cells {}
 set new_flops {}
 set touched_nets {}
@@ -90,11 +117,11 @@ proc patch_net {words} {
             set net [[[$block findInst $first] findITerm $second] getNet]
         }
         default {
-            error "eco1: cannot read the net $words"
+            error "$::prefix: cannot read the net $words"
         }
     }
     if {$net eq "NULL" || $net eq ""} {
-        error "eco1: no net for $words"
+        error "$::prefix: no net for $words"
     }
     return $net
 }
@@ -118,13 +145,13 @@ foreach line $lines {
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-        error "eco1: no master $master_name"
+        error "$prefix: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
     lappend new_cells $name
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
-            set net [odb::dbNet_create $block eco1_net_[incr net_count]]
+            set net [odb::dbNet_create $block ${prefix}_net_[incr net_count]]
             $iterm connect $net
         }
     }
@@ -140,9 +167,24 @@ foreach line $lines {
             lappend touched_nets [[$iterm getNet] getName]
             connect_pin $iterm [patch_net [lrange $line 3 end]]
         }
+        move {
+            set net [patch_net [list pin [lindex $line 1] [lindex $line 2]]]
+            set target [patch_net [lrange $line 3 end]]
+            lappend touched_nets [$net getName]
+            set moved 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [lsearch -exact $new_cells [[$iterm getInst] getName]] < 0} {
+                    connect_pin $iterm $target
+                    incr moved
+                }
+            }
+            if {$moved == 0 || [llength [$net getBTerms]]} {
+                error "$prefix: the net of [lindex $line 1]/[lindex $line 2] has no load to move, or drives a port"
+            }
+        }
     }
 }
-puts "eco1: [llength $new_cells] cells added, [llength $new_flops] of them registers"
+puts "$prefix: [llength $new_cells] cells added, [llength $new_flops] of them registers"
 
 # Remove the gates left dead
 # A release gate whose outputs drive nothing is removed, and so in turn are the gates that only
@@ -217,69 +259,77 @@ while {[llength $work]} {
         }
     }
 }
-puts "eco1: [llength $removed] dead release cells removed"
+puts "$prefix: [llength $removed] dead release cells removed"
 
 # Hang the new registers on a core_clk leaf
 # Their clock pins load the leaf and delay its other sinks by up to about 11 ps, so the leaf is the
-# one beside the configuration registers whose sinks arrive earliest, among those whose latest sink
-# then still arrives before the tree's latest. The tree's skew then does not grow.
-set leaf_delay 12.0
-set candidates {}
-set tree_latest 0.0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
-        continue
-    }
-    set sinks 0
-    set config 0
-    set latest 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+# one beside the host cells whose sinks arrive earliest, among those whose latest sink then still
+# arrives before the tree's latest. The tree's skew then does not grow. The leaves of
+# ECO_AVOID_LEAVES, which earlier releases loaded, are left out.
+if {[llength $new_flops]} {
+    set leaf_delay 12.0
+    set candidates {}
+    set tree_latest 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
             continue
         }
-        incr sinks
-        set inst [$iterm getInst]
-        set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
-        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
-        if {[string match u_config_regs.* [$inst getName]]} {
-            incr config
+        set sinks 0
+        set config 0
+        set latest 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr sinks
+            set inst [$iterm getInst]
+            set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            if {[string match $host_pattern [$inst getName]]} {
+                incr config
+            }
+        }
+        set tree_latest [expr {max($tree_latest, $latest)}]
+        if {$config && [lsearch -exact $avoid_leaves [$net getName]] < 0} {
+            lappend candidates [list [$net getName] $sinks $config $latest]
         }
     }
-    set tree_latest [expr {max($tree_latest, $latest)}]
-    if {$config} {
-        lappend candidates [list [$net getName] $sinks $config $latest]
+    set leaf_table [open $out_dir/clock_leaf.rpt w]
+    puts $leaf_table [format "%-44s %6s %8s %12s" leaf sinks config latest_ps]
+    set chosen ""
+    foreach candidate [lsort -real -index 3 $candidates] {
+        lassign $candidate name sinks config latest
+        puts $leaf_table [format "%-44s %6d %8d %12.1f" $name $sinks $config $latest]
+        if {$chosen eq "" && $latest + $leaf_delay <= $tree_latest} {
+            set chosen $name
+        }
     }
-}
-set leaf_table [open $out_dir/clock_leaf.rpt w]
-puts $leaf_table [format "%-44s %6s %8s %12s" leaf sinks config latest_ps]
-set chosen ""
-foreach candidate [lsort -real -index 3 $candidates] {
-    lassign $candidate name sinks config latest
-    puts $leaf_table [format "%-44s %6d %8d %12.1f" $name $sinks $config $latest]
-    if {$chosen eq "" && $latest + $leaf_delay <= $tree_latest} {
-        set chosen $name
+    puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
+    close $leaf_table
+    if {$chosen eq ""} {
+        error "$prefix: no core_clk leaf beside $host_pattern arrives early enough"
     }
+    set leaf_net [$block findNet $chosen]
+    foreach name $new_flops {
+        connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
+    }
+    puts "$prefix: new registers on $chosen"
+} else {
+    puts "$prefix: no new registers, so no clock leaf is loaded"
 }
-puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
-close $leaf_table
-if {$chosen eq ""} {
-    error "eco1: no core_clk leaf beside the configuration registers arrives early enough"
-}
-set leaf_net [$block findNet $chosen]
-foreach name $new_flops {
-    connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
-}
-puts "eco1: new registers on $chosen"
 
 # Place the new cells beside the cells that they connect to
-# Each new cell starts at the mean place of the release cells on its signal nets, or of the
-# configuration registers where it has none, and legalizing moves only new cells.
+# Each new cell starts at the mean place of the cells on its signal nets, or of the host cells where
+# it has none, and legalizing moves only new cells. With ECO_PLACE_BY release, a new cell that
+# touches release cells takes their mean place alone, so that a gate put into a release net sits on
+# that net and not between it and the other new cells.
+set place_by [expr {[info exists ::env(ECO_PLACE_BY)] ? $::env(ECO_PLACE_BY) : "all"}]
 set config_x 0
 set config_y 0
 set config_count 0
 foreach inst [$block getInsts] {
-    if {[string match u_config_regs.* [$inst getName]]} {
+    if {[string match $host_pattern [$inst getName]]} {
         lassign [$inst getLocation] x y
         incr config_x $x
         incr config_y $y
@@ -296,6 +346,9 @@ for {set round 0} {$round < 4} {incr round} {
         set sum_x 0
         set sum_y 0
         set count 0
+        set release_x 0
+        set release_y 0
+        set release_count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
@@ -311,13 +364,18 @@ for {set round 0} {$round < 4} {incr round} {
                     lassign $place($other_name) x y
                 } else {
                     lassign [$other_inst getLocation] x y
+                    incr release_x $x
+                    incr release_y $y
+                    incr release_count
                 }
                 incr sum_x $x
                 incr sum_y $y
                 incr count
             }
         }
-        if {$count} {
+        if {$place_by eq "release" && $release_count} {
+            set place($name) [list [expr {$release_x / $release_count}] [expr {$release_y / $release_count}]]
+        } elseif {$count} {
             set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
@@ -339,11 +397,11 @@ foreach name $release_cells {
     }
 }
 if {[llength $moved]} {
-    error "eco1: [llength $moved] release cells moved or changed, such as [lrange $moved 0 4]"
+    error "$prefix: [llength $moved] release cells moved or changed, such as [lrange $moved 0 4]"
 }
-puts "eco1: new cells placed, no release cell moved"
+puts "$prefix: new cells placed, no release cell moved"
 
-# Stitch the new registers into the scan chain of the configuration register nearest to them
+# Stitch the new registers into the scan chain of the host register nearest to them
 # They go in by place between that register and its successor, on the enable of the scan flop
 # nearest to each.
 proc scan_successor {net} {
@@ -369,84 +427,88 @@ proc scan_successor {net} {
     }
     return ""
 }
-set sum_x 0
-set sum_y 0
-foreach name $new_flops {
-    lassign [[$block findInst $name] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_flops]}]
-set centre_y [expr {$sum_y / [llength $new_flops]}]
-set host ""
-set best 1e30
-foreach inst [$block getInsts] {
-    if {![string match u_config_regs.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]
-            || [lsearch -exact $new_flops [$inst getName]] >= 0} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$distance < $best && [scan_successor [scan_source_net $inst]] ne ""} {
-        set best $distance
-        set host $inst
-    }
-}
-if {$host eq ""} {
-    error "eco1: no configuration register with a scan successor"
-}
-set successor [scan_successor [scan_source_net $host]]
-set chain_net [$successor getNet]
-set order {}
-set left $new_flops
-lassign [$host getLocation] last_x last_y
-while {[llength $left]} {
-    set best 1e30
-    foreach name $left {
+if {[llength $new_flops]} {
+    set sum_x 0
+    set sum_y 0
+    foreach name $new_flops {
         lassign [[$block findInst $name] getLocation] x y
-        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set next $name
-        }
+        incr sum_x $x
+        incr sum_y $y
     }
-    lappend order $next
-    set left [lsearch -all -inline -not -exact $left $next]
-    lassign [[$block findInst $next] getLocation] last_x last_y
-}
-set scan_in $chain_net
-foreach name $order {
-    set inst [$block findInst $name]
-    connect_pin [$inst findITerm SI] $scan_in
-    set scan_in [[$inst findITerm QN] getNet]
-}
-connect_pin $successor $scan_in
-puts "eco1: [llength $order] registers stitched after [$host getName], before [[$successor getInst] getName]"
-foreach name $new_flops {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
+    set centre_x [expr {$sum_x / [llength $new_flops]}]
+    set centre_y [expr {$sum_y / [llength $new_flops]}]
+    set host ""
     set best 1e30
-    set enable ""
-    foreach other [$block getInsts] {
-        if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_flops [$other getName]] >= 0} {
+    foreach inst [$block getInsts] {
+        if {![string match $host_pattern [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]
+                || [lsearch -exact $new_flops [$inst getName]] >= 0} {
             continue
         }
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance < $best} {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best && [scan_successor [scan_source_net $inst]] ne ""} {
             set best $distance
-            set enable [[$other findITerm SE] getNet]
+            set host $inst
         }
     }
-    connect_pin [$inst findITerm SE] $enable
+    if {$host eq ""} {
+        error "$prefix: no host register with a scan successor"
+    }
+    set successor [scan_successor [scan_source_net $host]]
+    set chain_net [$successor getNet]
+    set order {}
+    set left $new_flops
+    lassign [$host getLocation] last_x last_y
+    while {[llength $left]} {
+        set best 1e30
+        foreach name $left {
+            lassign [[$block findInst $name] getLocation] x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set next $name
+            }
+        }
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+        lassign [[$block findInst $next] getLocation] last_x last_y
+    }
+    set scan_in $chain_net
+    foreach name $order {
+        set inst [$block findInst $name]
+        connect_pin [$inst findITerm SI] $scan_in
+        set scan_in [[$inst findITerm QN] getNet]
+    }
+    connect_pin $successor $scan_in
+    puts "$prefix: [llength $order] registers stitched after [$host getName], before [[$successor getInst] getName]"
+    foreach name $new_flops {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set best 1e30
+        set enable ""
+        foreach other [$block getInsts] {
+            if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_flops [$other getName]] >= 0} {
+                continue
+            }
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set enable [[$other findITerm SE] getNet]
+            }
+        }
+        connect_pin [$inst findITerm SE] $enable
+    }
+    set chain [open $out_dir/scan_chain.rpt w]
+    puts $chain "host [$host getName]"
+    puts $chain "successor [[$successor getInst] getName]"
+    foreach name $order {
+        puts $chain "new $name"
+    }
+    close $chain
+} else {
+    puts "$prefix: no new registers, so no scan chain changes"
 }
-set chain [open $out_dir/scan_chain.rpt w]
-puts $chain "host [$host getName]"
-puts $chain "successor [[$successor getInst] getName]"
-foreach name $order {
-    puts $chain "new $name"
-}
-close $chain
 
 # Route the changed nets
 # Their old wires no longer reach every pin, so every net of a new cell and every net that lost a
@@ -481,7 +543,7 @@ proc clear_changed_wires {} {
             incr cleared
         }
     }
-    puts "eco1: wires of $cleared changed nets cleared"
+    puts "$::prefix: wires of $cleared changed nets cleared"
 }
 clear_changed_wires
 global_connect
@@ -514,7 +576,7 @@ foreach net [$block getNets] {
         incr held_nets
     }
 }
-puts "eco1: repair holds [llength $release_cells] release cells and $held_nets nets"
+puts "$prefix: repair holds [llength $release_cells] release cells and $held_nets nets"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
@@ -544,4 +606,4 @@ close $listing
 # Save
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
-puts "eco1: saved $out_dir/$top.odb"
+puts "$prefix: saved $out_dir/$top.odb"
