@@ -215,3 +215,15 @@ equivalence-eco1: eco-sources
 equivalence-eco1-netlist: eco-sources
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_DIR)/netlist/$(TOP).v \
 		EQUIVALENCE_RTL_FILES="$(ECO_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO_DIR)/synth/stages
+
+# The release 1.2 ECO layout and its synthesized netlist against the patched RTL
+ECO2_EQUIVALENCE_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+
+.PHONY: equivalence-eco2 equivalence-eco2-netlist
+equivalence-eco2: eco2-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO2_DIR)/final/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO2_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO2_DIR)/synth/stages
+
+equivalence-eco2-netlist: eco2-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO2_DIR)/netlist/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO2_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO2_DIR)/synth/stages
