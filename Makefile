@@ -98,6 +98,11 @@ clean-flow:
 model:
 	$(MAKE) -C model
 
+# The release 1.2 models: the retire pipeline at the RTL's timing, with and without the refresh mask
+.PHONY: model-eco2
+model-eco2: eco2-sources
+	$(MAKE) -C $(ECO2_SRC)/model BUILD=$(CURDIR)/build/eco2/model
+
 bench:
 	tb/run.sh
 
@@ -127,15 +132,19 @@ include eco/eco.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = signoff run signoff/$(TOP).toml
 SIGNOFF_ECO_RUN = signoff run signoff/$(TOP)_eco1.toml
+SIGNOFF_ECO2_RUN = signoff run signoff/$(TOP)_eco2.toml
 SIGNOFF = $(SIGNOFF_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_ECO = $(SIGNOFF_ECO_RUN) -j $(SIGNOFF_CORES)
+SIGNOFF_ECO2 = $(SIGNOFF_ECO2_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 signoff unit unit-eco1
+.PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 ci-eco2 signoff signoff-releases unit unit-eco1 unit-eco2
 
-# Continuous integration: bench, coverage and mutants, the flow through placement, its early sign-off and
-# equivalence, and the release 1.1 sources' unit benches, model self-test, bench, coverage and mutants
-ci: lint unit ci-bench ci-eco1 place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+# Continuous integration: the frozen design's bench, coverage and mutants, the flow through placement,
+# its early sign-off and equivalence; release 1.1's lock and design checks and its fault on release
+# 1.0; release 1.2's unit benches, model self-test, bench, coverage and mutants, and its fault on
+# release 1.1
+ci: lint unit ci-bench ci-eco1 ci-eco2 place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
 
 # Unit testbenches of the lane, dispatch, retire and ring units
 unit:
@@ -147,14 +156,28 @@ unit:
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
-# The release 1.1 sources: the ring unit bench, the model's self-test, and the sign-off bench checks
+# Release 1.1: the ring unit bench and the model's self-test, then its lock and design checks. Its
+# bench, coverage and mutant checks left CI with release 1.2, whose bench holds every run and phase of
+# release 1.1's and whose RTL differs from release 1.1's only in the retire arbiter's refresh mask. Its
+# fault on release 1.0 (make eco1-frozen-bench, runs/013) left too, to keep CI near 20 minutes, since
+# the release 1.1 bench and the release 1.0 RTL that it reads no longer change.
 unit-eco1: eco-sources
 	cd $(ECO_SRC) && sh tests/unit/run_ring.sh
 	cd $(ECO_SRC) && python3 -m model.selftest
-	$(MAKE) --no-print-directory eco1-frozen-bench
 
 ci-eco1: unit-eco1
-	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_bench
+	$(SIGNOFF_ECO) --only lock,design --out $(SIGNOFF_OUT)/eco1_design
+
+# Release 1.2: the retire and ring unit benches, the model's self-test and its fault on release 1.1,
+# then the sign-off bench checks
+unit-eco2: eco2-sources
+	cd $(ECO2_SRC) && sh tests/unit/run_retire.sh
+	cd $(ECO2_SRC) && sh tests/unit/run_ring.sh
+	cd $(ECO2_SRC) && python3 -m model.selftest
+	$(MAKE) --no-print-directory eco2-frozen-bench
+
+ci-eco2: unit-eco2
+	$(SIGNOFF_ECO2) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco2_bench
 
 ci-early: $(PLACE_DB)
 	$(SIGNOFF) --early $(FLOW_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
@@ -162,37 +185,31 @@ ci-early: $(PLACE_DB)
 ci-equivalence: $(PLACE_DB)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/place/$(TOP).v
 
-# Full sign-off from a clean checkout: every stage to GDS for release 1.0 and its ECO, the command on
-# each configuration with its figures recorded in runs/signoff.csv, then the project's own checks on
-# both layouts and the equivalence checker's proofs of the ECO's netlists. The two runs go side by
-# side, each pinned to its own 7 cores with SIGNOFF_SIDE_JOBS tools at a time. Memory binds: at 3 jobs
-# each they peaked at 47.0 GB of the machine's 47.0, with both routing checks' tile sessions (9.0 and
-# 7.6 GB) beside the two sign-off processes (13.8 and 10.1 GB), and passed (runs/015). Set
-# SIGNOFF_SIDE = 0 on a smaller machine or with other work beside them: the runs then go one after the
-# other on SIGNOFF_CORES jobs. Each run's log and exit status lie beside its folder, which the run
-# empties first, and the target fails unless both end in SIGNOFF PASS.
-SIGNOFF_SIDE ?= 1
-SIGNOFF_SIDE_JOBS ?= 3
-SIGNOFF_ECO_CPUS ?= 0-6
-SIGNOFF_FULL_CPUS ?= 7-13
-signoff: final eco1
+# Full sign-off from a clean checkout
+# Every release is rebuilt to GDS, each from the release before it, whose DEF must first match its
+# recorded hash (release 1.0 before release 1.1's stage, release 1.1 before release 1.2's). The
+# command then runs with --record on the newest release alone, followed by the project's own checks on
+# its layout, the mutants of its refresh mask and the equivalence checker's proofs of its netlists. One sign-off process at a time
+# keeps the run inside the machine's memory: two side by side peaked at 47.0 GB of 47.0 (runs/015).
+# Releases 1.0 and 1.1 keep their recorded runs (runs/012, runs/015); make signoff-releases runs all
+# three configurations, one after the other.
+signoff: final eco1 eco2
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/eco1.rc $(SIGNOFF_OUT)/full.rc
-ifeq ($(SIGNOFF_SIDE),1)
-	@echo "signoff: both configurations side by side, $(SIGNOFF_SIDE_JOBS) jobs each, on CPUs $(SIGNOFF_ECO_CPUS) and $(SIGNOFF_FULL_CPUS)"
-	{ taskset -c $(SIGNOFF_ECO_CPUS) $(SIGNOFF_ECO_RUN) -j $(SIGNOFF_SIDE_JOBS) --record \
-		--out $(SIGNOFF_OUT)/eco1 > $(SIGNOFF_OUT)/eco1.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco1.rc; } & \
-	{ taskset -c $(SIGNOFF_FULL_CPUS) $(SIGNOFF_RUN) -j $(SIGNOFF_SIDE_JOBS) --record \
-		--out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; echo $$? > $(SIGNOFF_OUT)/full.rc; } & \
-	wait
-	@tail -n 3 $(SIGNOFF_OUT)/eco1.log $(SIGNOFF_OUT)/full.log
-else
-	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco1 2>&1 | tee $(SIGNOFF_OUT)/eco1.log
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log
-endif
-	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco1.log && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log \
-		|| { echo "signoff: not signed off, see $(SIGNOFF_OUT)/eco1.log and full.log"; exit 1; }
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-eco1
-	$(MAKE) --no-print-directory equivalence-eco1 EQUIVALENCE_CPUS=0-3
-	$(MAKE) --no-print-directory equivalence-eco1-netlist EQUIVALENCE_CPUS=0-3
+	$(SIGNOFF_ECO2) --record --out $(SIGNOFF_OUT)/eco2 2>&1 | tee $(SIGNOFF_OUT)/eco2.log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco2.log \
+		|| { echo "signoff: release 1.2 is not signed off, see $(SIGNOFF_OUT)/eco2.log"; exit 1; }
+	$(MAKE) --no-print-directory checks-eco2
+	$(MAKE) --no-print-directory eco2-mask-mutants
+	$(MAKE) --no-print-directory equivalence-eco2 EQUIVALENCE_CPUS=0-3
+	$(MAKE) --no-print-directory equivalence-eco2-netlist EQUIVALENCE_CPUS=0-3
+
+# Every release's configuration, one after the other, each with its figures recorded
+signoff-releases: final eco1 eco2
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$$config \
+			2>&1 | tee $(SIGNOFF_OUT)/$$config.log; \
+		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$config.log || failed="$$failed $$config"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-releases: not signed off:$$failed"; exit 1; fi

@@ -187,7 +187,7 @@ eco1-frozen: $(ECO_DB)
 	the ring check and CFG_REJECTS are added sinks of one core_clk leaf" --output signoff/$(TOP)_eco1.frozen.toml
 eco2-frozen: $(eco2_DB)
 	python3 scripts/eco_frozen.py $(ECO2_DIR)/eco/changes.txt --release 1.2 --start $(ECO_FINAL_DEF) \
-		--reason "release 1.1 cells whose outputs the patch leaves unread are removed; the patch adds no register" \
+		--reason "the patch removes no release 1.1 cell and adds no register, so nothing is excepted" \
 		--output signoff/$(TOP)_eco2.frozen.toml
 
 # Each release's fault must show on the release before it
@@ -196,3 +196,8 @@ eco1-frozen-bench: eco-sources
 	sh scripts/eco1_frozen_bench.sh
 eco2-frozen-bench: eco2-sources
 	sh scripts/eco2_frozen_bench.sh
+
+# Release 1.2's bench must catch every mutant of the refresh mask in tests/cases
+.PHONY: eco2-mask-mutants
+eco2-mask-mutants: eco2-sources
+	sh scripts/eco2_mask_mutants.sh

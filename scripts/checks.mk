@@ -62,3 +62,13 @@ ECO_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco1 CHECK_STAGE=final \
 .PHONY: checks-eco1
 checks-eco1: eco-sources
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# The same checks on the layout of the release 1.2 ECO, from its patched sources
+ECO2_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco2 CHECK_STAGE=final \
+	CHECK_NETLIST=build/eco2/final/terrapin_lar.v CHECK_DEF=build/eco2/final/terrapin_lar.def \
+	CHECK_SPEF=build/checks_eco2/parasitics/terrapin_lar.spef CHECK_SYNTH_NETLIST=build/eco2/synth/terrapin_lar.v \
+	CHECK_SOURCES=build/eco2/src
+
+.PHONY: checks-eco2
+checks-eco2: eco2-sources
+	$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
