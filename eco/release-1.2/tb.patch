@@ -18,7 +18,17 @@
    // Channel configuration as last written over the ring
    int cfg_base [CHANNELS] = '{default: 0};
    int cfg_size [CHANNELS] = '{default: 0};
-@@ -500,6 +504,7 @@
+@@ -419,6 +423,9 @@
+   int stall_percent = 0;
+   int latency_min = 4;
+   int latency_max = 40;
++  int late_tag = -1;
++  int late_cycles = 0;
++  int late_overtaken = 0;
+   bit res_busy [ENGINES] = '{default: 0};
+   int res_id [ENGINES] = '{default: 0};
+   bit stale_pending [ENGINES] = '{default: 0};
+@@ -500,6 +507,7 @@
    function automatic int new_command(int p, int g);
      int id;
      command_t command;
@@ -26,7 +36,7 @@
      id = command_count;
      if (id >= MAX_COMMANDS) begin
        fail("command table full");
-@@ -520,6 +525,8 @@
+@@ -520,6 +528,8 @@
      command.key[63:0] = {32'(id), 32'(random64())};
      command.key[127:64] = command.two_keys ? random64() : 64'd0;
      commands[id] = command;
@@ -35,7 +45,7 @@
      if (budget[p] > 0) begin
        budget[p]--;
      end
-@@ -831,19 +838,44 @@
+@@ -831,19 +841,44 @@
      end
    endfunction
  
@@ -81,7 +91,51 @@
      if (executions[id] == 0) begin
        fail($sformatf("channel %0d: response for command %0d, which no engine received", g, id));
      end else begin
-@@ -2587,11 +2619,119 @@
+@@ -1075,6 +1110,23 @@
+   always @(txa_data or txa_ctl or txa_valid) tx_edge_check(0);
+   always @(txb_data or txb_ctl or txb_valid) tx_edge_check(1);
+ 
++  // Tell whether the result of the command after this one on its channel is already in the block
++  function automatic bit successor_done(int id);
++    int g;
++    int next;
++    g = commands[id].channel;
++    foreach (pending[g][i]) begin
++      if (pending[g][i] == id) begin
++        if (i + 1 >= pending[g].size()) begin
++          return 1'b0;
++        end
++        next = pending[g][i + 1];
++        return executions[next] > 0 && tag_owner[command_tag[next]] != next;
++      end
++    end
++    return 1'b0;
++  endfunction
++
+   // Engine accepts a command
+   function automatic void engine_accept(int e);
+     logic [127:0] key;
+@@ -1123,6 +1175,9 @@
+     tag_owner[tag] = id;
+     release_cycle[id] = hold_results || hold_channel[command.channel] ? NEVER
+                                                                       : core_cycle + random_range(latency_min, latency_max);
++    if (tag == late_tag && release_cycle[id] != NEVER) begin
++      release_cycle[id] += late_cycles;
++    end
+     engine_queue[e].push_back(id);
+   endfunction
+ 
+@@ -1206,6 +1261,9 @@
+             end
+           end
+           tag_owner[command_tag[id]] = -1;
++          if (int'(command_tag[id]) == late_tag && successor_done(id)) begin
++            late_overtaken++;
++          end
+ 
+           // Send a second result for the same tag now and then, which the block must drop
+           if (chance(duplicate_percent)) begin
+@@ -2587,11 +2645,224 @@
      channel_on[g] = 1'b1;
    endtask
  
@@ -193,16 +247,121 @@
 +    end
 +  endtask
 +
++  // Give one channel a ring of 513 tags and run it until its head has wrapped twice. At the wrap from
++  // base + 512 to base the two tags differ in bit 9 alone. The last tag's result is held back 100
++  // cycles on every turn, so the base is done before the head wraps and only the refresh after the
++  // grant can make the head ready.
++  task automatic long_ring_wrap(input int g, input int base, output bit stalled);
++    int saved_base [CHANNELS];
++    int saved_size [CHANNELS];
++    bit moved [CHANNELS];
++    int epoch [CHANNELS];
++    int start;
++    int count;
++    int waited;
++    $display("[%0.3f ns] channel %0d: ring of 513 tags from %0d", $realtime, g, base);
++
++    // Disable the channel and every ring that the new one overlaps
++    for (int h = 0; h < CHANNELS; h++) begin
++      saved_base[h] = cfg_base[h];
++      saved_size[h] = cfg_size[h];
++      moved[h] = h == g || (cfg_enabled[h] && cfg_base[h] < base + 513 && base < cfg_base[h] + cfg_size[h]);
++      if (moved[h]) begin
++        config_disable(h, 0, 0, 0);
++      end
++    end
++
++    // Load the long ring and wait for the credit reset
++    epoch[g] = epochs[g];
++    config_write(g, base, 513, 1'b1);
++    wait_epoch(g, epoch[g], 4000);
++
++    // Run it, with the other port on its small rings, until 1040 responses or a stall of 1000 cycles
++    late_tag = base + 512;
++    late_cycles = 100;
++    late_overtaken = 0;
++    start = responses_on[g];
++    channel_on[g] = 1'b1;
++    traffic(0, 1'b0, 8, 2, 0);
++    traffic(1, 1'b0, 8, 2, 0);
++    for (waited = 0; waited < 8000 && responses_on[g] - start < 1040 && core_cycle - last_progress[g] < 1000;
++         waited++) begin
++      @(posedge core_clk);
++    end
++    count = responses_on[g] - start;
++    late_tag = -1;
++
++    // Give up on a ring that stopped, since the restore below needs it drained
++    stalled = count < 1040;
++    if (stalled) begin
++      if (core_cycle - last_progress[g] >= 1000) begin
++        fail($sformatf("channel %0d: no response for 1000 cycles after %0d on its ring of 513 tags", g, count));
++      end else begin
++        fail($sformatf("channel %0d: %0d responses in %0d cycles on its ring of 513 tags, expected 1040", g, count,
++                       waited));
++      end
++      drain(2000);
++      return;
++    end
++    $display("[%0.3f ns] channel %0d: 1040 responses in %0d cycles, base done at %0d of the wraps", $realtime, g,
++             waited, late_overtaken);
++    if (late_overtaken < 2) begin
++      fail($sformatf("channel %0d: base done before the wrap only %0d times, expected 2", g, late_overtaken));
++    end
++
++    // Drain, then load the rings that were there before
++    drain(6000);
++    config_disable(g, 0, 0, 0);
++    for (int h = 0; h < CHANNELS; h++) begin
++      if (moved[h]) begin
++        epoch[h] = epochs[h];
++        config_write(h, saved_base[h], saved_size[h], 1'b1);
++      end
++    end
++    for (int h = 0; h < CHANNELS; h++) begin
++      if (moved[h]) begin
++        wait_epoch(h, epoch[h], 4000);
++        channel_on[h] = 1'b1;
++      end
++    end
++  endtask
++
++  // One ring of 513 tags on each port. Channel 5's ring stays below the small rings of port B, and
++  // channel 14's ends at tag 1023, just above those of port A.
++  task automatic long_rings();
++    logic [31:0] value;
++    bit stalled;
++    long_ring_wrap(5, 1, stalled);
++    if (!stalled) begin
++      long_ring_wrap(14, 511, stalled);
++    end
++
++    // End the run at a stalled ring, or check that every tag is free and every channel ready
++    if (stalled) begin
++      $display("BENCH FAIL");
++      $finish;
++    end else begin
++      drain(6000);
++      check_counters(0, 0, 0, 0);
++      for (int g = 0; g < CHANNELS; g++) begin
++        ring_read(REG_CHAN_STATUS + 8'(g), value);
++        if (value != 32'h0003_0000) begin
++          fail($sformatf("channel %0d: status %h after the long rings, expected READY with no tag in use", g, value));
++        end
++      end
++    end
++  endtask
++
    task automatic test_ring();
      logic [31:0] value;
      int epoch;
      bit first_after;
 -    watchdog_us = 60.0;
-+    watchdog_us = 120.0;
++    watchdog_us = 150.0;
      start_up();
      for (int p = 0; p < 2; p++) begin
        traffic(p, 1'b0, 8, 2, 2);
-@@ -2638,9 +2778,12 @@
+@@ -2638,9 +2909,12 @@
      echo_hold[13] = 1'b1;
      epoch = epochs[13];
      ring_write(REG_CHAN_CFG + 8'd13, {1'b1, 4'd0, 11'd64, 6'd0, 10'd832});
@@ -216,15 +375,16 @@
      ring_write(REG_CHAN_CFG + 8'd13, 32'd0);
      ring_write(REG_CHAN_CFG + 8'd13, {1'b1, 4'd0, 11'd64, 6'd0, 10'd832});
      echo_hold[13] = 1'b0;
-@@ -2726,6 +2869,7 @@
+@@ -2726,6 +3000,8 @@
      if (value[17:16] != 2'd3 || value[10:0] != 11'd0) begin
        fail($sformatf("channel 3 status %h at the end", value));
      end
 +    small_rings();
++    long_rings();
    endtask
  
    task automatic test_tx_loss();
-@@ -3174,7 +3318,7 @@
+@@ -3174,7 +3450,7 @@
      int id;
      int held [CHANNELS];
      int layout_base [CHANNELS] = '{768, 612, 63, 130, 289, 512, 384, 960, 832, 0, 640, 717, 128, 448, 835, 256};
@@ -233,7 +393,7 @@
      watchdog_us = 300.0;
      start_up();
      for (int g = 0; g < CHANNELS; g++) begin
-@@ -3301,7 +3445,7 @@
+@@ -3301,7 +3577,7 @@
        end
      end
  
@@ -242,7 +402,7 @@
      // interleaved, so every channel's ring registers change
      for (int g = 0; g < CHANNELS; g++) begin
        if (g != 14) begin
-@@ -3407,6 +3551,7 @@
+@@ -3407,6 +3683,7 @@
        doomed[i] = 0;
        sent_once[i] = 0;
        measured[i] = 0;
