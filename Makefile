@@ -194,7 +194,7 @@ ci-equivalence: $(PLACE_DB)
 # Releases 1.0 and 1.1 keep their recorded runs (runs/012, runs/015); make signoff-releases runs all
 # three configurations, one after the other.
 signoff: final eco1 eco2
-	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco2-release-check
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_ECO2) --record --out $(SIGNOFF_OUT)/eco2 2>&1 | tee $(SIGNOFF_OUT)/eco2.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco2.log \
@@ -206,7 +206,7 @@ signoff: final eco1 eco2
 
 # Every release's configuration, one after the other, each with its figures recorded
 signoff-releases: final eco1 eco2
-	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco2-release-check
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$$config \

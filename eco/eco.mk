@@ -201,3 +201,10 @@ eco2-frozen-bench: eco2-sources
 .PHONY: eco2-mask-mutants
 eco2-mask-mutants: eco2-sources
 	sh scripts/eco2_mask_mutants.sh
+
+# Check that release 1.2's layout is the one that it signed off (runs/016), as the next release's base
+.PHONY: eco2-release-check
+eco2-release-check: $(eco2_FINAL_DEF)
+	@sha256sum --check --status eco/release-1.2.def.sha256 || { \
+		echo "eco2: $(eco2_FINAL_DEF) is not the release 1.2 layout (eco/release-1.2.def.sha256)"; exit 1; }
+	@echo "eco2: the layout matches release 1.2"
