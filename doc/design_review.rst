@@ -450,9 +450,9 @@ Release 1.1 review
 The plan's section on release 1.1 (ring checks by functional ECO) was
 reviewed by one reviewer who had no part in it and worked from the
 requirements, the plan and the released design. The fault of E1 is in
-release 1.0 itself (the README, section Release 1.0, lists it). Runs named
-here are those of runs/013, on the release 1.1 sources that ``make
-eco-sources`` builds.
+release 1.0 itself (the Terrapin-LAR release notes, section Release 1.0,
+list it). Runs named here are those of runs/013, on the release 1.1 sources
+that ``make eco-sources`` builds.
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +554,17 @@ The testbench of release 1.1 found two more faults, present in both releases:
        tags pass. Seen by changing the ring test's ``reconfigure(3, 193, 5)``
        to size 1, on both releases.
      - serious
-     - None yet. Software must not program a ring of one tag. The release
-       1.1 bench keeps traffic off size-1 rings and lists the fault.
-     - Open
+     - Release 1.2 masks each port's ``refresh_done`` when the refresh tag
+       equals the retired tag, which is true only on a ring of one tag (the
+       specification, section Release 1.2). On releases 1.0 and 1.1 software
+       must not program a ring of one tag.
+     - Closed in release 1.2. The one-tag phase of test=ring (rings of one,
+       two and three tags on all 16 channels) fails on release 1.1 (``make
+       eco2-frozen-bench``: command 6736 answered twice) and passes on
+       release 1.2, and its 513-tag wrap catches the third mask mutant
+       (``make eco2-mask-mutants``). The retire pipeline's Murphi model at
+       ``RING`` = 1 finds the double retire without the mask and passes with
+       it (runs/016)
    * - F8
      - The interface allowed a ``credit_limit`` of 0 only in the first TX
        control word that shows a channel's credit-reset flag clear. The
@@ -572,6 +580,85 @@ The testbench of release 1.1 found two more faults, present in both releases:
        failed ten times in five runs, each report exactly one word after the
        clearing word; at the corrected bound it passes (runs/015)
 
+Release 1.2 review
+------------------
+
+The plan's section on release 1.2 (one-tag rings by functional ECO) was
+reviewed by one reviewer who had no part in it and worked from the
+requirements, the plan, the earlier findings and the released design. The
+reviewer found the fix itself sound in the RTL. The mask stops the second
+grant on a ring of one tag, the compare is false on every larger ring, also
+after a head initialization or a size change, and the result for a reissued
+tag is matched well after the masked cycle. The runs below are those of
+runs/016.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release 1.1 stage takes every patch in ``eco/``, so release 1.2's
+       patches would enter the build of release 1.1 and change its layout,
+       with no hash to catch it, since only release 1.0's DEF hash was
+       recorded. Reused as it is, the stage names new cells and nets
+       ``eco1_cell_N`` and ``eco1_net_N`` from zero, which release 1.1's
+       database already holds, so the first new cell cannot be created.
+       With no new register the scan stitch divides by zero, and the frozen
+       table's writer refuses a list without new registers and always starts
+       from release 1.0's DEF.
+     - serious
+     - Each release lists its patches in order, release 1.2's in a folder of
+       their own. The stage takes the release as a parameter (base database,
+       patch set, name prefix, frozen start and reason) and skips the
+       clock-leaf and scan steps when no register is added. Release 1.1's
+       DEF hash is recorded, and release 1.1 must rebuild to it before
+       release 1.2's stage runs.
+     - ``make signoff`` in a clean clone: the DEF hashes of releases 1.0 and
+       1.1 match, and the frozen table of ``terrapin_lar_eco2`` starts from
+       release 1.1's DEF
+   * - G2
+     - The mask changes the next state of all 16 ``head_ready`` registers.
+       The patch plan replaces a net only where a released net has the same
+       inputs, which the masked refresh has not, so it would copy the 16
+       ``head_ready`` cones, in which every new gate also takes the grant.
+       The one-cycle retire loop (``head_ready``, ``eligible``, grant,
+       ``head_ready``) would then end in new, newly routed cells that repair
+       can only size, where release 1.1's copied cones missed setup by
+       147.5 ps before repair. The area estimate left these copies out, so a
+       goal on cells added at twice it would fail.
+     - serious
+     - The patch replaces each port's ``refresh_done`` net by the masked net,
+       so the released gates at the ``head_ready`` D pins stay. The
+       specification gives the setup slack at those pins and on the refresh
+       path before the ECO, and the goals come from the patch plan's report.
+     - runs/016: the slack at the ``head_ready`` D pins and on the refresh
+       path before and after the ECO. Sign-off slack and goals of
+       ``terrapin_lar_eco2``
+   * - G3
+     - The bench already has twelve runs, the sign-off command's limit, so a
+       run of its own for rings of one, two and three tags would fail the
+       design check, as fourteen runs did in release 1.1 (runs/014).
+     - minor
+     - The rings run as a phase of test=ring.
+     - Sign-off design and bench checks of ``terrapin_lar_eco2``
+   * - G4
+     - ``retire`` reads the new head's done state in the grant cycle and
+       frees the tag in that same cycle, while the RTL refreshes in G + 1 and
+       clears the done bit at the end of G + 2. With one tag the model fails
+       only through its statement order, and with two tags it has two cycles
+       of margin that the RTL lacks, so its pass says nothing of the RTL's
+       timing.
+     - minor
+     - The model takes the RTL's refresh and free timing and runs with rings
+       of one, two and three tags. It must find the double retire on the
+       release 1.1 pipeline and pass on release 1.2's.
+     - ``make model`` on both pipelines
+
 Open points
 -----------
 
@@ -580,8 +667,9 @@ planned (see the Terrapin-LAR specification, section Size). Control mutants
 95 and 104 survive the release 1.0 bench (V2, V3). In release 1.1 the lane
 flush bench kills 95, and 104 rests on an induction proof, since the
 equivalence checker gives no answer. The release 1.1 reference model follows
-the RTL in the three points of V8. A ring of one tag is faulty in both
-releases (F7). Two review draws of mutants on release 1.1 (runs/014 and
+the RTL in the three points of V8. A ring of one tag is faulty in releases 1.0
+and 1.1 (F7). Release 1.2 masks the refresh that causes it, and its tests
+fail on release 1.1 and pass on release 1.2 (runs/016). Two review draws of mutants on release 1.1 (runs/014 and
 runs/015) left survivors in logic that release 1.1 does not change. Phases
 added to the bench kill eight of them, and the refill check added for one of
 them found F8. Four stay: one has no rule of the specification to check, and

@@ -32,6 +32,17 @@ every view of release 1.1 passed its checks (the abstract, the three timing
 models and the six SDC files, each within 0.1 ps of the sign-off timer's
 figures), in about 5 minutes on 3 threads.
 
+The views of release 1.2 come from its ECO layout in ``build/eco2``: run
+``make handoff-eco2``, which writes them into ``build/handoff_eco2`` with the
+same checks. On the layouts of the release 1.2 release run (runs/016) the
+views of all three releases were built and every view passed, in 11.7
+(release 1.2), 13.8 (release 1.0) and 12.0 (release 1.1) minutes on 3
+threads. Release 1.2 keeps release 1.1's ports, pins, outline and clock tree,
+and the three LEF abstracts came out as one file, byte for byte. Run the
+hand-off targets one after the other: two make calls that overlap in one
+build folder share the content stamps' scratch files, and one of them then
+stops.
+
 Views
 -----
 

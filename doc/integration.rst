@@ -624,10 +624,10 @@ following changes.
 Software that already keeps the rings apart and inside the 1,024 tags works
 on release 1.1 unchanged, apart from the longer handshake.
 
-Do not program a ring of one tag on either release. Such a ring answers a
-command twice and hands out its tag while it is still in use, so a result
-can return for the wrong command. Rings of two tags or more are not
-affected.
+On releases 1.0 and 1.1, do not program a ring of one tag. Such a ring
+answers a command twice and hands out its tag while it is still in use, so a
+result can return for the wrong command. Rings of two tags or more are not
+affected. Release 1.2 mends this (section Release 1.2).
 
 Release 1.0 fault
 ~~~~~~~~~~~~~~~~~
@@ -643,6 +643,15 @@ channel 15 owns as well. Base 1 with size 2,047 loads a ring over tags 1 to
 1,023 in the same way. On release 1.0 your software must itself keep size
 and base + size at most 1,024 and the rings apart. Release 1.1 rejects and
 counts both writes.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only how the block retires a ring of one tag. It is a
+functional ECO on the routed layout of release 1.1. From release 1.2, rings
+of every size from 1 to 1,024 tags behave alike, so your software may program
+a ring of one tag. The ports and registers are those of release 1.1, and the
+rules of release 1.1 above hold unchanged.
 
 What is not yet known
 ---------------------
@@ -660,3 +669,7 @@ What is not yet known
   buffer in place, and its own checks give the same worst RX span (18.6 ps)
   and the same TX range (-16.8 to -5.3 ps). Its port timing has not been
   measured for these notes.
+* Release 1.2 keeps release 1.1's pins, outline and clock tree, and its LEF
+  abstract is byte for byte release 1.1's. Its own checks give the same worst
+  RX span (18.6 ps) and TX range (-16.8 to -5.3 ps) as release 1.1
+  (runs/016). Its port timing has not been measured for these notes.

@@ -6,9 +6,10 @@ the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
 for the sizes and margins are in the Terrapin-LAR specification.
 
-It describes release 1.1, which checks every ring configuration write against
-the rings of all channels. Section Release 1.0 gives what release 1.0 does
-where it differs.
+It describes release 1.2, which checks every ring configuration write against
+the rings of all channels and retires a ring of one tag like any other.
+Sections Release 1.1 and Release 1.0 give what the earlier releases do where
+they differ.
 
 Ports
 -----
@@ -722,7 +723,8 @@ write to ``CHAN_CFG``\ [*g*] is loaded only when all of the following hold:
   DISABLED or has tags in use.
 
 Rings that only touch, where one ends just below the other's base, do not
-overlap. A disabled channel that holds no tag may overlap any ring.
+overlap. A disabled channel that holds no tag may overlap any ring. From
+release 1.2 rings of every size from 1 to 1024 tags behave alike.
 
 .. list-table::
    :header-rows: 1
@@ -855,16 +857,26 @@ Where requests meet
    * - an RX control word that echoes and reports one channel in FLAG
      - the channel becomes READY, the report's grant is not taken
 
+Release 1.1
+-----------
+
+Release 1.1 differs only on a ring of one tag (``CHAN_CFG`` size 1), and
+release 1.0 has the same fault. Such a ring answers a command twice and hands
+out its tag while the tag is still in use, so a result can return for the
+wrong command. On releases 1.0 and 1.1 do not program a ring of one tag.
+Rings of two tags or more are not affected.
+
 Release 1.0
 -----------
 
-Release 1.0 differs only in its ``CHAN_CFG`` writes and has no
-``CFG_REJECTS``, so a read of 0x45 returns 0. It does not check rings
-against each other. An enable-1 write to a DISABLED channel with no tag in
-use is loaded even where its ring overlaps the ring of a channel that is
-enabled or holds tags, and results then return to the wrong channel. Writes
-that are ignored are not counted, and an enable-1 write is acknowledged like
-any other access, in 5 to 6 ring cycles.
+Release 1.0 has the one-tag ring fault of release 1.1. Apart from that it
+differs only in its ``CHAN_CFG`` writes and has no ``CFG_REJECTS``, so a
+read of 0x45 returns 0. It does not check rings against each other. An
+enable-1 write to a DISABLED channel with no tag in use is loaded even where
+its ring overlaps the ring of a channel that is enabled or holds tags, and
+results then return to the wrong channel. Writes that are ignored are not
+counted, and an enable-1 write is acknowledged like any other access, in 5
+to 6 ring cycles.
 
 Its own legality test is also wrong. The tag allocator sums base and size in
 11 bits, although size is an 11-bit field, so an end of 2048 or more wraps

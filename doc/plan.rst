@@ -1087,6 +1087,26 @@ registers undecided against it (runs/013). The equivalence checker proves
 the ECO's synthesized netlist and the final netlist equal to the patched RTL
 (``make equivalence-eco1-netlist`` and ``equivalence-eco1``).
 
+Verification of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retire pipeline's Murphi model of release 1.2 (``make model-eco2``) takes
+the RTL's timing: the refresh in G + 1 and the done bit cleared at the end of
+G + 2. Its constant ``REFRESH_MASK`` selects the release 1.1 pipeline (0) or
+the release 1.2 one (1). With the mask it passes with rings of one, two and
+three tags (575, 51,812 and 1,862,329 states), and without it a ring of one
+tag retires a tag twice. Its sizes, its checks and what it leaves out are in
+the model documentation.
+
+The testbench's ``test=ring`` ends with two phases. The first puts all 16
+channels on rings of one, two and three tags under traffic, grows a one-tag
+ring to five and to 64 tags and back, and checks that every response comes
+once, in order and with its own result. The second runs a ring of exactly
+513 tags on each port through two wraps, which is the only ring on which the
+next head and the retired tag differ by 512, so a compare that ignores tag
+bit 9 stops the channel. Three mutants of the mask in ``tests/cases``, run
+by ``make eco2-mask-mutants``, must each fail ``test=ring``.
+
 Size of the ECO
 ~~~~~~~~~~~~~~~
 
@@ -1109,3 +1129,145 @@ lose pins, about 1,200 in all, and the detailed router takes up about a
 quarter as many untouched neighbours again, so about 1,500. The sign-off
 goals hold the cells added to 1,120, the cells moved to none and the nets
 rerouted to 3,000, twice these estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 makes a ring of one tag (``CHAN_CFG`` size 1) retire like every
+larger ring. In releases 1.0 and 1.1 such a ring answers a command twice and
+hands out its tag while the tag is still in use (the Terrapin-LAR design
+review, F7). Size 1 stays legal, because forbidding it would only move the
+fault to software. The change is a functional ECO on the routed database of
+release 1.1, and its RTL change is a patch in ``eco/release-1.2/``.
+
+One-tag rings
+~~~~~~~~~~~~~
+
+A grant registers the retired head in ``retire_tag`` and the next head in
+``refresh_tag``. In the next cycle the refresh loads ``head_ready`` of the
+granted channel from the scoreboard's done bit of ``refresh_tag``. The free
+of the retired tag clears its done bit only at the end of the cycle after the
+refresh, through ``retire_valid`` and a register in the scoreboard. On a ring
+of one tag the next head is the retired tag itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Core cycle
+     - Step
+   * - G
+     - the channel is granted, and ``retire_tag`` and ``refresh_tag`` are
+       registered, both holding the ring's one tag
+   * - G + 1
+     - the refresh reads the done bit of ``refresh_tag``, which is the tag
+       just retired and still done, so ``head_ready`` is set again
+   * - G + 2
+     - the head is ready and can be granted again, and at the end of the
+       cycle the free clears the done bit
+
+The tag therefore retires twice, and the second free releases a tag that by
+then has been issued again or is still in use. Rings of two or more tags read
+the done bit of another tag and are not affected.
+
+Each port's ``refresh_done`` is masked when the refresh tag equals the
+retired tag::
+
+    refresh_ready = refresh_done && (refresh_tag != retire_tag)
+
+and ``head_ready`` is loaded with ``refresh_ready`` in place of
+``refresh_done``. Both tags are registered by the same grant, from the head
+and the next head, so they are equal only on a ring of one tag. The
+``head_ready`` bit of such a ring is then set only by a match, that is by the
+bank write of the next command's result, which cannot come before the tag has
+been issued again.
+
+Retire loop timing
+~~~~~~~~~~~~~~~~~~
+
+The one-cycle retire loop (``head_ready``, ``eligible``, grant,
+``head_ready``) is unchanged. The mask lies on the refresh path, from the
+scoreboard read through ``refresh_done`` to ``head_ready``, and its compare
+starts from two registers, in parallel with the scoreboard read. The ECO must
+keep it there. The patch replaces each port's ``refresh_done`` net by the
+masked net, so the released gates at the 16 ``head_ready`` D pins, which also
+take the grant, stay where they are. Copying the fan-in cones of the 16
+``head_ready`` registers instead would put new, newly routed gates at the end
+of the loop, where repair can only size new cells. Release 1.1's copied cones
+missed setup by 147.5 ps before repair (runs/013).
+
+Before the ECO, the final layout of release 1.1 (that of runs/013), timed
+with its own extraction at SS in the functional mode, has this setup slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Endpoint or path
+     - Port 0
+     - Port 1
+   * - ``head_ready`` D pins, eight a port
+     - 88.8 to 100.7 ps
+     - 101.6 to 114.4 ps
+   * - ``refresh_tag`` to ``head_ready[0]``
+     - 111.8 ps
+     - 130.6 ps
+
+Sign-off holds these paths to no negative slack like any other, and the
+record of the ECO run (runs/016) gives their slack before and after.
+
+ECO method
+~~~~~~~~~~
+
+The release 1.1 ECO stage is generalized, not copied. The release is a
+parameter that sets the base database (release 1.1's final layout), the
+patch set, the prefix of new cell and net names (``eco2_``, since release
+1.1's ``eco1_`` names are already in its database), and the start and reason
+of the frozen table. Each release's patches are listed explicitly and in
+order, release 1.2's in a folder of their own, so that building release 1.1
+never applies them. Release 1.1's layout must be rebuilt first and its DEF
+must equal the recorded hash, byte for byte, as release 1.0's already must.
+
+The plan is made once, by ``flow/eco_mask.py``, and serves both the layout and
+the synthesized netlist. It finds each port's read of the scoreboard's done
+bit by simulation, as the net whose value equals the done bit that
+``refresh_tag`` selects, and requires it at the same driver pin in release
+1.1's routed and synthesized netlists (``_144671_`` for port 0 and
+``_141586_`` for port 1). Per port it adds a buffer beside each
+``refresh_tag`` register, ten XOR gates against ``retire_tag``, two OR5 gates
+and an OA21 gate that takes the read and the compare, and it moves every load
+of the read to the OA21's output. The ``refresh_tag`` registers also select
+the read, so their own load grows by a buffer's input alone. The planner
+simulates both patched netlists against the synthesized patched RTL, requires
+that the patched RTL changes exactly the 16 ``head_ready`` registers, and
+proves those 16 equal with the SMT solver. The layout stage applies the plan
+to the routed database and ``flow/eco_netlist.py`` to release 1.1's
+synthesized netlist.
+
+The stage then runs as for release 1.1. Every release 1.1 cell is fixed
+before the new cells are placed. Each new cell starts at the mean place of
+the release cells on its nets (a buffer beside its register, the OA21 between
+the read's driver and its loads), or of the new cells where it touches none,
+so the new cells take free sites beside each port's retire arbiter. The
+changed nets are routed incrementally, repair adds and sizes new cells only,
+and the whole design is timed again. The patch adds no register, so the
+clock-leaf and scan steps do not run. The final stage fills the rows and
+writes the DEF, netlist and GDS as before.
+
+The sign-off configuration ``terrapin_lar_eco2`` includes the same locked
+limits, names the patched design, and has a frozen table against the final
+layout of release 1.1. Its goals hold the cells moved to none and the cells
+added and nets rerouted to twice the estimates of the patch plan's report.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The final layout of release 1.1 fills 26,630 um\ :sup:`2`, 52.9% of the
+50,385 um\ :sup:`2` L. The specification's 53% allows 26,704 um\ :sup:`2`, so
+about 70 um\ :sup:`2` remain. Per port the mask is a 10-bit compare and an AND
+gate, 23 cells with the ten buffers, so the ECO adds 46 cells and some 5 to
+15 um\ :sup:`2` in all, with no flop. The plan changes 88 nets (the 46 new
+ones, the 40 register outputs that gain a load and the two reads). Release
+1.1 rerouted 1,541 nets for the 1,094 that its stage changed, so about 124
+are expected here. The sign-off goals hold the cells added to 92, the cells
+moved to none and the nets rerouted to 248, twice these estimates.
