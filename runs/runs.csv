@@ -10,7 +10,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 008-shift-hold-and-clock-gates,ce2a81b,final,3.5,0,3.3,0,0,20817,112236,RTL 95bbefd; both modes timed from the tree on; shift hold +9.5 ps at FF; TX window 3.3 ps or more a side; ICGx2 SLVT gates; core_clk 237 to 317 ps at SS; 4388 hold cells; sign-off slack passes; IR estimate 5.35%
 009-power-grid,dfbe78a,final,4.5,0,3.2,0,0,20859,112484,RTL 95bbefd; M5 straps 0.216 um every 2.16 um with 2x2 cuts to M8; IR estimate 1.66% VDD and 1.57% VSS (from 5.35% and 5.03%); sign-off IR 0.90% and 0.92%; utilization 53.5%; 4412 hold cells; SLVT 9.6%; TX windows re-centred by threshold on the final wires
 010-full-signoff,ce2a81b,signoff,4.1,0,3.4,0,0,20817,112236,whole sign-off of the layout of runs/008: 28 checks pass; record open; IR 1.56% VDD and 1.80% VSS; power 84.0 mW at TT
-011-outline-and-hold-cells,23d276e,placement,,,,,,,113361,trial with a 1.08 um core margin (uncommitted): the floorplan check failed, 50.7% placed against 53% +- 2 points
+011-outline-and-hold-cells,23d276e,placement,,,,,,,113361,trial with a 1.08 um core margin (uncommitted): the floorplan check failed; 50.7% placed against 53% +- 2 points
 011-outline-and-hold-cells,23d276e,route,,,,1,,,,trial with a 1.62 um core margin and macros off the M4 track grid (uncommitted): detailed routing stopped with no access point on 1112 macro pins
 011-outline-and-hold-cells,3dab20f,final,3.4,0,3.9,3,0,21036,112531,trial D: S 263.52 um with a 1.62 um margin; utilization 52.9%; routed past one global-route overflow edge; 5487 delay cells
 011-outline-and-hold-cells,3dab20f,final,2.9,0,4.0,1,0,20985,111313,trial E1 (uncommitted variant of 3dab20f): no hold repair on global-route parasitics; 4161 delay cells; utilization 52.8%
@@ -41,3 +41,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 015-release-1.1-side-by-side,2220492,signoff,4.5,0,3.3,,0,20811,111774,whole ECO configuration on the final bench in the side-by-side clone beside CI: SIGNOFF PASS with 30 checks passed and the record check 22 of 22; 91 minutes at 8 jobs
 015-release-1.1-side-by-side,234ac1c,bench,,,,,,,,bench checks after the two timeout failures were added (--only lock design bench coverage mutants gatesim): all pass; partial run and not a sign-off
 015-release-1.1-side-by-side,234ac1c,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 21.8 minutes
+016-release-1.2-eco,working,eco,-11.0,,3.8,,0,,,first plan of 26 cells: XOR gates fed straight from refresh_tag and placed between registers 55 um apart; routed -34.6 ps and -11.0 ps after repair at head_ready[5]; not kept
+016-release-1.2-eco,14bf366,eco,3.1,0,3.8,,0,20817,111812,46 cells (refresh_tag through its own buffer; new cells placed by their release neighbours); head_ready worst 47.9 ps from 88.8; no repair cell; release 1.1 rebuilt through the generalized stage to its DEF byte for byte
+016-release-1.2-eco,14bf366,signoff,4.5,0,3.3,,0,20817,111812,whole terrapin_lar_eco2 run in the working checkout on the release 1.1 bench: every check passed but record (no row yet); cells added 46 moved 0 nets rerouted 96
+016-release-1.2-eco,5a4cc70,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 18.0 minutes
+016-release-1.2-eco,46a9ab5,mutants,,,,,,,,mask mutants 3 of 3 caught with the 513-tag wrap; review draws on release 1.2: seed 2 leaves 25 97 105 and seed 3 leaves 91 as on release 1.1; none in the mask
+016-release-1.2-eco,5ef76be,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 21.1 minutes beside the release run's rebuild; release 1.2 draw leaves control mutant 104
+016-release-1.2-eco,5ef76be,signoff,4.5,0,3.3,,0,20817,111812,release run: make signoff in a clean clone with build/ empty; DEF hashes of releases 1.0 1.1 1.2 matched; SIGNOFF PASS terrapin_lar_eco2 29 checks with --record; own checks mask mutants and both proofs passed; 3 h 10 min; memory peak 30.3 GB
+016-release-1.2-eco,5ef76be,handoff,,,,,,,,views of releases 1.2 1.0 and 1.1 from the release run's layouts: every view passed (11.7 13.8 12.0 minutes on 3 threads); the three LEF abstracts identical

@@ -39,3 +39,23 @@ terrapin_lar_eco1,setup_slack_ns,0.004461
 terrapin_lar_eco1,synth_cells,94401
 terrapin_lar_eco1,timed_endpoints,178424
 terrapin_lar_eco1,wire_length_um,1.1656e+06
+terrapin_lar_eco2,bench_cycles,8800
+terrapin_lar_eco2,bench_dispatch_latency_slack_ps,4661
+terrapin_lar_eco2,bench_responses_per_kcycle,785
+terrapin_lar_eco2,bench_rx_stall_cycles,0
+terrapin_lar_eco2,bench_window_end_ns,6269
+terrapin_lar_eco2,bench_window_start_ns,1824
+terrapin_lar_eco2,cell_area_um2,20816.8
+terrapin_lar_eco2,core_area_um2,67745.7
+terrapin_lar_eco2,die_area_um2,69442.8
+terrapin_lar_eco2,excepted_endpoints,73650
+terrapin_lar_eco2,exceptions,43
+terrapin_lar_eco2,hold_slack_ns,0.003321
+terrapin_lar_eco2,max_delays_ns,0.888889
+terrapin_lar_eco2,multicycles,-1
+terrapin_lar_eco2,period_ns,0.888889
+terrapin_lar_eco2,power_mw,84.5294
+terrapin_lar_eco2,setup_slack_ns,0.004461
+terrapin_lar_eco2,synth_cells,94447
+terrapin_lar_eco2,timed_endpoints,178424
+terrapin_lar_eco2,wire_length_um,1.16681e+06
