@@ -167,6 +167,11 @@ gate-level checks passed on it in a partial run, and the whole configuration
 was not run again.
 
 Release 1.1 has the fault that release 1.2 mends (section Release 1.2).
+Its patched ``tb/bench.json`` lists eleven of its twelve runs, without
+``test=ring_check``, so ``tb/run.sh`` in its patched sources skips that run;
+the sign-off configuration lists all twelve, so its sign-off runs covered
+it. Release 1.1's patches stay as they were signed off, and release 1.2's
+``bench.patch`` adds the missing run.
 
 To rebuild release 1.1, take a clean checkout of b784992 with ``build/``
 empty and run::

@@ -142,6 +142,10 @@ release 1.1). Release 1.1's bench steered clear of one-tag rings: the last layou
 2 up, and its only one-tag ring (base 1,023) was loaded and disabled with no traffic. That layout now gives channel
 12 one tag.
 
+Release 1.1's patched ``tb/bench.json`` lists eleven runs, without ``test=ring_check +seed=12``, which its
+sign-off configuration runs. Release 1.2's ``bench.patch`` adds it, so ``tb/run.sh`` in the release 1.2 sources runs
+all twelve; release 1.1's patches were left as signed off.
+
 Three mutants of the mask line are kept in ``tests/cases`` and run by ``make eco2-mask-mutants``. The first form of
 the bench caught two. The compare that ignores tag bit 9 survived, because the retired and the next tag differ by
 512 only where a ring of 513 tags wraps, and the 513-tag phase was added for it::
