@@ -253,6 +253,12 @@ three mutants of the mask, as above, and the equivalence checker proved the fina
 equivalence-eco2``: exit 0 after 76 s, 1,443 outputs and 600 macro pins compared, scan_en held at 0) and the
 synthesized netlist (``make equivalence-eco2-netlist``: exit 0 after 671 s) equal to the patched RTL.
 
+An earlier release run, ``make signoff`` in a clean clone of 46a9ab5 on a machine that was replaced before its
+records landed, rebuilt the same three layouts (release 1.2's DEF ``8ae4c685...``, which 5ef76be then recorded),
+gave SIGNOFF PASS on ``terrapin_lar_eco2`` with 29 checks passed and ended with exit 0; its memory peaked at 29.9 GB.
+Its logs and recorded rows went with that machine, so the run above on 5ef76be, which adds only the check of release
+1.2's own hash, stands as the release run and gave the rows in runs/signoff.csv.
+
 ``make signoff`` ended with exit 0 after 3 hours 10 minutes: 33 minutes of rebuild, 134 of sign-off and 23 of own
 checks, mask mutants and proofs. The machine's used memory, sampled every 30 s, peaked at 30.3 GB of 47 GB, as the
 sign-off run started. A CI run in another clone shared the machine during the first 21 minutes of the rebuild, and

@@ -44,8 +44,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 016-release-1.2-eco,working,eco,-11.0,,3.8,,0,,,first plan of 26 cells: XOR gates fed straight from refresh_tag and placed between registers 55 um apart; routed -34.6 ps and -11.0 ps after repair at head_ready[5]; not kept
 016-release-1.2-eco,14bf366,eco,3.1,0,3.8,,0,20817,111812,46 cells (refresh_tag through its own buffer; new cells placed by their release neighbours); head_ready worst 47.9 ps from 88.8; no repair cell; release 1.1 rebuilt through the generalized stage to its DEF byte for byte
 016-release-1.2-eco,14bf366,signoff,4.5,0,3.3,,0,20817,111812,whole terrapin_lar_eco2 run in the working checkout on the release 1.1 bench: every check passed but record (no row yet); cells added 46 moved 0 nets rerouted 96
+016-release-1.2-eco,14bf366,model,,,,,,,,retire pipeline Murphi model at the RTL timing: rings of 1 2 3 tags pass with the mask (575 51812 1862329 states); without the mask RING=1 fails: tag retired twice
+016-release-1.2-eco,14bf366,mutants,,,,,,,,first form of the one-tag phase: mask mutants 2 of 3 caught; the compare without tag bit 9 survived; led to the 513-tag wrap of 46a9ab5
 016-release-1.2-eco,5a4cc70,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 18.0 minutes
 016-release-1.2-eco,46a9ab5,mutants,,,,,,,,mask mutants 3 of 3 caught with the 513-tag wrap; review draws on release 1.2: seed 2 leaves 25 97 105 and seed 3 leaves 91 as on release 1.1; none in the mask
+016-release-1.2-eco,46a9ab5,signoff,,,,,,,,release run in a clean clone on the replaced machine: DEF hashes of releases 1.0 and 1.1 matched and release 1.2 gave 8ae4c685 as in the working checkout; SIGNOFF PASS terrapin_lar_eco2 29 checks; make signoff exit 0; peak 29.9 GB; records lost with the machine; release 1.2 DEF hash recorded in 5ef76be
 016-release-1.2-eco,5ef76be,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 21.1 minutes beside the release run's rebuild; release 1.2 draw leaves control mutant 104
 016-release-1.2-eco,5ef76be,signoff,4.5,0,3.3,,0,20817,111812,release run: make signoff in a clean clone with build/ empty; DEF hashes of releases 1.0 1.1 1.2 matched; SIGNOFF PASS terrapin_lar_eco2 29 checks with --record; own checks mask mutants and both proofs passed; 3 h 10 min; memory peak 30.3 GB
+016-release-1.2-eco,5ef76be,handoff,,,,,,,,first try: make handoff and handoff-eco1 side by side in one build folder; handoff-eco1 stopped at once on a shared stamp scratch file; no stage reran; rerun one after the other
 016-release-1.2-eco,5ef76be,handoff,,,,,,,,views of releases 1.2 1.0 and 1.1 from the release run's layouts: every view passed (11.7 13.8 12.0 minutes on 3 threads); the three LEF abstracts identical
