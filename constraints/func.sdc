@@ -141,19 +141,19 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Lane A crossings
-# RX to core: the FIFO entries through the read multiplexer into the read register, the Gray write
-# pointer into its synchronizer and the lane's flush and reset status bits. The clocks have no phase
-# relation, so each path is bounded to one core_clk period with latency ignored, and hold is not checked.
+# RX to core: the FIFO entries through the read multiplexer into the read register, and the Gray write
+# pointer and the write half's flush request and acknowledge into their synchronizers. The clocks have no
+# phase relation, so each path is bounded to one core_clk period with latency ignored, and hold is not checked.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks rxa_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rxa_clk] -to [get_clocks core_clk]
 
-# Core to RX: the Gray read pointer and the core side's flush and reset status bits into their
-# synchronizers, bounded and without hold for the same reason.
+# Core to RX: the read half's flush request and acknowledge into their synchronizers, bounded and
+# without hold for the same reason. No read pointer crosses.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rxa_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rxa_clk]
 
 # Lane B crossings
-# The same FIFO data, pointer and status crossings as lane A, bounded the same way.
+# The same FIFO data, pointer and flush crossings as lane A, bounded the same way.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks rxb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rxb_clk] -to [get_clocks core_clk]
 
@@ -162,11 +162,11 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rxb_clk]
 
 # Ring crossings
-# The ring node's request toggle and held write data into the core, bounded to one core_clk period
+# The ring node's request level and held access fields into the core, bounded to one core_clk period
 # and without hold because the clocks are asynchronous.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# The core's acknowledge toggle, read data and reset status back into the ring node, bounded the same way.
+# The core's acknowledge level, response flag, read data and reset status back into the ring node, bounded the same way.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

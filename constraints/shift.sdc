@@ -81,7 +81,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data[*] scan_out[19]}]
 
 # Lane A crossings
-# The lane's FIFO data, Gray pointers and flush and reset status bits still cross between the RX
+# The lane's FIFO data, Gray write pointer and flush handshake bits still cross between the RX
 # and core clocks while shifting. The clocks have no phase relation, so each path is bounded to one
 # core_clk period with latency ignored, and hold is not checked.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks rxa_clk] -to [get_clocks core_clk]
