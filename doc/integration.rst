@@ -315,6 +315,10 @@ of skew, and each RX clock to 120 ps of insertion. The RX and ring clocks are
 asynchronous to ``core_clk`` and to each other, so you need no phase relation
 between them.
 
+Whenever ``core_rst_n`` is high, ``core_clk`` must run at no less than the
+frequency of each RX clock, because the lane FIFO has no full flag. You may
+slow or stop ``core_clk`` only while ``core_rst_n`` is low.
+
 The engine output delay (445 ps) and the result input delay (355 ps) are
 counted from the mean arrival of ``core_clk`` at the block's registers, not
 from the ``core_clk`` pin. Your tree must therefore clock the engines and
@@ -332,17 +336,19 @@ Each clock domain has its own active-low reset pin (``core_rst_n``,
 asynchronously and needs no clock. It is released through a two-flop
 synchronizer in its own domain, so the logic behind it leaves reset on the
 second rising edge of that domain's clock after the pin rises. A transfer
-offered before that edge is not accepted, and one offered at the third edge
-is served normally. A reset is therefore released only while its clock
-runs. If a PCS stops its RX clock
-while its lane is in reset, the lane stays in reset until the clock returns.
+offered on or before that edge is not accepted, and one offered at the third
+edge is served normally. A reset is therefore released only while its clock
+runs. If a PCS stops its RX clock while its lane is in reset, the lane stays
+in reset until the clock returns.
 
 Start-up
 ~~~~~~~~
 
 1. Assert all four resets, and reset the engines with ``core_rst_n``.
-2. Start the clocks and release the resets. The block needs no order
-   between them.
+2. Start the clocks and release the resets, in any order. If a lane's clock
+   first runs after ``core_rst_n`` has risen, that port can count one
+   discard when the lane comes up, and its channels then restart their 512
+   QUIET cycles from that point.
 3. After the core reset, both TX lanes send idle control words with
    ``tx?_valid`` high. Each lane has its own synchronizer for its valid
    bit, so the two lanes can start a cycle apart.
@@ -377,7 +383,9 @@ while the logic behind it is in reset.
      - committed commands, tags, credits, configuration, the TX lane and
        the other port
      - no output changes. RX words that arrive during the flush are
-       dropped.
+       dropped. Hold the pin low for at least 6 rising edges of its lane's
+       clock, and high for at least 9 between two resets of the lane, or
+       the first words after the reset can be dropped as well.
    * - ``core_rst_n``
      - every tag, queue, engine slot, credit, counter and configuration
        register, both lane FIFOs (no discard is counted) and a pending ring
@@ -579,7 +587,9 @@ chain.
 
 In shift mode every clock pin runs at 10 ns and clocks only its own
 domain's chains, ``scan_en`` is 1 and every reset is held inactive. Each
-domain therefore needs its own clock pin driven from the tester.
+domain therefore needs its own clock pin driven from the tester. Change
+``scan_en`` only while all four clocks are stopped, because its paths are not
+timed to a clock edge.
 
 Views
 -----

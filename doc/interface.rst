@@ -181,7 +181,8 @@ time, also inside a burst.
    * - ``010``
      - data word: a key word on RX, a response word on TX
    * - other
-     - illegal. On RX it is a format error that discards the open burst.
+     - illegal. On RX it is a format error. It discards the burst that it
+       falls in, or the one that it opens outside a burst.
 
 RX control word
 ~~~~~~~~~~~~~~~
@@ -355,7 +356,8 @@ Bursts and discards
 -------------------
 
 A burst opens with a control word that has ``sop`` = 1, whether or not that
-word's CRC passes, or with a header or key word that arrives outside a burst.
+word's CRC passes, or with a header, key word or word with an illegal ``ctl``
+that arrives outside a burst.
 It closes at the next control word or at a lane flush. A burst closed by a
 control word with a good CRC, opened by a control word with a good CRC, and
 free of every fault below is committed. Otherwise it is discarded. All of the
@@ -379,10 +381,11 @@ control words failed its CRC.
    * - 4
      - it ends inside a command (a control word where a key word is expected)
    * - 5
-     - a word has an illegal ``ctl``, or a key word arrives where a header is
-       expected
+     - a word has an illegal ``ctl``, a key word arrives where a header is
+       expected, or a header arrives where a key word is expected
    * - 6
-     - it was opened by a header or key word outside a burst
+     - it was opened by a header, a key word or a word with an illegal
+       ``ctl`` outside a burst
    * - 7
      - one of its commands finds no free command queue entry, even where its
        engine slot is free
@@ -399,11 +402,14 @@ Each discarded burst adds one to the port's ``DISCARDS`` register and puts
 the port into RESYNC. Every lane flush that an RX reset causes counts as
 exactly one discard, whether or not a burst was open, and a flush caused by
 a core reset counts none. An RX reset that begins while the flush of a core
-reset is still on counts none either. A command that is not discarded with its burst but
-still not accepted is dropped and adds one to the port's ``DROPS`` register
-when it is parsed. A command is dropped when its channel is not READY, when
-the channel has no free tag, or while the port is in RESYNC. A drop for lack
-of a tag also puts the port into RESYNC.
+reset is still on counts none either.
+
+A command is dropped when it is parsed if its channel is not READY, if the
+channel has no free tag, or while the port is in RESYNC. A dropped command
+adds one to the port's ``DROPS`` register, also when its burst is later
+discarded. Commands of a burst that is already doomed when they are parsed
+(causes 2, 3, 5, 6 and 7) are not counted. A drop for lack of a tag also puts
+the port into RESYNC.
 
 Credits
 -------
@@ -443,9 +449,10 @@ All totals are running totals per channel, modulo 256, compared as signed
 
 The host opens no new burst while ``xoff`` is 1 in the last good TX control
 word it has seen. The block sets ``xoff`` when its command queue holds 8
-entries or more and clears it below 4. The host must hold back its next burst
-within 16 core cycles of a control word with ``xoff`` = 1 reaching its pins,
-and it may finish the burst in progress.
+entries or more (commands that wait in the queue, not those in an engine slot
+or output register) and clears it below 4. The host must hold back its next
+burst within 16 core cycles of a control word with ``xoff`` = 1 reaching its
+pins, and it may finish the burst in progress.
 
 Channel states
 --------------
@@ -524,13 +531,14 @@ them after the channel's next restart.
 RESYNC
 ~~~~~~
 
-A discard or a drop for lack of a tag puts its port into RESYNC. From then
-on every command on the port is dropped. The commands accepted before keep
-their tags and are answered normally. When no channel of the port holds a
-tag, every channel of the port that is not DISABLED enters QUIET and RESYNC
-ends. The host must resend every command that was not answered once it sees
-the channel's flag. An RX reset always puts its port into RESYNC, since the
-words lost in the reset cannot be seen.
+A discard or a drop for lack of a tag puts its port into RESYNC. From then on
+every command on the port is dropped. The commands accepted before keep their
+tags and are answered normally. When no channel of the port holds a tag, every
+channel of the port that is not DISABLED enters QUIET and RESYNC ends. A
+channel that is already QUIET starts its 512 cycles again. The host must
+resend every command that was not answered once it sees the channel's flag. An
+RX reset always puts its port into RESYNC, since the words lost in the reset
+cannot be seen.
 
 Engine ports
 ------------
@@ -553,8 +561,9 @@ Result ports
 
 A result transfers when ``res_valid[p]`` and ``res_ready[p]`` are both 1 at a
 rising edge of ``core_clk``. ``res_ready[p]`` is low while the port's write
-queues cannot take another result. Results can arrive in any order, on any
-result port and in the same cycle on all eight ports.
+queues cannot take another result. While ``res_ready[p]`` is low the result
+port may change or withdraw what it offers. Results can arrive in any order,
+on any result port and in the same cycle on all eight ports.
 
 A result whose tag is not in the issued state when it is written to its bank
 (a second result for one command, or a result for a tag that was never
@@ -579,9 +588,10 @@ separated by at least one cycle with ``ring_in_valid`` = 0.
    * - 2 to 5
      - data[7:0], data[15:8], data[23:16], data[31:24]
 
-The node's address is 0x21. It passes every byte on exactly 7 ``ring_clk``
-cycles later. Frames with ``done`` = 1 or another address pass unchanged.
-The node acts only on six valid bytes that follow a cycle with
+The node's address is 0x21. It passes every byte on 7 ``ring_clk`` cycles
+later, so a byte that it samples on ``ring_clk`` edge *n* is sampled by the
+next node on edge *n* + 7. Frames with ``done`` = 1 or another address pass
+unchanged. The node acts only on six valid bytes that follow a cycle with
 ``ring_in_valid`` = 0. A longer run is acted on by its first six bytes. For a
 frame addressed to it with ``done`` = 0 the node acts as follows.
 
@@ -774,12 +784,17 @@ valid.
 Each reset is released through a two-stage synchronizer in its own domain, so
 the logic behind a port leaves reset on the second rising edge of the
 domain's clock after the reset pin rises. That edge ends the reset as seen at
-the pins. A transfer offered before it is not accepted: RX words are dropped,
-and a ring frame whose first byte is sampled on or before that edge is lost
+the pins. A transfer offered on or before that edge is not accepted: RX words
+are dropped, and a ring frame whose first byte is sampled by then is lost
 whole, never passed on as a fragment, so the ring master retries it after its
 own time-out. The first cycle after a reset is the one whose rising edge is
 the third after the pin rises, and a transfer offered then is served
 normally.
+
+Hold ``rxa_rst_n`` or ``rxb_rst_n`` low for at least 6 rising edges of its
+lane's clock, and keep it high for at least 9 rising edges between two resets
+of that lane. Otherwise the lane flush can outlast the reset and drop the
+first words after it, the host's first control word among them.
 
 After a core reset the engines have dropped their work, every channel is
 QUIET and the framers send idle control words with every flag clear.

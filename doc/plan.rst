@@ -41,8 +41,8 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
    * - ``lane_fifo``
      - rx to core
      - port
-     - 8 x 67 bit asynchronous FIFO with Gray pointers, two-flop synchronizers
-       and a flush from either side
+     - 8 x 67 bit asynchronous FIFO with a Gray write pointer, two-flop
+       synchronizers and a flush from either side
    * - ``burst_parser``
      - core
      - port
@@ -624,8 +624,8 @@ at any time.
 
 A lane flush holds each half of the FIFO while its own reset or the other
 side's synchronized flush request stands, and releases it only after it has
-seen the other half held. The Gray pointers therefore move only while
-neither side reads them, and no stale entry is ever read again. Each side's
+seen the other half held. The write pointer therefore jumps to zero only while
+the read half is held, and no stale entry is ever read again. Each side's
 reset clears its own acknowledge flop, so the handshake also starts from a
 known state in a four-state simulation. The synchronizers themselves are not
 reset, because clearing a copy of the other side's acknowledge would let a
@@ -653,6 +653,52 @@ and counted.
 While the core is in reset, or while a handshake is pending, the ring node
 passes frames addressed to it on marked not done, so the ring master
 retries.
+
+Least RX reset
+~~~~~~~~~~~~~~
+
+The write half of a lane FIFO takes words again only once its flush has
+ended, and the flush cannot end before the RX reset is released. The word
+offered in the first cycle after the reset, which the capture flops take on
+the third rising edge after the pin rises, is therefore written only if the
+flush has ended by that edge. The table counts rising edges of the lane's
+clock from the first one while the pin is low, for a write pointer that still
+has to be cleared and with every synchronizer resolving a cycle late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - RX edge
+     - Step
+   * - 1
+     - ``write_pending`` and ``write_request`` are set
+   * - 1 to 5
+     - the read half samples the request within one core cycle, resolves it
+       a cycle late, passes it through its second stage and raises
+       ``read_acknowledge`` on the next core edge, 4 core cycles (3.6 ns)
+       after edge 1 and so before edge 5
+   * - 5 to 7
+     - the write half samples the acknowledge on edge 5, resolves it a cycle
+       late and passes it through its second stage on edge 7
+   * - 8
+     - ``write_clear`` sets the write pointer to zero
+   * - 9
+     - ``write_request_done`` ends the flush, provided that the reset was
+       released by edge 8
+
+Edge 9 must come no later than the third edge after the pin rises, so the
+pin must be low for at least 6 rising edges of the lane's clock. A clock that
+stops during the reset only gives the core half more time, so the count in
+edges covers it too. Synchronizers that resolve on time need 3 to 4 edges,
+depending on the phase between the two clocks.
+
+A new RX reset raises its request only after the acknowledge of the previous
+flush has fallen. That takes the same path back (4 core cycles, then 3 RX
+edges), so the write half sees the acknowledge low on the 6th edge after the
+flush ended and can raise the next request on the 10th edge after the pin
+rose. The count above therefore holds only when the pin has stayed high for at
+least 9 rising edges since the previous RX reset.
 
 Ring handshake
 ~~~~~~~~~~~~~~
@@ -770,10 +816,7 @@ maximum delay.
      - rx to core
      - skew between pointer bits stays below one sample period, so at most one
        bit is ever in doubt
-   * - Gray read pointer
-     - core to rx
-     - as above, and the RX period is longer
-   * - flush request and flush status, each side
+   * - flush request and acknowledge of each half
      - both
      - single bits through ``sync_bit``
    * - ring request level and access fields
