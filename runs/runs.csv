@@ -53,3 +53,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 016-release-1.2-eco,5ef76be,signoff,4.5,0,3.3,,0,20817,111812,release run: make signoff in a clean clone with build/ empty; DEF hashes of releases 1.0 1.1 1.2 matched; SIGNOFF PASS terrapin_lar_eco2 29 checks with --record; own checks mask mutants and both proofs passed; 3 h 10 min; memory peak 30.3 GB
 016-release-1.2-eco,5ef76be,handoff,,,,,,,,first try: make handoff and handoff-eco1 side by side in one build folder; handoff-eco1 stopped at once on a shared stamp scratch file; no stage reran; rerun one after the other
 016-release-1.2-eco,5ef76be,handoff,,,,,,,,views of releases 1.2 1.0 and 1.1 from the release run's layouts: every view passed (11.7 13.8 12.0 minutes on 3 threads); the three LEF abstracts identical
+017-release-1.3-trial,806d406,eco,-503.1,-709199,3.8,,,,,release 1.3 trial on release 1.2's database: tags issued at dispatch with the write held on its issued state (variants/issued_hold.patch); 565 cells added 475 removed; utilization 52.92%; setup missed at the result crossbar's write_data through the scoreboard's issued read; not signed off
