@@ -5,7 +5,7 @@ Release 1.3 is to mend four faults at the ports of release 1.2 as one functional
 database. This record covers the faults shown on release 1.2, the mends tried, their size, the bench
 runs on each and one trial ECO layout. Nothing here is signed off, and release 1.2 stays the newest
 release. The patches, the planner's hints and the ECO stage's changes are on the branch
-``release-1.3-wip`` (up to commit 806d406), not on main, with each form of the hold in
+``release-1.3-wip`` (up to commit ce536eb), not on main, with each form of the hold in
 ``eco/release-1.3/variants/``.
 
 The faults on release 1.2
@@ -56,7 +56,7 @@ Issuing a burst's tags at its commit, one a cycle, races the engines, which see 
 commands at once. The third form issues each tag when its command is loaded into its engine's output
 register, through two lanes of four engines that take turns, and holds the output register until its
 tag has gone, so a tag is issued at most six cycles after the load. The earliest result reaches its
-bank four cycles after the load, so the bank holds a write whose tag is not yet issued. Three ways of
+bank four cycles after the load, so the bank holds a write whose tag is not yet issued. Four ways of
 holding it were tried:
 
 .. list-table::
@@ -73,6 +73,10 @@ holding it were tried:
    * - while any tag is in flight, with the issued state read a cycle earlier
      - off the critical path, but ordinary results wait too, and test=errors counts 77 drops on port B
        where the bench expects 69 (783 responses per 1,000 cycles)
+   * - only while a late tag is in flight (one that waited two cycles or more for its lane, which
+       takes its engines in rotation), with the issued state read a cycle earlier
+     - test=errors counts 75 drops on port B against 69; with the hold switched off, the same run
+       passes, so even these rarer holds move the drop count
    * - no hold, but a command shown to its engine only from the cycle before its lane's turn
      - test=latency fails: commands reach their engines 5.12 and 6.12 core cycles after the FIFO write
        of their closing word
@@ -101,8 +105,11 @@ On release 1.2's own layout the paths that a different hold would lengthen have 
     u_backend.u_scoreboard.done[198]$_SDFF_PP0_/D             95.73 (MET)
     u_backend.u_crossbar.write_data[223]$_DFFE_PP_/D          68.60 (MET)
 
-So a hold that leaves the stage load alone and holds a write in the bank's own address and data
-registers, checking it again through the scoreboard's port, fits these paths. It needs the scoreboard's
+The drop count of test=errors thus depends on when ordinary results are written, to within a cycle,
+which the interface does not bound, so any hold of an ordinary result fails that run, and the bench
+engines, at four cycles or more, never answer fast enough to race a tag's issue. A hold that leaves the
+stage load alone and holds a write in the bank's own address and data registers, checking it again
+through the scoreboard's port, fits these paths. It needs the scoreboard's
 check row and valid to take the held write, which changes the cones of its 2,048 state flops unless the
 planner replaces the check nets. It was not written.
 
