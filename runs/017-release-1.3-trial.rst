@@ -5,7 +5,7 @@ Release 1.3 is to mend four faults at the ports of release 1.2 as one functional
 database. This record covers the faults shown on release 1.2, the mends tried, their size, the bench
 runs on each and one trial ECO layout. Nothing here is signed off, and release 1.2 stays the newest
 release. The patches, the planner's hints and the ECO stage's changes are on the branch
-``release-1.3-wip`` (up to commit ce536eb), not on main, with each form of the hold in
+``release-1.3-wip`` (up to commit 013096d), not on main, with each form of the hold in
 ``eco/release-1.3/variants/``.
 
 The faults on release 1.2
@@ -107,11 +107,15 @@ On release 1.2's own layout the paths that a different hold would lengthen have 
 
 The drop count of test=errors thus depends on when ordinary results are written, to within a cycle,
 which the interface does not bound, so any hold of an ordinary result fails that run, and the bench
-engines, at four cycles or more, never answer fast enough to race a tag's issue. A hold that leaves the
-stage load alone and holds a write in the bank's own address and data registers, checking it again
-through the scoreboard's port, fits these paths. It needs the scoreboard's
-check row and valid to take the held write, which changes the cones of its 2,048 state flops unless the
-planner replaces the check nets. It was not written.
+engines, at four cycles or more, never answer fast enough to race a tag's issue. A fifth form leaves
+the stage load alone: a write whose tag is not yet issued, while a tag is in flight, stays in the
+bank's own address and data registers and is checked again through the scoreboard's port, up to three
+times. Ordinary results are never held, and every run of the bench passes with it in the simulator,
+the four new phases among them (786 responses per 1,000 cycles, latency slack 4,636 ps). Its synthesis
+adds 462 cells and 54 registers. Its patch plan, though, copies the cones of 2,214 registers (8,614
+new cells): the scoreboard's state flops read the check row through logic that the planner does not
+reach even when the row's loads are hinted one by one, so the check's new row and valid reach them
+only through copied cones. No layout was tried with it.
 
 Not run
 -------
