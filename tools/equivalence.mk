@@ -227,3 +227,15 @@ equivalence-eco2: eco2-sources
 equivalence-eco2-netlist: eco2-sources
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO2_DIR)/netlist/$(TOP).v \
 		EQUIVALENCE_RTL_FILES="$(ECO2_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO2_DIR)/synth/stages
+
+# The release 1.3 ECO layout and its synthesized netlist against the patched RTL
+ECO3_EQUIVALENCE_FILES = $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
+
+.PHONY: equivalence-eco3 equivalence-eco3-netlist
+equivalence-eco3: eco3-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO3_DIR)/final/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO3_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO3_DIR)/synth/stages
+
+equivalence-eco3-netlist: eco3-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO3_DIR)/netlist/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO3_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO3_DIR)/synth/stages
