@@ -197,6 +197,7 @@ class Netlist:
         self.cells = {}
         self.inputs = []
         self.outputs = []
+        self.input_names = set()
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         widths = {}
@@ -210,6 +211,8 @@ class Netlist:
                 else:
                     bits = [name]
                 (self.inputs if kind == "input" else self.outputs).extend(bits)
+                if kind == "input":
+                    self.input_names.add(name)
         body = text[text.index(";", text.index("module")) + 1:]
         statement = re.compile(r"\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w]*)\s*\((.*?)\)\s*;", re.S)
         for match in statement.finditer(body):
@@ -318,8 +321,233 @@ def signatures(netlist, functions, directions, width, seed):
     return values, structure
 
 
+class Functions:
+    # values of register states, over every round of simulation, for the hint expressions
+    def __init__(self, netlist, width):
+        self.netlist = netlist
+        self.width = width
+        self.full = (1 << (len(ROUNDS) * width)) - 1
+        self.rounds = [Leaves(mode, width, "match") for mode in ROUNDS]
+        self.bases = {cell.split("$")[0]: cell for cell in registers(netlist)}
+
+    def leaf(self, key):
+        value = 0
+        for leaves in self.rounds:
+            value = (value << self.width) | leaves[key]
+        return value
+
+    def reg(self, name):
+        # the state of a register, named as in the RTL, read through whichever output it has
+        if name not in self.bases:
+            raise SystemExit(f"eco1_patch: the hint names no register {name}")
+        name = self.bases[name]
+        pins = self.netlist.cells[name][1]
+        if "QN" in pins:
+            return self.full ^ self.leaf(f"state:{name}:QN")
+        return self.leaf(f"state:{name}:Q")
+
+    def array(self, entries, address):
+        # the state of the entry that the address registers select, at every position
+        size = len(ROUNDS) * self.width
+        positions = numpy.zeros(size, dtype=numpy.int64)
+        for bit, register in enumerate(address):
+            value = self.reg(register) if isinstance(register, str) else register
+            positions |= self.bits(value).astype(numpy.int64) << bit
+        table = numpy.stack([self.bits(self.reg(name)) for name in entries])
+        return self.pack(table[positions, numpy.arange(size)])
+
+    def bits(self, value):
+        size = len(ROUNDS) * self.width
+        return numpy.unpackbits(numpy.frombuffer(value.to_bytes(size // 8, "little"), dtype=numpy.uint8),
+                                bitorder="little").astype(bool)
+
+    def pack(self, bits):
+        return int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
+
+
+def repeats(cell):
+    # a buffer or inverter, whose output repeats its input
+    master, pins = cell
+    return (BUFFERS.match(master) or kind(master) in ("INV", "CKINVDC")) and "Y" in pins
+
+
+def hinted_substitutes(path, released, patched, old_sim, new_sim, old_values, new_values, width):
+    # Replace each hinted released net by the hinted patched net
+    # A hint gives the function of both nets over register states. Every released net that a logic
+    # gate drives with that function is replaced, since synthesis may have built it more than once,
+    # and the buffers behind those nets follow them.
+    found = {}
+    hints = json.load(open(path))
+    names = {}
+    for side, netlist in (("released", released), ("patched", patched)):
+        functions = Functions(netlist, width)
+        names[side] = {"reg": functions.reg, "array": functions.array, "full": functions.full, "range": range}
+        # a definition that names a register of the other side only is left out of this one
+        for name, expression in hints.get("define", {}).items():
+            try:
+                names[side][name] = eval(expression, {"__builtins__": {}, **names[side]})
+            except (SystemExit, NameError):
+                pass
+    for hint in hints["substitutes"]:
+        # with "register" and "or_with", the register's input becomes the released input or'ed with
+        # the patched net of that function, where the change only ever sets it
+        if hint.get("register"):
+            value = eval(hint["or_with"], {"__builtins__": {}, **names["patched"]})
+            operands = sorted(net for net, net_value in new_values.items() if net_value == value
+                              and new_sim.driver.get(net, ("port", ""))[0] != "port")
+            cell = Functions(released, width).bases.get(hint["register"])
+            if cell is None or not operands:
+                raise SystemExit(f"eco1_patch: hint {hint['name']}: no register or no patched net of its function")
+            old = released.cells[cell][1]["D"]
+            if old in found:
+                raise SystemExit(f"eco1_patch: hint {hint['name']}: {old} is moved by an earlier hint too")
+            found[old] = (("or", operands[0]), False, 0)
+            LOAD_FILTERS[old] = {(cell, "D")}
+            log(f"hint {hint['name']}: {cell}/D takes {old} or {operands[0]}")
+            continue
+        values = {}
+        for side, netlist, simulation, table in (("released", released, old_sim, old_values),
+                                                 ("patched", patched, new_sim, new_values)):
+            expression = hint["and_with"] if side == "patched" and hint.get("and_with") else hint[side]
+            value = eval(expression, {"__builtins__": {}, **names[side]})
+            full = (1 << (len(ROUNDS) * width)) - 1
+            wanted = {value: False, full ^ value: True} if side == "released" or hint.get("kept") else {value: False}
+            # a register's own output is a candidate only where the hint moves chosen loads of it
+            nets = sorted((net, wanted[net_value]) for net, net_value in table.items() if net_value in wanted
+                          and simulation.driver.get(net, ("port", ""))[0] != "port"
+                          and (side == "released" and hint.get("reach")
+                               or side == "patched" and hint.get("and_with")
+                               or not BUFFERS.match(netlist.cells[simulation.driver[net][0]][0])
+                               and not SEQUENTIAL.match(netlist.cells[simulation.driver[net][0]][0])))
+            # with "reach", only the loads whose cones reach nothing but those registers move
+            if side == "released" and hint.get("reach"):
+                hint_loads = {}
+                kept = []
+                for net, inverted in nets:
+                    loads = set()
+                    for cell, pin in simulation.loads.get(net, []):
+                        master = netlist.cells[cell][0]
+                        # the scan chain stays as it is
+                        if SEQUENTIAL.match(master) and pin in ("SI", "SE"):
+                            continue
+                        if SEQUENTIAL.match(master):
+                            reached = {cell}
+                        else:
+                            reached = set()
+                            for out_pin, out_net in netlist.cells[cell][1].items():
+                                if simulation.driver.get(out_net) == (cell, out_pin):
+                                    reached |= registers_reached(netlist, simulation, out_net)
+                        if reached and all(any(fnmatch.fnmatchcase(name, pattern) for pattern in hint["reach"])
+                                           for name in reached):
+                            loads.add((cell, pin))
+                    if loads:
+                        hint_loads[net] = loads
+                        kept.append((net, inverted))
+                nets = kept
+            # a buffer or inverter whose input moves takes its loads along, and so do those behind
+            # it, so their nets move no loads and the release's buffer trees stay
+            if side == "released" and not hint.get("kept"):
+                moved = ([cell for loads in hint_loads.values() for cell, _ in loads] if hint.get("reach")
+                         else [cell for net, _ in nets for cell, _ in simulation.loads.get(net, [])])
+                following = set()
+                stack = [netlist.cells[cell][1]["Y"] for cell in moved if repeats(netlist.cells[cell])]
+                while stack:
+                    net = stack.pop()
+                    if net in following:
+                        continue
+                    following.add(net)
+                    for cell, pin in simulation.loads.get(net, []):
+                        if repeats(netlist.cells[cell]):
+                            stack.append(netlist.cells[cell][1]["Y"])
+                nets = [(net, inverted) for net, inverted in nets if net not in following]
+                if hint.get("reach"):
+                    hint_loads = {net: hint_loads[net] for net, _ in nets}
+            if not nets and hint.get("optional"):
+                break
+            if not nets:
+                raise SystemExit(f"eco1_patch: hint {hint['name']}: no {side} net has the function")
+            values[side] = nets
+        if len(values) < 2:
+            log(f"hint {hint['name']}: no released net has the function, so nothing is replaced")
+            continue
+        # a released net that holds the complement is replaced by the complement of the patched net
+        # with "kept", the released net keeps its loads and, once the other hints have moved theirs,
+        # carries the patched function, so that new logic reads it rather than a copy; the proof of
+        # the whole plan checks that
+        if hint.get("kept"):
+            # a patched net of the function, or of its complement, reads the released net of the
+            # same sense where there is one, and its complement through a new inverter otherwise
+            released_sense = {}
+            for old, inverted in values["released"]:
+                released_sense.setdefault(inverted, old)
+            for new, inverted in values["patched"]:
+                if inverted in released_sense:
+                    KEPT_NETS[new] = (released_sense[inverted], False)
+                else:
+                    KEPT_NETS[new] = (released_sense[not inverted], True)
+            log(f"hint {hint['name']}: "
+                f"{', '.join(old + (' (complement)' if inverted else '') for inverted, old in sorted(released_sense.items()))}"
+                f" kept for {', '.join(new + (' (complement)' if inverted else '') for new, inverted in values['patched'])}")
+            continue
+        # with "and_with", each released net's loads move to a new gate that ands the net with the
+        # patched net of that function, where the change only ever clears the released net
+        if hint.get("and_with"):
+            for old, inverted in values["released"]:
+                if old in found:
+                    raise SystemExit(f"eco1_patch: hint {hint['name']}: {old} is moved by an earlier hint too")
+                found[old] = (("and", values["patched"][0][0]), inverted, 0)
+            log(f"hint {hint['name']}: {', '.join(old + (' (complement)' if inverted else '') for old, inverted in values['released'])} "
+                f"anded with {values['patched'][0][0]}")
+            continue
+        # with "reach", several hints may move different loads of one net, each to its own net
+        for old, inverted in values["released"]:
+            replacement = (values["patched"][0][0], inverted, 0)
+            if hint.get("reach"):
+                if old in found and old not in LOAD_FILTERS:
+                    raise SystemExit(f"eco1_patch: hint {hint['name']}: {old} is moved whole by an earlier hint")
+                taken = LOAD_FILTERS.setdefault(old, set()) & hint_loads[old]
+                if taken:
+                    raise SystemExit(f"eco1_patch: hint {hint['name']}: {len(taken)} loads of {old} are moved "
+                                     f"by an earlier hint too")
+                LOAD_FILTERS[old] |= hint_loads[old]
+                LOAD_REPLACEMENTS.setdefault(old, {}).update({load: replacement for load in hint_loads[old]})
+                found.setdefault(old, replacement)
+            else:
+                if old in found:
+                    raise SystemExit(f"eco1_patch: hint {hint['name']}: {old} is moved by an earlier hint too")
+                found[old] = replacement
+        log(f"hint {hint['name']}: {', '.join(old + (' (complement)' if inverted else '') for old, inverted in values['released'])} "
+            f"replaced by {values['patched'][0][0]}")
+    return found
+
+
+def rename_registers(released, patched):
+    # Give a patched register the released name that differs from its own only after the '$'
+    # Synthesis names a register after its RTL name and the kind of flop that it inferred, so a new
+    # reset value or enable renames an unchanged register, which is still the released one.
+    released_by_base = collections.defaultdict(list)
+    for cell in registers(released):
+        if cell not in patched.cells:
+            released_by_base[cell.split("$")[0]].append(cell)
+    renames = {}
+    for cell in registers(patched):
+        if cell in released.cells:
+            continue
+        olds = released_by_base.get(cell.split("$")[0], [])
+        if len(olds) == 1:
+            renames[cell] = olds[0]
+    for new, old in sorted(renames.items()):
+        patched.cells[old] = patched.cells.pop(new)
+        log(f"register {new} is the released {old}")
+    return renames
+
+
 def register_inputs(netlist, cell):
-    return {pin: net for pin, net in netlist.cells[cell][1].items() if pin not in ("CLK", "QN", "Q")}
+    # a clock gate's enable alone, since its test enable comes from the scan enable's own tree
+    master, pins = netlist.cells[cell]
+    if master.startswith("ICG"):
+        return {pin: net for pin, net in pins.items() if pin == "ENA"}
+    return {pin: net for pin, net in pins.items() if pin != "CLK" and pin not in OUTPUT_PINS}
 
 
 def registers(netlist):
@@ -450,6 +678,8 @@ def main():
                         help="outputs that the layout adds or drives from a clock tree (patterns)")
     parser.add_argument("--prove", nargs="+", default=["*"],
                         help="registers whose unchanged next state the solver proves (patterns)")
+    parser.add_argument("--hints", help="released nets to replace, each found by its function of registers (JSON)")
+    parser.add_argument("--prefix", default="eco1", help="start of the names of new cells, new to the layout")
     arguments = parser.parse_args()
     sys.setrecursionlimit(200000)
 
@@ -461,6 +691,7 @@ def main():
     patched = Netlist(arguments.patched_synth)
     routed = Netlist(arguments.routed)
     log(f"released {len(released.cells)} cells, patched {len(patched.cells)}, routed {len(routed.cells)}")
+    rename_registers(released, patched)
 
     # Simulate both synthesized netlists on the same leaves
     old_values, old_sim = signatures(released, functions, directions, arguments.width, "match")
@@ -489,6 +720,16 @@ def main():
     if changed_outputs:
         raise SystemExit("eco1_patch: outputs change function: " + ", ".join(changed_outputs[:5]))
     log(f"registers: {len(changed)} differ in simulation, {len(added)} added, {len(alike)} alike")
+
+    # Plan a clock gate whose enable changes like a changed register
+    # The registers behind it keep their inputs, so only the gate shows the change.
+    gates = [cell for cell, (master, _) in patched.cells.items() if master.startswith("ICG") and cell in released.cells]
+    changed_gates = [cell for cell in gates
+                     if any(old_values[register_inputs(released, cell)[pin]] != new_values[net]
+                            for pin, net in register_inputs(patched, cell).items())]
+    if changed_gates:
+        log(f"clock gates: {len(changed_gates)} enables differ in simulation, such as {changed_gates[0]}")
+        changed.extend(changed_gates)
 
     # Index the released nets by value, and by leaves for nets that simulation leaves constant
     # A released net is usable where the routed netlist still has it: the router keeps a net's name
@@ -657,8 +898,18 @@ def main():
     changed_set = set(changed)
     substitutes = {}
     right = set()
+    if arguments.hints:
+        global FOLD_INVERTERS
+        FOLD_INVERTERS = True
+        for old, replacement in hinted_substitutes(arguments.hints, released, patched, old_sim, new_sim, old_values,
+                                                   new_values, arguments.width).items():
+            substitutes[old] = replacement
+            right |= registers_reached(released, old_sim, old) & changed_set
     # The nets that reach the most changed registers go first, so that a net is replaced ahead of the
     # buffers that repeat it.
+    # With hints, the hinted nets are the replacements, and the rest of the change is copied.
+    if arguments.hints:
+        options = {}
     reach = {old: registers_reached(released, old_sim, old) & changed_set for old in options}
     for old in sorted(options, key=lambda net: (-len(reach[net]), min(options[net])[0], net)):
         reached = registers_reached(released, old_sim, old)
@@ -721,6 +972,22 @@ def patched_nets_without_match(patched, new_sim, functions, match, changed, adde
     return [net for net in seen if gate_of(patched, new_sim, functions, net) is not None]
 
 
+# Loads that a hinted replacement may move, where the hint names the registers that they must reach
+LOAD_FILTERS = {}
+# the replacement of each load that a hint with "reach" moves, where hints split a net's loads
+LOAD_REPLACEMENTS = {}
+# released nets that a hint keeps, by the patched net whose function they carry once the plan is made
+KEPT_NETS = {}
+# With hints, a replacement that needs the complement of a new gate takes the inverting gate of the
+# same inputs, rather than the gate and an inverter, where the kit has one
+FOLD_INVERTERS = False
+INVERTING = {"AND2": "NAND2", "AND3": "NAND3", "OR2": "NOR2", "OR3": "NOR3", "AO21": "AOI21", "OA21": "OAI21",
+             "AO22": "AOI22", "OA22": "OAI22", "AO211": "AOI211", "OA211": "OAI211", "AO221": "AOI221",
+             "OA221": "OAI221", "AO222": "AOI222", "OA222": "OAI222", "AO32": "AOI32", "AO33": "AOI33",
+             "OA33": "OAI33", "AO31": "AOI31", "OA31": "OAI31", "BUF": "INV"}
+INVERTING.update({inverting: plain for plain, inverting in list(INVERTING.items()) if plain != "BUF"})
+
+
 def plan(released, patched, old_sim, new_sim, functions, match, substitutes, changed, added, copied):
     rewires = {}
     new_cells = {}
@@ -729,7 +996,8 @@ def plan(released, patched, old_sim, new_sim, functions, match, substitutes, cha
     # released nets whose function the replaced nets change
     # A replaced net keeps its own function, since only its loads move, so the new logic may still read it.
     tainted = set()
-    stack = [out_net for old in substitutes for cell, _ in old_sim.loads.get(old, [])
+    stack = [out_net for old in substitutes for cell, pin in old_sim.loads.get(old, [])
+             if old not in LOAD_FILTERS or (cell, pin) in LOAD_FILTERS[old]
              if not SEQUENTIAL.match(released.cells[cell][0])
              for out_pin, out_net in released.cells[cell][1].items() if old_sim.driver.get(out_net) == (cell, out_pin)]
     while stack:
@@ -746,6 +1014,14 @@ def plan(released, patched, old_sim, new_sim, functions, match, substitutes, cha
     def build(net):
         # a released net proved equal, its complement through a new inverter, or a copy of the
         # patched gate that drives it
+        if net in KEPT_NETS:
+            old, inverted = KEPT_NETS[net]
+            if not inverted:
+                return ("old", [old])
+            name = f"eco1_not:{old}"
+            synthetic[name] = "INVx1_ASAP7_75t_R"
+            new_cells[name] = {"A": ("old", [old])}
+            return ("new", name, "Y")
         equal = [old for old, inverted in match.get(net, []) if old not in tainted and not inverted]
         if equal:
             return ("old", equal)
@@ -756,6 +1032,11 @@ def plan(released, patched, old_sim, new_sim, functions, match, substitutes, cha
             new_cells[name] = {"A": ("old", complement)}
             return ("new", name, "Y")
         source = new_sim.driver.get(net)
+        if (source is None or source[0] == "port") and (net in released.inputs
+                                                         or net.split("[")[0] in released.input_names):
+            # an input port is the released one, also where no match was looked for behind a
+            # net that a replacement changes
+            return ("old", [net])
         if source is None or source[0] == "port":
             raise SystemExit(f"eco1_patch: {net} has no proved equal and no driver")
         cell, pin = source
@@ -769,20 +1050,102 @@ def plan(released, patched, old_sim, new_sim, functions, match, substitutes, cha
             new_cells[cell] = {name: build(pins[name]) for name in INPUTS[master]}
         return ("new", cell, pin)
 
-    for old, (start, inverted, _) in substitutes.items():
+    def fold_inverter(reference):
+        # the complement of a new gate as the inverting gate of the same inputs, in place of an inverter
+        if reference[0] != "new" or reference[1] in synthetic or reference[2] != "Y":
+            return None
+        cell = reference[1]
+        master = patched.cells[cell][0]
+        if kind(master) == "INV":
+            return new_cells[cell]["A"]
+        inverting = INVERTING.get(kind(master))
+        if inverting is None:
+            return None
+        threshold = master.rsplit("_", 1)[1]
+        candidates = [f"{inverting}{drive}_ASAP7_75t_{threshold}" for drive in ("x1", "x2", "xp67", "xp5")]
+        found = [candidate for candidate in candidates if candidate in functions]
+        if not found:
+            return None
+        name = f"eco1_inv:{cell}"
+        synthetic[name] = found[0]
+        new_cells[name] = dict(new_cells[cell])
+        return ("new", name, "Y")
+
+    def replacement(start, inverted):
         reference = build(start)
+        if not inverted and FOLD_INVERTERS:
+            # an inverter behind a new inverting gate is the gate's non-inverting form
+            if reference[0] == "new" and reference[1] not in synthetic \
+                    and kind(patched.cells[reference[1]][0]) == "INV":
+                folded = fold_inverter(new_cells[reference[1]]["A"])
+                if folded:
+                    return folded
+        if inverted and FOLD_INVERTERS:
+            folded = fold_inverter(reference)
+            if folded:
+                return folded
         if inverted:
             name = f"eco1_not:{start}"
             synthetic[name] = "INVx1_ASAP7_75t_R"
             new_cells[name] = {"A": reference}
             reference = ("new", name, "Y")
+        return reference
+
+    def anded(old, operand, inverted, mode="and"):
+        # the released net and the operand, or for a net of the complement, its or with the operand's
+        # complement; or the released net or the operand
+        name = f"eco1_{mode}:{old}"
+        if mode == "or":
+            # a released operand, such as a reset, reaches the new gates through a buffer of its own,
+            # so that its net gains one load
+            reference = build(operand)
+            if reference[0] == "old":
+                buffer = f"eco1_buf:{operand}"
+                synthetic[buffer] = "BUFx4_ASAP7_75t_R"
+                new_cells[buffer] = {"A": reference}
+                reference = ("new", buffer, "Y")
+            synthetic[name] = "OR2x2_ASAP7_75t_R"
+            new_cells[name] = {"A": ("old", [old]), "B": reference}
+        elif not inverted:
+            synthetic[name] = "AND2x2_ASAP7_75t_R"
+            new_cells[name] = {"A": ("old", [old]), "B": build(operand)}
+        else:
+            complement = f"eco1_not:{operand}"
+            synthetic[complement] = "INVx1_ASAP7_75t_R"
+            new_cells[complement] = {"A": build(operand)}
+            synthetic[name] = "OR2x2_ASAP7_75t_R"
+            new_cells[name] = {"A": ("old", [old]), "B": ("new", complement, "Y")}
+        return ("new", name, "Y")
+
+    for old, (start, inverted, _) in substitutes.items():
+        references = {}
         for load in old_sim.loads.get(old, []):
-            rewires[load] = reference
+            if old in LOAD_FILTERS and load not in LOAD_FILTERS[old]:
+                continue
+            key = LOAD_REPLACEMENTS.get(old, {}).get(load, (start, inverted, 0))[:2]
+            if key not in references:
+                references[key] = (anded(old, key[0][1], key[1], key[0][0]) if isinstance(key[0], tuple)
+                                   else replacement(*key))
+            rewires[load] = references[key]
     for cell in sorted(copied):
         for pin, net in register_inputs(patched, cell).items():
             rewires[(cell, pin)] = build(net)
     for cell in added:
         new_cells[cell] = {pin: build(net) for pin, net in register_inputs(patched, cell).items()}
+    if FOLD_INVERTERS:
+        # leave out the new gates that folding left without loads
+        used = set()
+        stack = [reference for reference in rewires.values()]
+        stack += [reference for cell in added for reference in new_cells[cell].values()]
+        while stack:
+            reference = stack.pop()
+            if reference[0] != "new" or reference[1] in used:
+                continue
+            used.add(reference[1])
+            stack.extend(new_cells[reference[1]].values())
+        for cell in [cell for cell in new_cells if cell not in used and cell not in added]:
+            del new_cells[cell]
+            synthetic.pop(cell, None)
     return list(rewires.items()), new_cells, synthetic
 
 
@@ -915,13 +1278,25 @@ def write_patch(arguments, released, patched, routed, old_sim, rewires, new_cell
             chain.append(net)
         raise SystemExit(f"eco1_patch: a buffer chain does not end at {net}")
 
+    def drive(net):
+        # the drive of a net's routed driver per load, with hints
+        source = routed_driver.get(net)
+        strength = re.search(r"x(\d+)", routed.cells[source[0]][0]) if source else None
+        return (int(strength.group(1)) if strength else 1) / (routed_loads.get(net, 0) + 1)
+
     def old_reference(candidates):
-        # the routed net of the released net's name, the least loaded one where several are equal
-        candidates = sorted(candidates, key=lambda net: routed_loads.get(net, 0))
+        # the routed net of the released net's name, the least loaded one where several are equal, or
+        # with hints the one whose driver has the most drive to spare
+        if FOLD_INVERTERS:
+            candidates = sorted(candidates, key=lambda net: (-drive(net), net))
+        else:
+            candidates = sorted(candidates, key=lambda net: routed_loads.get(net, 0))
         for net in candidates:
             source = old_sim.driver.get(net)
             if source is not None and source[0] == "port":
                 return f"port {source[1]}"
+            if source is None and net.split("[")[0] in released.input_names:
+                return f"port {net}"
             if net in routed_driver:
                 return f"net {net}"
             if source is not None and source[0] in routed.cells and source[1] in routed.cells[source[0]][1]:
@@ -935,7 +1310,7 @@ def write_patch(arguments, released, patched, routed, old_sim, rewires, new_cell
 
     def new_name(cell):
         if cell not in names:
-            names[cell] = cell if SEQUENTIAL.match(master_of(cell)) else f"eco1_cell_{len(names)}"
+            names[cell] = cell if SEQUENTIAL.match(master_of(cell)) else f"{arguments.prefix}_cell_{len(names)}"
         return names[cell]
 
     def reference_text(reference):
@@ -1028,11 +1403,13 @@ def write_patch(arguments, released, patched, routed, old_sim, rewires, new_cell
     report = {
         "registers_changed": len(changed),
         "registers_added": sorted(added),
-        "nets_replaced": {old: ("not " if inverted else "") + start
+        "nets_replaced": {old: ("not " if inverted else "") + (f"{old} {start[0]} {start[1]}" if isinstance(start, tuple)
+                                                               else start)
                           for old, (start, inverted, _) in sorted(substitutes.items())},
         "cones_copied": sorted(copied),
         "new_cells": len(new_cells),
         "new_cell_kinds": dict(collections.Counter(kind(master_of(cell)) for cell in new_cells)),
+        "new_cells_from": {new_name(cell): cell for cell in sorted(new_cells)},
         "pins_rewired": len(rewires),
     }
     with open(arguments.report, "w") as handle:

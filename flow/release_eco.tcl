@@ -4,12 +4,39 @@ source flow/settings.tcl
 source flow/hooks.tcl
 source flow/modes.tcl
 
-# The release: its folder and plan, the prefix of its new names, and the unit that it changes
+# The release: its folder and plan, the prefix of its new names, and the units that it changes
 # The base release's database is read from FLOW_DIR. ECO_HOST names the cells beside which new
-# cells start, and for new registers the clock leaf and the scan chain that they join.
+# cells start, and for new registers the clock leaf and the scan chain that they join. With several
+# patterns, each new register goes with the first pattern that its name matches, and each group
+# gets a leaf and a chain of its own.
 set eco_dir $::env(ECO_DIR)
 set prefix $::env(ECO_PREFIX)
-set host_pattern $::env(ECO_HOST)
+set host_patterns $::env(ECO_HOST)
+proc plain {name} {
+    # a name as the RTL writes it, without the escapes that the database keeps on bus brackets
+    return [string map {\\ ""} $name]
+}
+proc host_match {name} {
+    foreach pattern $::host_patterns {
+        if {[string match $pattern [plain $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc host_group {name} {
+    if {[llength $::host_patterns] == 1} {
+        return 0
+    }
+    set index 0
+    foreach pattern $::host_patterns {
+        if {[string match $pattern [plain $name]]} {
+            return $index
+        }
+        incr index
+    }
+    error "$::prefix: new register $name matches no pattern of ECO_HOST"
+}
 set avoid_leaves [expr {[info exists ::env(ECO_AVOID_LEAVES)] ? $::env(ECO_AVOID_LEAVES) : {}}]
 set report_pins [expr {[info exists ::env(ECO_REPORT_PINS)] ? $::env(ECO_REPORT_PINS) : {}}]
 set report_from [expr {[info exists ::env(ECO_REPORT_FROM)] ? $::env(ECO_REPORT_FROM) : {}}]
@@ -186,6 +213,21 @@ foreach line $lines {
 }
 puts "$prefix: [llength $new_cells] cells added, [llength $new_flops] of them registers"
 
+# With ECO_FLOP_FANOUT, a new register that drives more loads takes the strongest scan flop
+# Repair sizes new gates but leaves the flops as the patch gives them, and an x1 flop's output
+# is slow into a dozen loads.
+if {[info exists ::env(ECO_FLOP_FANOUT)]} {
+    foreach name $new_flops {
+        set inst [$block findInst $name]
+        set loads [expr {[llength [[[$inst findITerm QN] getNet] getITerms]] - 1}]
+        if {$loads > $::env(ECO_FLOP_FANOUT)} {
+            set strong [string map {SDFHx1 SDFHx4} [[$inst getMaster] getName]]
+            $inst swapMaster [$db findMaster $strong]
+            puts "$prefix: $name drives $loads loads, so it is $strong"
+        }
+    }
+}
+
 # Remove the gates left dead
 # A release gate whose outputs drive nothing is removed, and so in turn are the gates that only
 # it read.
@@ -235,12 +277,15 @@ while {[llength $work]} {
     if {$name eq "" || $inst eq "NULL" || [lsearch -exact $new_cells $name] >= 0 || ![dead $inst]} {
         continue
     }
+    # The release before may have left its cells and nets marked for its own repair
     set inputs {}
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        $net setDoNotTouch 0
         if {[$iterm isOutputSignal]} {
             $iterm disconnect
             odb::dbNet_destroy $net
@@ -249,7 +294,6 @@ while {[llength $work]} {
         }
     }
     lappend removed [$inst getName]
-    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     foreach net $inputs {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -265,57 +309,75 @@ puts "$prefix: [llength $removed] dead release cells removed"
 # Their clock pins load the leaf and delay its other sinks by up to about 11 ps, so the leaf is the
 # one beside the host cells whose sinks arrive earliest, among those whose latest sink then still
 # arrives before the tree's latest. The tree's skew then does not grow. The leaves of
-# ECO_AVOID_LEAVES, which earlier releases loaded, are left out.
-if {[llength $new_flops]} {
-    set leaf_delay 12.0
-    set candidates {}
-    set tree_latest 0.0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
+# ECO_AVOID_LEAVES, which earlier releases loaded, are left out. With ECO_LEAF_BY=place the leaves
+# are chosen once the new cells are placed, below.
+set leaf_by [expr {[info exists ::env(ECO_LEAF_BY)] ? $::env(ECO_LEAF_BY) : "host"}]
+if {[llength $new_flops] && $leaf_by eq "host"} {
+    set leaf_table [open $out_dir/clock_leaf.rpt w]
+    set group_index 0
+    foreach host_pattern $host_patterns {
+        set group_flops {}
+        foreach name $new_flops {
+            if {[host_group $name] == $group_index} {
+                lappend group_flops $name
+            }
+        }
+        incr group_index
+        if {![llength $group_flops]} {
             continue
         }
-        set sinks 0
-        set config 0
-        set latest 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+        set leaf_delay 12.0
+        set candidates {}
+        set tree_latest 0.0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
                 continue
             }
-            incr sinks
-            set inst [$iterm getInst]
-            set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
-            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
-            if {[string match $host_pattern [$inst getName]]} {
-                incr config
+            set sinks 0
+            set config 0
+            set latest 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                incr sinks
+                set inst [$iterm getInst]
+                set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+                set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+                set latest [expr {max($latest, $arrival)}]
+                if {[string match $host_pattern [plain [$inst getName]]]} {
+                    incr config
+                }
+            }
+            set tree_latest [expr {max($tree_latest, $latest)}]
+            if {$config && [lsearch -exact $avoid_leaves [$net getName]] < 0} {
+                lappend candidates [list [$net getName] $sinks $config $latest]
             }
         }
-        set tree_latest [expr {max($tree_latest, $latest)}]
-        if {$config && [lsearch -exact $avoid_leaves [$net getName]] < 0} {
-            lappend candidates [list [$net getName] $sinks $config $latest]
+        if {[llength $host_patterns] > 1} {
+            puts $leaf_table "host $host_pattern"
         }
-    }
-    set leaf_table [open $out_dir/clock_leaf.rpt w]
-    puts $leaf_table [format "%-44s %6s %8s %12s" leaf sinks config latest_ps]
-    set chosen ""
-    foreach candidate [lsort -real -index 3 $candidates] {
-        lassign $candidate name sinks config latest
-        puts $leaf_table [format "%-44s %6d %8d %12.1f" $name $sinks $config $latest]
-        if {$chosen eq "" && $latest + $leaf_delay <= $tree_latest} {
-            set chosen $name
+        puts $leaf_table [format "%-44s %6s %8s %12s" leaf sinks config latest_ps]
+        set chosen ""
+        foreach candidate [lsort -real -index 3 $candidates] {
+            lassign $candidate name sinks config latest
+            puts $leaf_table [format "%-44s %6d %8d %12.1f" $name $sinks $config $latest]
+            if {$chosen eq "" && $latest + $leaf_delay <= $tree_latest} {
+                set chosen $name
+            }
         }
+        puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
+        if {$chosen eq ""} {
+            error "$prefix: no core_clk leaf beside $host_pattern arrives early enough"
+        }
+        set leaf_net [$block findNet $chosen]
+        foreach name $group_flops {
+            connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
+        }
+        puts "$prefix: new registers on $chosen"
     }
-    puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
     close $leaf_table
-    if {$chosen eq ""} {
-        error "$prefix: no core_clk leaf beside $host_pattern arrives early enough"
-    }
-    set leaf_net [$block findNet $chosen]
-    foreach name $new_flops {
-        connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
-    }
-    puts "$prefix: new registers on $chosen"
-} else {
+} elseif {![llength $new_flops]} {
     puts "$prefix: no new registers, so no clock leaf is loaded"
 }
 
@@ -329,7 +391,7 @@ set config_x 0
 set config_y 0
 set config_count 0
 foreach inst [$block getInsts] {
-    if {[string match $host_pattern [$inst getName]]} {
+    if {[host_match [$inst getName]]} {
         lassign [$inst getLocation] x y
         incr config_x $x
         incr config_y $y
@@ -373,7 +435,7 @@ for {set round 0} {$round < 4} {incr round} {
                 incr count
             }
         }
-        if {$place_by eq "release" && $release_count} {
+        if {$place_by in {release wire} && $release_count} {
             set place($name) [list [expr {$release_x / $release_count}] [expr {$release_y / $release_count}]]
         } elseif {$count} {
             set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
@@ -384,6 +446,23 @@ foreach name $new_cells {
     set inst [$block findInst $name]
     $inst setLocation {*}$place($name)
     $inst setPlacementStatus PLACED
+}
+# With ECO_PLACE_BY=wire the new cells then go where their wires are shortest, by the placer's
+# wire model alone, with every release cell held in place: the mean places above leave a chain of
+# new gates whose ends lie far apart strung out between them.
+if {$place_by eq "wire"} {
+    set held_status {}
+    foreach name $release_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![$inst isFixed]} {
+            lappend held_status $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus FIRM
+        }
+    }
+    global_placement -skip_nesterov_place
+    foreach {inst status} $held_status {
+        $inst setPlacementStatus $status
+    }
 }
 detailed_placement
 set moved {}
@@ -400,6 +479,105 @@ if {[llength $moved]} {
     error "$prefix: [llength $moved] release cells moved or changed, such as [lrange $moved 0 4]"
 }
 puts "$prefix: new cells placed, no release cell moved"
+
+# With ECO_LEAF_BY=place, hang each group of new registers on a core_clk leaf whose buffer is near
+# the group's mean place, among those whose latest sink then still arrives before the tree's
+# latest. A leaf chosen by its host cells alone can lie far from where the registers go, and
+# the long wire then delays their clock.
+if {[llength $new_flops] && $leaf_by eq "place"} {
+    set leaf_table [open $out_dir/clock_leaf.rpt w]
+    set leaf_delay 12.0
+    set leaf_reach [expr {[info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) : 20.0}]
+    set leaves {}
+    set tree_latest 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
+            continue
+        }
+        set sinks 0
+        set latest 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            incr sinks
+            set inst [$iterm getInst]
+            set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+            set latest [expr {max($latest, [get_property [get_pins $pin_name] arrival_max_rise])}]
+        }
+        set tree_latest [expr {max($tree_latest, $latest)}]
+        if {$driver ne "" && [lsearch -exact $avoid_leaves [$net getName]] < 0} {
+            lassign [$driver getLocation] x y
+            lappend leaves [list [$net getName] $sinks $latest $x $y]
+        }
+    }
+    set used_leaves {}
+    set group_index 0
+    foreach host_pattern $host_patterns {
+        set group_flops {}
+        foreach name $new_flops {
+            if {[host_group $name] == $group_index} {
+                lappend group_flops $name
+            }
+        }
+        incr group_index
+        if {![llength $group_flops]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach name $group_flops {
+            lassign [[$block findInst $name] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $group_flops]}]
+        set centre_y [expr {$sum_y / [llength $group_flops]}]
+        set candidates {}
+        foreach leaf $leaves {
+            lassign $leaf name sinks latest x y
+            lappend candidates [list $name $sinks $latest [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]]
+        }
+        if {[llength $host_patterns] > 1} {
+            puts $leaf_table "host $host_pattern"
+        }
+        puts $leaf_table [format "%-44s %6s %12s %12s" leaf sinks latest_ps distance_um]
+        # Of the leaves within ECO_LEAF_REACH (um, default 20) of the nearest, take the one whose sinks
+        # arrive earliest, since the new registers launch more late paths than they end
+        set chosen ""
+        set chosen_latest 1e30
+        set shown 0
+        set nearest ""
+        foreach candidate [lsort -real -index 3 $candidates] {
+            lassign $candidate name sinks latest distance
+            if {$nearest eq ""} {
+                set nearest $distance
+            }
+            if {$shown < 24} {
+                puts $leaf_table [format "%-44s %6d %12.1f %12.1f" $name $sinks $latest $distance]
+                incr shown
+            }
+            if {$distance <= $nearest + $leaf_reach && $latest < $chosen_latest && $latest + $leaf_delay <= $tree_latest
+                    && [lsearch -exact $used_leaves $name] < 0} {
+                set chosen $name
+                set chosen_latest $latest
+            }
+        }
+        puts $leaf_table [format "latest core_clk sink at SS: %.1f ps; chosen: %s" $tree_latest $chosen]
+        if {$chosen eq ""} {
+            error "$prefix: no core_clk leaf near the new registers of $host_pattern arrives early enough"
+        }
+        lappend used_leaves $chosen
+        set leaf_net [$block findNet $chosen]
+        foreach name $group_flops {
+            connect_pin [[$block findInst $name] findITerm CLK] $leaf_net
+        }
+        puts "$prefix: new registers on $chosen"
+    }
+    close $leaf_table
+}
 
 # Stitch the new registers into the scan chain of the host register nearest to them
 # They go in by place between that register and its successor, on the enable of the scan flop
@@ -427,83 +605,119 @@ proc scan_successor {net} {
     }
     return ""
 }
-if {[llength $new_flops]} {
-    set sum_x 0
-    set sum_y 0
-    foreach name $new_flops {
-        lassign [[$block findInst $name] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+# Where the base carries an earlier ECO's marks, every scan output net is marked, so the chain is
+# followed from the register's own output, or through the buffer that feeds the next scan input.
+proc chain_source {inst} {
+    if {![info exists ::env(ECO_BASE_HELD)]} {
+        return [scan_source_net $inst]
     }
-    set centre_x [expr {$sum_x / [llength $new_flops]}]
-    set centre_y [expr {$sum_y / [llength $new_flops]}]
-    set host ""
-    set best 1e30
-    foreach inst [$block getInsts] {
-        if {![string match $host_pattern [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]
-                || [lsearch -exact $new_flops [$inst getName]] >= 0} {
+    set net [[$inst findITerm QN] getNet]
+    if {[scan_successor $net] ne ""} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered [[[$iterm getInst] findITerm Y] getNet]
+            if {[scan_successor $buffered] ne ""} {
+                return $buffered
+            }
+        }
+    }
+    return $net
+}
+if {[llength $new_flops]} {
+    set chain [open $out_dir/scan_chain.rpt w]
+    set group_index 0
+    foreach host_pattern $host_patterns {
+        set group_flops {}
+        foreach name $new_flops {
+            if {[host_group $name] == $group_index} {
+                lappend group_flops $name
+            }
+        }
+        incr group_index
+        if {![llength $group_flops]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$distance < $best && [scan_successor [scan_source_net $inst]] ne ""} {
-            set best $distance
-            set host $inst
-        }
-    }
-    if {$host eq ""} {
-        error "$prefix: no host register with a scan successor"
-    }
-    set successor [scan_successor [scan_source_net $host]]
-    set chain_net [$successor getNet]
-    set order {}
-    set left $new_flops
-    lassign [$host getLocation] last_x last_y
-    while {[llength $left]} {
-        set best 1e30
-        foreach name $left {
+        set sum_x 0
+        set sum_y 0
+        foreach name $group_flops {
             lassign [[$block findInst $name] getLocation] x y
-            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-            if {$distance < $best} {
-                set best $distance
-                set next $name
-            }
+            incr sum_x $x
+            incr sum_y $y
         }
-        lappend order $next
-        set left [lsearch -all -inline -not -exact $left $next]
-        lassign [[$block findInst $next] getLocation] last_x last_y
-    }
-    set scan_in $chain_net
-    foreach name $order {
-        set inst [$block findInst $name]
-        connect_pin [$inst findITerm SI] $scan_in
-        set scan_in [[$inst findITerm QN] getNet]
-    }
-    connect_pin $successor $scan_in
-    puts "$prefix: [llength $order] registers stitched after [$host getName], before [[$successor getInst] getName]"
-    foreach name $new_flops {
-        set inst [$block findInst $name]
-        lassign [$inst getLocation] x y
+        set centre_x [expr {$sum_x / [llength $group_flops]}]
+        set centre_y [expr {$sum_y / [llength $group_flops]}]
+        set host ""
         set best 1e30
-        set enable ""
-        foreach other [$block getInsts] {
-            if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_flops [$other getName]] >= 0} {
+        foreach inst [$block getInsts] {
+            if {![string match $host_pattern [plain [$inst getName]]] || ![string match SDF* [[$inst getMaster] getName]]
+                    || [lsearch -exact $new_flops [$inst getName]] >= 0} {
                 continue
             }
-            lassign [$other getLocation] other_x other_y
-            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-            if {$distance < $best} {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$distance < $best && [scan_successor [chain_source $inst]] ne ""} {
                 set best $distance
-                set enable [[$other findITerm SE] getNet]
+                set host $inst
             }
         }
-        connect_pin [$inst findITerm SE] $enable
-    }
-    set chain [open $out_dir/scan_chain.rpt w]
-    puts $chain "host [$host getName]"
-    puts $chain "successor [[$successor getInst] getName]"
-    foreach name $order {
-        puts $chain "new $name"
+        if {$host eq ""} {
+            error "$prefix: no host register with a scan successor"
+        }
+        set successor [scan_successor [chain_source $host]]
+        set chain_net [$successor getNet]
+        set order {}
+        set left $group_flops
+        lassign [$host getLocation] last_x last_y
+        while {[llength $left]} {
+            set best 1e30
+            foreach name $left {
+                lassign [[$block findInst $name] getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set next $name
+                }
+            }
+            lappend order $next
+            set left [lsearch -all -inline -not -exact $left $next]
+            lassign [[$block findInst $next] getLocation] last_x last_y
+        }
+        set scan_in $chain_net
+        foreach name $order {
+            set inst [$block findInst $name]
+            connect_pin [$inst findITerm SI] $scan_in
+            set scan_in [[$inst findITerm QN] getNet]
+        }
+        connect_pin $successor $scan_in
+        puts "$prefix: [llength $order] registers stitched after [$host getName], before [[$successor getInst] getName]"
+        foreach name $group_flops {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            set best 1e30
+            set enable ""
+            foreach other [$block getInsts] {
+                if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_flops [$other getName]] >= 0} {
+                    continue
+                }
+                lassign [$other getLocation] other_x other_y
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set enable [[$other findITerm SE] getNet]
+                }
+            }
+            connect_pin [$inst findITerm SE] $enable
+        }
+        if {[llength $host_patterns] > 1} {
+            puts $chain "group $host_pattern"
+        }
+        puts $chain "host [$host getName]"
+        puts $chain "successor [[$successor getInst] getName]"
+        foreach name $order {
+            puts $chain "new $name"
+        }
     }
     close $chain
 } else {
@@ -577,6 +791,32 @@ foreach net [$block getNets] {
     }
 }
 puts "$prefix: repair holds [llength $release_cells] release cells and $held_nets nets"
+
+# Free the nets that the patch made or moved for repair, where the base carries an earlier ECO's marks
+# With ECO_BASE_HELD set, the release before is itself an ECO that held every net for its repair,
+# and the database keeps the marks, so a net that this patch moved would stay held.
+if {[info exists ::env(ECO_BASE_HELD)]} {
+    set freed 0
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch]} {
+            continue
+        }
+        set new 0
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact -sorted $sorted_new_cells [[$iterm getInst] getName]] >= 0} {
+                set new 1
+                break
+            }
+        }
+        if {$new || [lsearch -exact -sorted $sorted_touched [$net getName]] >= 0} {
+            $net setDoNotTouch 0
+            incr freed
+        }
+    }
+    puts "$prefix: $freed nets that the patch made or moved freed for repair"
+}
+# Take the router's own repair settings for this release, where it has any
+source_hook ${prefix}_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
@@ -586,6 +826,20 @@ clear_changed_wires
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 detailed_route -output_drc $out_dir/drc_repaired.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 extract_and_report after
+
+# With ECO_REPAIR_ROUNDS above 1, repair again on the routed ECO's extracted wires
+# Each round starts from the last one's routes, so it sees the delays that the router made.
+set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 1}]
+for {set round 2} {$round <= $rounds} {incr round} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    repair_hold 3
+    detailed_placement
+    clear_changed_wires
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+    detailed_route -output_drc $out_dir/drc_repaired.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    extract_and_report after
+}
 check_placement -verbose
 
 # List what changed
