@@ -133,18 +133,22 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = signoff run signoff/$(TOP).toml
 SIGNOFF_ECO_RUN = signoff run signoff/$(TOP)_eco1.toml
 SIGNOFF_ECO2_RUN = signoff run signoff/$(TOP)_eco2.toml
+SIGNOFF_ECO3_RUN = signoff run signoff/$(TOP)_eco3.toml
 SIGNOFF = $(SIGNOFF_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_ECO = $(SIGNOFF_ECO_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_ECO2 = $(SIGNOFF_ECO2_RUN) -j $(SIGNOFF_CORES)
+SIGNOFF_ECO3 = $(SIGNOFF_ECO3_RUN) -j $(SIGNOFF_CORES)
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 ci-eco2 signoff signoff-releases unit unit-eco1 unit-eco2
+.PHONY: ci ci-bench ci-early ci-equivalence ci-eco1 ci-eco2 ci-eco3 signoff signoff-releases unit unit-eco1 unit-eco2 \
+	unit-eco3
 
 # Continuous integration: the frozen design's bench, coverage and mutants, the flow through placement,
-# its early sign-off and equivalence; release 1.1's lock and design checks and its fault on release
-# 1.0; release 1.2's unit benches, model self-test, bench, coverage and mutants, and its fault on
-# release 1.1
-ci: lint unit ci-bench ci-eco1 ci-eco2 place check-floorplan ci-early ci-equivalence check-tests check-reset-rtl
+# its early sign-off and equivalence; release 1.1's lock and design checks; release 1.2's unit benches,
+# model self-test and its fault on release 1.1; release 1.3's unit benches, bench, coverage and
+# mutants, and its faults on release 1.2
+ci: lint unit ci-bench ci-eco1 ci-eco2 ci-eco3 place check-floorplan ci-early ci-equivalence check-tests \
+	check-reset-rtl
 
 # Unit testbenches of the lane, dispatch, retire and ring units
 unit:
@@ -169,7 +173,8 @@ ci-eco1: unit-eco1
 	$(SIGNOFF_ECO) --only lock,design --out $(SIGNOFF_OUT)/eco1_design
 
 # Release 1.2: the retire and ring unit benches, the model's self-test and its fault on release 1.1,
-# then the sign-off bench checks
+# then its lock and design checks. Its bench, coverage and mutant checks left CI with release 1.3,
+# whose bench holds every run and phase of release 1.2's.
 unit-eco2: eco2-sources
 	cd $(ECO2_SRC) && sh tests/unit/run_retire.sh
 	cd $(ECO2_SRC) && sh tests/unit/run_ring.sh
@@ -177,7 +182,17 @@ unit-eco2: eco2-sources
 	$(MAKE) --no-print-directory eco2-frozen-bench
 
 ci-eco2: unit-eco2
-	$(SIGNOFF_ECO2) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco2_bench
+	$(SIGNOFF_ECO2) --only lock,design --out $(SIGNOFF_OUT)/eco2_design
+
+# Release 1.3: the retire and ring unit benches and its faults on release 1.2, then the sign-off
+# bench checks
+unit-eco3: eco3-sources
+	cd $(ECO3_SRC) && sh tests/unit/run_retire.sh
+	cd $(ECO3_SRC) && sh tests/unit/run_ring.sh
+	$(MAKE) --no-print-directory eco3-frozen-bench
+
+ci-eco3: unit-eco3
+	$(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco3_bench
 
 ci-early: $(PLACE_DB)
 	$(SIGNOFF) --early $(FLOW_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
@@ -187,28 +202,28 @@ ci-equivalence: $(PLACE_DB)
 
 # Full sign-off from a clean checkout
 # Every release is rebuilt to GDS, each from the release before it, whose DEF must first match its
-# recorded hash (release 1.0 before release 1.1's stage, release 1.1 before release 1.2's). The
-# command then runs with --record on the newest release alone, followed by the project's own checks on
-# its layout, the mutants of its refresh mask and the equivalence checker's proofs of its netlists. One sign-off process at a time
-# keeps the run inside the machine's memory: two side by side peaked at 47.0 GB of 47.0 (runs/015).
-# Releases 1.0 and 1.1 keep their recorded runs (runs/012, runs/015); make signoff-releases runs all
-# three configurations, one after the other.
-signoff: final eco1 eco2
-	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco2-release-check
+# recorded hash. The command then runs with --record on the newest release alone, followed by the
+# project's own checks on its layout, its faults on the release before it and the equivalence
+# checker's proofs of its netlists. One sign-off process at a time keeps the run inside the machine's
+# memory: two side by side peaked at 47.0 GB of 47.0 (runs/015). Releases 1.0 to 1.2 keep their
+# recorded runs (runs/012, runs/015, runs/016); make signoff-releases runs every configuration, one
+# after the other.
+signoff: final eco1 eco2 eco3
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco3-base-check eco3-release-check
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF_ECO2) --record --out $(SIGNOFF_OUT)/eco2 2>&1 | tee $(SIGNOFF_OUT)/eco2.log
-	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco2.log \
-		|| { echo "signoff: release 1.2 is not signed off, see $(SIGNOFF_OUT)/eco2.log"; exit 1; }
-	$(MAKE) --no-print-directory checks-eco2
-	$(MAKE) --no-print-directory eco2-mask-mutants
-	$(MAKE) --no-print-directory equivalence-eco2 EQUIVALENCE_CPUS=0-3
-	$(MAKE) --no-print-directory equivalence-eco2-netlist EQUIVALENCE_CPUS=0-3
+	$(SIGNOFF_ECO3) --record --out $(SIGNOFF_OUT)/eco3 2>&1 | tee $(SIGNOFF_OUT)/eco3.log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eco3.log \
+		|| { echo "signoff: release 1.3 is not signed off, see $(SIGNOFF_OUT)/eco3.log"; exit 1; }
+	$(MAKE) --no-print-directory checks-eco3
+	$(MAKE) --no-print-directory eco3-frozen-bench
+	$(MAKE) --no-print-directory equivalence-eco3 EQUIVALENCE_CPUS=0-3
+	$(MAKE) --no-print-directory equivalence-eco3-netlist EQUIVALENCE_CPUS=0-3
 
 # Every release's configuration, one after the other, each with its figures recorded
-signoff-releases: final eco1 eco2
-	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco2-release-check
+signoff-releases: final eco1 eco2 eco3
+	@$(MAKE) --no-print-directory eco1-base-check eco2-base-check eco3-base-check eco3-release-check
 	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
+	@failed=""; for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_eco3; do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$$config \
 			2>&1 | tee $(SIGNOFF_OUT)/$$config.log; \
 		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$config.log || failed="$$failed $$config"; done; \

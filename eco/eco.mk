@@ -18,9 +18,15 @@ ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(call series,1.2)
 
+# Release 1.3: four faults at the ports, on the layout of release 1.2
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := $(call series,1.3)
+
 $(eval $(call stamp,eco1_sources,$(shell find $(filter-out design.json,$(ECO_FROZEN)) -type f -not -name '*.pyc' | sort) \
 	design.json $(ECO_PATCHES),eco1))
 $(eval $(call stamp,eco2_sources,$(ECO_SRC)/.applied $(ECO2_PATCHES),eco2))
+$(eval $(call stamp,eco3_sources,$(ECO2_SRC)/.applied $(ECO3_PATCHES),eco3))
 
 # Apply a release's patches to a copy of its base sources
 # $(1) the copy, $(2) the patches
@@ -31,7 +37,7 @@ define apply_patches
 	@cd $(1) && find . -type f -not -name .applied -not -name '*.pyc' | sort | xargs sha256sum > .applied
 endef
 
-.PHONY: eco-sources eco2-sources
+.PHONY: eco-sources eco2-sources eco3-sources
 eco-sources: $(ECO_SRC)/.applied
 $(ECO_SRC)/.applied: $(STAMPS)/eco1_sources
 	@rm -rf $(ECO_SRC)
@@ -47,6 +53,14 @@ $(ECO2_SRC)/.applied: $(STAMPS)/eco2_sources
 	cp -r $(ECO_SRC)/. $(ECO2_SRC)/
 	@rm -f $(ECO2_SRC)/.applied
 	$(call apply_patches,$(ECO2_SRC),$(ECO2_PATCHES))
+
+eco3-sources: $(ECO3_SRC)/.applied
+$(ECO3_SRC)/.applied: $(STAMPS)/eco3_sources
+	@rm -rf $(ECO3_SRC)
+	@mkdir -p $(ECO3_SRC)
+	cp -r $(ECO2_SRC)/. $(ECO3_SRC)/
+	@rm -f $(ECO3_SRC)/.applied
+	$(call apply_patches,$(ECO3_SRC),$(ECO3_PATCHES))
 
 # Steps that every release takes alike
 # $(1) the release's name (eco1, eco2), $(2) its folder, $(3) its sources, $(4) the base layout's
@@ -117,6 +131,17 @@ $(eval $(call eco_release,eco2,$(ECO2_DIR),$(ECO2_SRC),$(ECO_DIR),eco/release-1.
 	ECO_PLACE_BY=release ECO_AVOID_LEAVES=clknet_leaf_43_core_clk_trunk_net_2 ECO_REPORT_PINS='u_backend.g_port*.u_arbiter.head_ready*/D' \
 	ECO_REPORT_FROM='u_backend.g_port*.u_arbiter.refresh_tag*'))
 
+# Release 1.3 changes the tag allocators, the engine crossbar, the reorder banks, the result
+# crossbar and the ring node. Its new registers sit in the engine crossbar and in each of the four
+# banks, far apart, and the back end's register of the tags in flight, so each group gets a scan
+# chain beside its own unit and the clock leaf nearest
+# to where the group is placed. Its new gates are placed by the placer's wire model, since they
+# form chains between release nets that lie far apart.
+ECO3_HOSTS := u_dispatch.u_crossbar.* u_backend.g_bank?0?.u_bank.* u_backend.g_bank?1?.u_bank.* \
+	u_backend.g_bank?2?.u_bank.* u_backend.g_bank?3?.u_bank.* u_backend.*
+$(eval $(call eco_release,eco3,$(ECO3_DIR),$(ECO3_SRC),$(ECO2_DIR),eco/release-1.2.def.sha256,release 1.2,$(ECO3_HOSTS),\
+	ECO_PLACE_BY=wire ECO_LEAF_BY=place ECO_FLOP_FANOUT=6 ECO_REPAIR_ROUNDS=3 ECO_AVOID_LEAVES=clknet_leaf_43_core_clk_trunk_net_2 ECO_BASE_HELD=1))
+
 # Names that the release 1.1 rules have had
 ECO_SYNTH := $(eco1_SYNTH)
 ECO_NETLIST := $(eco1_NETLIST)
@@ -179,8 +204,41 @@ $(eco2_NETLIST): $(STAMPS)/eco2_netlist
 		--liberty $(SLOW_LIBS) --prefix eco2 --title "ECO netlist of release 1.2, from release 1.1's synthesized netlist" \
 		--output $@ --report $(@D)/changes.json 2>&1 | tee $(eco2_LOGS)/netlist.log
 
+# Release 1.3: plan the patch of release 1.2's routed netlist, and of its synthesized netlist
+# As for release 1.1, the plan is made twice, since the copied cones name nets that differ between
+# the two netlists. The solver proves unchanged, where simulation finds them alike, the registers
+# whose function could change in a corner that random values seldom reach. The equivalence proofs of
+# both netlists against the patched RTL cover every register. The banks' write take and write row
+# reach some 2,600 registers of the result crossbar, the banks and the scoreboard, so their loads
+# move to new nets rather than those cones being copied. eco/release-1.3/hints.json names these nets
+# by their function of registers, which the planner's own search cannot find behind the
+# scoreboard's 256-to-1 issued read.
+ECO3_PLAN_OPTIONS := --liberty $(SLOW_LIBS) --prove 'u_dispatch.g_port*.u_tags.*' \
+	'u_dispatch.u_crossbar.g_engine*.out_valid_q*' 'u_dispatch.u_crossbar.g_engine*.last_q*' \
+	'u_dispatch.u_crossbar.g_engine*.slot_*_q*' 'u_backend.g_bank*.u_bank.mem_[cw]e*' 'u_backend.u_crossbar.ready_q*' \
+	'u_backend.u_scoreboard.stale*' 'u_ring_node.*' --skip-outputs 'scan_out*' 'tx?_clk' \
+	--hints eco/release-1.3/hints.json --prefix eco3
+$(eval $(call stamp,eco3_patch,$(eco3_SYNTH) $(eco2_FINAL_DEF) flow/eco1_patch.py eco/release-1.3/hints.json,$(SLOW_LIBS) \
+	$(ECO3_PLAN_OPTIONS)))
+$(eco3_PATCH): $(STAMPS)/eco3_patch | eco3-base-check
+	@mkdir -p $(@D) $(eco3_LOGS)
+	python3 flow/eco1_patch.py --released-synth $(ECO2_DIR)/final/$(TOP).v --routed $(ECO2_DIR)/final/$(TOP).v \
+		--patched-synth $(eco3_SYNTH) --patch $@ --report $(@D)/report.json $(ECO3_PLAN_OPTIONS) \
+		2>&1 | tee $(eco3_LOGS)/patch.log
+
+$(eval $(call stamp,eco3_netlist,$(eco3_SYNTH) $(eco2_NETLIST) flow/eco1_patch.py flow/eco_netlist.py \
+	eco/release-1.3/hints.json,$(SLOW_LIBS) $(ECO3_PLAN_OPTIONS)))
+$(eco3_NETLIST): $(STAMPS)/eco3_netlist
+	@mkdir -p $(@D) $(eco3_LOGS)
+	python3 flow/eco1_patch.py --released-synth $(eco2_NETLIST) --routed $(eco2_NETLIST) \
+		--patched-synth $(eco3_SYNTH) --patch $(@D)/patch.txt --report $(@D)/patch.json $(ECO3_PLAN_OPTIONS) \
+		2>&1 | tee $(eco3_LOGS)/netlist_patch.log
+	python3 flow/eco_netlist.py --netlist $(eco2_NETLIST) --patch $(@D)/patch.txt --patched-synth $(eco3_SYNTH) \
+		--liberty $(SLOW_LIBS) --prefix eco3 --title "ECO netlist of release 1.3, from release 1.2's synthesized netlist" \
+		--output $@ --report $(@D)/changes.json 2>&1 | tee $(eco3_LOGS)/netlist.log
+
 # Write the frozen tables of the ECOs' sign-off from each stage's list of changes
-.PHONY: eco1-frozen eco2-frozen
+.PHONY: eco1-frozen eco2-frozen eco3-frozen
 eco1-frozen: $(ECO_DB)
 	python3 scripts/eco_frozen.py $(ECO_DIR)/eco/changes.txt --release 1.1 --start $(FLOW_DIR)/final/$(TOP).def \
 		--registers --reason "release cells that the patch leaves without loads are removed, and the new registers of \
@@ -189,13 +247,20 @@ eco2-frozen: $(eco2_DB)
 	python3 scripts/eco_frozen.py $(ECO2_DIR)/eco/changes.txt --release 1.2 --start $(ECO_FINAL_DEF) \
 		--reason "the patch removes no release 1.1 cell and adds no register, so nothing is excepted" \
 		--output signoff/$(TOP)_eco2.frozen.toml
+eco3-frozen: $(eco3_DB)
+	python3 scripts/eco_frozen.py $(ECO3_DIR)/eco/changes.txt --release 1.3 --start $(eco2_FINAL_DEF) \
+		--registers --reason "release cells that the patch leaves without loads are removed, and the new registers \
+	of the dispatch tag lanes and the bank retries are added sinks of core_clk leaves near them" \
+		--output signoff/$(TOP)_eco3.frozen.toml
 
 # Each release's fault must show on the release before it
-.PHONY: eco1-frozen-bench eco2-frozen-bench
+.PHONY: eco1-frozen-bench eco2-frozen-bench eco3-frozen-bench
 eco1-frozen-bench: eco-sources
 	sh scripts/eco1_frozen_bench.sh
 eco2-frozen-bench: eco2-sources
 	sh scripts/eco2_frozen_bench.sh
+eco3-frozen-bench: eco3-sources
+	sh scripts/eco3_frozen_bench.sh
 
 # Release 1.2's bench must catch every mutant of the refresh mask in tests/cases
 .PHONY: eco2-mask-mutants
@@ -208,3 +273,10 @@ eco2-release-check: $(eco2_FINAL_DEF)
 	@sha256sum --check --status eco/release-1.2.def.sha256 || { \
 		echo "eco2: $(eco2_FINAL_DEF) is not the release 1.2 layout (eco/release-1.2.def.sha256)"; exit 1; }
 	@echo "eco2: the layout matches release 1.2"
+
+# Check that release 1.3's layout is the one that it signed off, as the next release's base
+.PHONY: eco3-release-check
+eco3-release-check: $(eco3_FINAL_DEF)
+	@sha256sum --check --status eco/release-1.3.def.sha256 || { \
+		echo "eco3: $(eco3_FINAL_DEF) is not the release 1.3 layout (eco/release-1.3.def.sha256)"; exit 1; }
+	@echo "eco3: the layout matches release 1.3"

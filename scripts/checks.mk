@@ -72,3 +72,13 @@ ECO2_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco2 CHECK_STAGE=final \
 .PHONY: checks-eco2
 checks-eco2: eco2-sources
 	$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
+
+# The same checks on the layout of the release 1.3 ECO, from its patched sources
+ECO3_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco3 CHECK_STAGE=final \
+	CHECK_NETLIST=build/eco3/final/terrapin_lar.v CHECK_DEF=build/eco3/final/terrapin_lar.def \
+	CHECK_SPEF=build/checks_eco3/parasitics/terrapin_lar.spef CHECK_SYNTH_NETLIST=build/eco3/synth/terrapin_lar.v \
+	CHECK_SOURCES=build/eco3/src
+
+.PHONY: checks-eco3
+checks-eco3: eco3-sources
+	$(MAKE) --no-print-directory checks $(ECO3_CHECKS)
