@@ -659,6 +659,78 @@ runs/016.
        release 1.1 pipeline and pass on release 1.2's.
      - ``make model`` on both pipelines
 
+Faults at the ports of release 1.2
+----------------------------------
+
+Four faults were found at the ports of release 1.2, in RTL that releases 1.0
+and 1.1 share. Release 1.3 mends them (the specification, section Release
+1.3). The bench already holds the sign-off command's limit of twelve runs, so
+each test is a phase of an existing run. ``make eco3-frozen-bench`` runs the
+phases on release 1.2 and requires each one to fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A channel in FLAG leaves it for QUIET when RESYNC on its port ends, or
+       for DISABLED on an enable-0 ``CHAN_CFG`` write. The first TX control
+       word that shows its flag clear reports the old ``resp_sent_total``,
+       not 0, because the framer and the retire arbiter restart their totals
+       only on the restart pulse, which fires only on entry to READY. F3 is
+       the same word after an echo.
+     - minor
+     - The restart pulse fires on every exit from FLAG. Entry to READY comes
+       only from FLAG, so it is unchanged, and the channel holds no tag in
+       FLAG.
+     - Closed in release 1.3. A phase that ends one flag with a RESYNC and
+       another with an enable-0 write and requires 0 in the first control
+       word with each flag clear
+   * - H2
+     - A result offered in the first cycle after a core reset is not taken,
+       because ``res_ready`` is still low. The result crossbar's ``ready_q``
+       is cleared by the reset and loaded only at the edge after it ends.
+     - minor
+     - ``ready_q`` resets to all ones, and ``rst_n`` still holds
+       ``res_ready`` low during the reset.
+     - Closed in release 1.3. A phase that offers a result in the first
+       cycle after a core reset and requires it taken in that cycle
+   * - H3
+     - A result for a tag of an open burst, or of a discarded one, is taken,
+       because the allocator issues each tag to the scoreboard at parse and
+       a discard frees the tags in the allocator only. Where the tag is its
+       channel's head, the head becomes ready and the channel can retire a
+       response for a command that is not committed.
+     - serious
+     - A tag is issued when its command is loaded into its engine's output
+       register, which follows the commit. Two lanes of four engines send
+       the waiting tags in turn, at most six cycles after the load. While
+       tags are in flight, a bank checks a result whose tag is not yet
+       issued again in each of the next two cycles. A check of bank writes
+       against the open bursts and a list of open tags do not fit the
+       69 um\ :sup:`2` left in the layout.
+     - Closed in release 1.3. A phase that returns results for tags of an
+       open burst and of a discarded burst and requires each dropped,
+       counted in ``STALE_RESULTS`` and never answered, and a phase in which
+       the engines answer in the cycle they take a command, so that results
+       reach their banks before their tags are issued, and requires every
+       command answered with its own result and none counted stale
+   * - H4
+     - The ring master keeps reads of two addresses in flight and retries
+       each in turn. Every retry launches its own read, which discards the
+       other's stored result (the rule of P7), so neither is ever answered.
+     - serious
+     - A read of another address is not launched while a read result is
+       stored and not yet sent. Writes launch as before and discard it.
+     - Closed in release 1.3. A phase that keeps reads of two addresses in
+       flight, retries them in turn and requires both answered with their
+       registers' values
+
 Open points
 -----------
 
@@ -669,8 +741,10 @@ flush bench kills 95, and 104 rests on an induction proof, since the
 equivalence checker gives no answer. The release 1.1 reference model follows
 the RTL in the three points of V8. A ring of one tag is faulty in releases 1.0
 and 1.1 (F7). Release 1.2 masks the refresh that causes it, and its tests
-fail on release 1.1 and pass on release 1.2 (runs/016). Two review draws of mutants on release 1.1 (runs/014 and
-runs/015) left survivors in logic that release 1.1 does not change. Phases
+fail on release 1.1 and pass on release 1.2 (runs/016). Releases 1.0 to 1.2
+have the four faults of H1 to H4, which release 1.3 mends. Two review draws
+of mutants on release 1.1 (runs/014 and runs/015) left survivors in logic
+that release 1.1 does not change. Phases
 added to the bench kill eight of them, and the refill check added for one of
 them found F8. Four stay: one has no rule of the specification to check, and
 three are reasoned unobservable without a proof. In the XOFF derivation the

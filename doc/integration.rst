@@ -339,7 +339,9 @@ second rising edge of that domain's clock after the pin rises. A transfer
 offered on or before that edge is not accepted, and one offered at the third
 edge is served normally. A reset is therefore released only while its clock
 runs. If a PCS stops its RX clock while its lane is in reset, the lane stays
-in reset until the clock returns.
+in reset until the clock returns. On releases 1.0 to 1.2 ``res_ready`` rises
+an edge later after a core reset, so a result offered at the third edge is
+taken at the fourth.
 
 Start-up
 ~~~~~~~~
@@ -470,6 +472,13 @@ at the same point, as follows.
    ``resp_sent_total``. Its ``credit_limit`` may still be 0, and so may the
    limit in the next TX control word. Every later report of the channel
    carries the refilled limit.
+
+   The flag can also end without your echo, when RESYNC on the port ends
+   (the channel returns to QUIET) or when the channel is disabled. The total
+   then restarts in the same way. On releases 1.0 to 1.2 it does not: the
+   channel keeps reporting its old total until it next enters READY, so
+   there your host must ignore a ``resp_sent_total`` that is ahead of the
+   commands it has sent on the channel since its restart.
 7. After the restart the host resends every command of the channel that was
    not answered.
 
@@ -488,7 +497,9 @@ Engines and result ports
 Every command that an engine takes must produce exactly one result, on any
 result port, with its tag unchanged. A missing result stops its channel's
 retire, and also stops the port from leaving RESYNC. A second result for one
-command is dropped and counted in ``STALE_RESULTS``.
+command, or a result for a tag that the block has not dispatched to an
+engine, is dropped and counted in ``STALE_RESULTS``. On releases 1.0 to 1.2
+a result for a tag of an open or discarded burst is taken.
 
 An engine may hold ``eng_ready`` low for any time, and a result port may see
 ``res_ready`` low for a few cycles when the write queues are busy.
@@ -663,6 +674,31 @@ of every size from 1 to 1,024 tags behave alike, so your software may program
 a ring of one tag. The ports and registers are those of release 1.1, and the
 rules of release 1.1 above hold unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 mends four faults at the ports of releases 1.0 to 1.2. It is a
+functional ECO on the routed layout of release 1.2, with the same ports and
+registers. The Terrapin-LAR interface specification, section Release 1.2,
+gives the earlier rules. Your host and software see the following changes.
+
+* A channel's ``resp_sent_total`` restarts at zero however its flag ends
+  (section Credit reset).
+* ``res_ready`` is high in the first cycle after a core reset (section
+  Resets).
+* A result for a tag of an open or discarded burst is dropped and counted in
+  ``STALE_RESULTS``. A result that reaches its bank before its tag is issued
+  is checked again there for up to two cycles, while the bank takes no
+  other result, so an engine that answers at once is still answered in
+  order. Engines that keep section Engines and result ports see no other
+  change.
+* Your ring master may keep any number of reads in flight to the node, as
+  long as it retries each frame that comes back not done, in turn. On
+  releases 1.0 to 1.2 two reads in flight are never answered, so keep at
+  most one read in flight there. On release 1.3 a read that the master stops
+  retrying blocks reads of other addresses until a write is launched or the
+  core is reset.
+
 What is not yet known
 ---------------------
 
@@ -683,3 +719,6 @@ What is not yet known
   abstract is byte for byte release 1.1's. Its own checks give the same worst
   RX span (18.6 ps) and TX range (-16.8 to -5.3 ps) as release 1.1
   (runs/016). Its port timing has not been measured for these notes.
+* Release 1.3 is built to keep release 1.2's pins, outline and clock tree
+  buffers, and adds clock sinks and cells only. None of its figures has been
+  measured for these notes.

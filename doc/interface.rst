@@ -6,10 +6,9 @@ the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
 for the sizes and margins are in the Terrapin-LAR specification.
 
-It describes release 1.2, which checks every ring configuration write against
-the rings of all channels and retires a ring of one tag like any other.
-Sections Release 1.1 and Release 1.0 give what the earlier releases do where
-they differ.
+It describes release 1.3. Section Release 1.2 gives what releases 1.0 to 1.2
+do differently, and sections Release 1.1 and Release 1.0 give where the
+earlier releases differ further.
 
 Ports
 -----
@@ -503,17 +502,21 @@ moves the channel to READY. At that moment its ``sent_total``,
 ``grant_total`` and ``resp_sent_total`` restart at zero and its
 ``credit_limit`` is refilled in the next cycle from its free tags, at most
 127, because the host restarted its own counts when it saw the flag. The
-totals that the echoing word reports for the same channel are not taken.
+totals that the echoing word reports for the same channel are not taken. A
+channel that leaves FLAG without an echo, for QUIET at the end of a RESYNC
+or for DISABLED on an enable-0 write, restarts its ``resp_sent_total`` at
+zero as well.
 
-Outside READY the ``credit_limit`` of a channel equals the last
-``sent_total`` reported for it, which is a window of zero. The limit is
-cleared in the last QUIET cycle and stays 0 in FLAG, so every TX control word
-that shows a channel's flag set reports a limit of 0 for it. While the flag
-is set, ``resp_sent_total`` and ``burst_resp_base`` of that channel may
-still carry the count from before the restart. The first control word that
-shows the flag clear carries the restarted count. Its limit, and the limit in
-the next control word, may still be 0, because the limit is taken a cycle
-before the flag. From the word after that, the limit is the refilled one.
+Outside READY the ``credit_limit`` of a channel equals the last ``sent_total``
+reported for it, which is a window of zero. The limit is cleared in the last
+QUIET cycle and stays 0 in FLAG, so every TX control word that shows a
+channel's flag set reports a limit of 0 for it. While the flag is set,
+``resp_sent_total`` and ``burst_resp_base`` of that channel may still carry
+the count from before the restart. The first control word that shows the flag
+clear carries the restarted count, however the flag ended. Its limit, and the
+limit in the next control word, may still be 0, because the limit is taken a
+cycle before the flag. From the word after that, the limit is the refilled
+one.
 
 The host restarts its counts for a channel on the first good TX control word
 with the channel's flag set after one with it clear, and echoes the flag it
@@ -565,9 +568,21 @@ queues cannot take another result. While ``res_ready[p]`` is low the result
 port may change or withdraw what it offers. Results can arrive in any order,
 on any result port and in the same cycle on all eight ports.
 
-A result whose tag is not in the issued state when it is written to its bank
-(a second result for one command, or a result for a tag that was never
-issued) is dropped and adds one to ``STALE_RESULTS``.
+A tag is issued from the dispatch of its command to an engine until its
+result is written. A command is dispatched when it is loaded into its
+engine's output register, which happens only after its burst is committed,
+so the tags of an open or discarded burst are never issued. A result whose
+tag is not issued when it reaches its bank (a second result for one
+command, a result for a tag of an open or discarded burst, or one for a tag
+that was never issued) is dropped and adds one to ``STALE_RESULTS``.
+
+A tag reaches the issued state up to six core cycles after its command's
+dispatch, and an engine that answers within about two cycles of taking a
+command can return its result before that. So while any dispatched tag is on
+its way, a bank checks a result whose tag is not issued again in each of the
+next two cycles, and takes no other result meanwhile. The result is
+written if its tag is issued by then, and dropped and counted otherwise, a
+few cycles later than it would be without tags in flight.
 
 Register ring
 -------------
@@ -606,16 +621,27 @@ frame addressed to it with ``done`` = 0 the node acts as follows.
    * - read of the address whose result is stored
      - the frame leaves marked done with the stored data in bytes 2 to 5,
        and the stored result is consumed
-   * - read of another address, no handshake pending, core not in reset
+   * - read of another address, no read result stored, no handshake
+       pending, core not in reset
      - a read is launched and the frame leaves not done
+   * - read of another address while a read result is stored
+     - nothing is launched and the frame leaves not done
    * - handshake pending, or core in reset
      - the frame leaves not done, and the ring master retries
 
 A write is marked done when it is launched, before the core has applied it,
 so the mark does not tell you whether the write was loaded. A read returns
 the register's value at the time the core served the handshake. The stored
-read result is discarded when it is sent, when any read or write is
-launched, and while the node sees the core in reset.
+read result is discarded when it is sent, when a write is launched, and
+while the node sees the core in reset.
+
+You may keep any number of reads in flight to the node, as long as you retry
+each frame that comes back not done, in turn. Each read is launched once the
+read before it has been answered. A write launched in between discards the
+stored result, and the read whose result it was is then launched again on
+its next retry. A read that you stop retrying keeps its result stored, and
+no read of another address is launched until a write is launched or the
+core is reset, so retry every read until it is answered.
 
 Handshake time
 ~~~~~~~~~~~~~~
@@ -649,15 +675,16 @@ node raises its request.
 
 A synchronizer that resolves a cycle late adds one ring cycle, so the
 handshake takes 5 to 6 ring cycles for other accesses and 6 to 7 for an
-enable-1 ``CHAN_CFG`` write. Frames start at least 7 ring cycles apart, so
-the frame after any other access is served. After an enable-1 ``CHAN_CFG``
-write, the next frame to the node is served when the master sends it 8 or
-more ring cycles after the write. A frame sent right behind the write (7
-ring cycles) may leave not done, and the master then retries it. A read is
-answered on its first retry that comes 7 or more ring cycles after the try
-that launched it. For example, a read-back of ``CHAN_CFG`` sent 8 ring
-cycles after an enable-1 write is launched, and it is answered when the
-master sends it again 7 ring cycles later.
+enable-1 ``CHAN_CFG`` write. Frames start at least 7 ring cycles apart, so the
+handshake of any other access has ended when the next frame arrives. After an
+enable-1 ``CHAN_CFG`` write, the next frame to the node is served when the
+master sends it 8 or more ring cycles after the write. A frame sent right
+behind the write (7 ring cycles) may leave not done, and the master then
+retries it. A read is answered on its first retry that comes 7 or more ring
+cycles after its launch, unless a write was launched in between. For example,
+a read-back of ``CHAN_CFG`` sent 8 ring cycles after an enable-1 write is
+launched, and it is answered when the master sends it again 7 ring cycles
+later.
 
 No access meets a write whose check is still running. The check ends at
 most 19 core cycles (16.9 ns) after the core captures the request, which is
@@ -845,8 +872,19 @@ Where requests meet
        that tag and is dropped as stale
    * - a result for a channel's next head in the cycle after a retire
      - the head becomes ready and the response follows in order
+   * - a result that reaches its bank before its tag is issued
+     - the bank checks it again for up to two cycles and writes it once
+       the tag is issued
    * - a discard and a result on one tag
-     - cannot happen, since a discarded command never reached an engine
+     - the tag is never issued, so the result is dropped and counted in
+       ``STALE_RESULTS``
+   * - reads of two addresses in flight at the ring node
+     - the second is launched only once the result of the first has been
+       sent, and each is answered on a retry after its own launch
+   * - a channel in FLAG and the end of RESYNC on its port, or an enable-0
+       write to it
+     - the channel enters QUIET or DISABLED, and its ``resp_sent_total``
+       restarts at zero
    * - a ``CHAN_CFG`` write with enable 1 to an enabled channel
      - rejected and counted in ``CFG_REJECTS``, the frame is marked done
    * - an enable-1 ``CHAN_CFG`` write, and a DISABLED channel that releases
@@ -872,26 +910,48 @@ Where requests meet
    * - an RX control word that echoes and reports one channel in FLAG
      - the channel becomes READY, the report's grant is not taken
 
+Release 1.2
+-----------
+
+Releases 1.0 to 1.2 differ from release 1.3 in four rules.
+
+* A tag is issued when its command is parsed, and a discard does not take it
+  back, so a result for a tag of an open or discarded burst is taken. Where
+  that tag is its channel's head, the channel can retire a response for a
+  command that is not committed. A bank writes or drops a result without
+  holding it.
+* The ring node launches a read of another address also while it holds a
+  read result, and the launch discards that result. Two reads in flight
+  that the master retries in turn are then never answered, so on these
+  releases keep at most one read in flight.
+* ``res_ready`` rises one cycle after the end of a core reset, so a result
+  offered in the first cycle after the reset is taken in the second.
+* ``resp_sent_total`` restarts only on entry to READY. After a flag that
+  ends at the end of a RESYNC or on an enable-0 write, the channel reports
+  its old total, also in the first control word that shows the flag clear,
+  until it next enters READY.
+
 Release 1.1
 -----------
 
-Release 1.1 differs only on a ring of one tag (``CHAN_CFG`` size 1), and
-release 1.0 has the same fault. Such a ring answers a command twice and hands
-out its tag while the tag is still in use, so a result can return for the
-wrong command. On releases 1.0 and 1.1 do not program a ring of one tag.
-Rings of two tags or more are not affected.
+Apart from the four rules of section Release 1.2, release 1.1 differs only on a
+ring of one tag (``CHAN_CFG`` size 1), and release 1.0 has the same fault.
+Such a ring answers a command twice and hands out its tag while the tag is
+still in use, so a result can return for the wrong command. On releases 1.0
+and 1.1 do not program a ring of one tag. Rings of two tags or more are not
+affected.
 
 Release 1.0
 -----------
 
-Release 1.0 has the one-tag ring fault of release 1.1. Apart from that it
-differs only in its ``CHAN_CFG`` writes and has no ``CFG_REJECTS``, so a
-read of 0x45 returns 0. It does not check rings against each other. An
-enable-1 write to a DISABLED channel with no tag in use is loaded even where
-its ring overlaps the ring of a channel that is enabled or holds tags, and
-results then return to the wrong channel. Writes that are ignored are not
-counted, and an enable-1 write is acknowledged like any other access, in 5
-to 6 ring cycles.
+Release 1.0 has the one-tag ring fault of release 1.1 and the four rules of
+section Release 1.2. Apart from those it differs only in its ``CHAN_CFG``
+writes and has no ``CFG_REJECTS``, so a read of 0x45 returns 0. It does not
+check rings against each other. An enable-1 write to a DISABLED channel with
+no tag in use is loaded even where its ring overlaps the ring of a channel
+that is enabled or holds tags, and results then return to the wrong channel.
+Writes that are ignored are not counted, and an enable-1 write is acknowledged
+like any other access, in 5 to 6 ring cycles.
 
 Its own legality test is also wrong. The tag allocator sums base and size in
 11 bits, although size is an 11-bit field, so an end of 2048 or more wraps

@@ -61,7 +61,8 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
    * - ``engine_crossbar``
      - core
      - block
-     - one slot per port at each engine, round-robin between the ports
+     - one slot per port at each engine, round-robin between the ports, and
+       the scoreboard issue of each dispatched command's tag
    * - ``result_crossbar``
      - core
      - block
@@ -71,7 +72,8 @@ channels, so the block serves 16 global channels (port A is 0 to 7, port B is
      - core
      - bank (4)
      - bank controller and two ``sram_256x64`` wrappers, one 128-bit row per
-       tag, one access per cycle, reads before writes
+       tag, one access per cycle, reads before writes, a write whose tag is
+       not yet issued checked again for up to two cycles
    * - ``tag_scoreboard``
      - core
      - block
@@ -99,7 +101,10 @@ word that closes the burst either
 commits every uncommitted command of the port at once (``eng_valid`` then
 shows the committed slots) or discards them, which rewinds the channel's tail
 and frees their tags. This keeps the engine out of the CRC's critical path and
-is what makes the latency budget below reachable.
+is what makes the latency budget below reachable. The scoreboard learns of a
+tag only when its command is dispatched, that is loaded into its engine's
+output register after the commit, so the tags of an open or discarded burst
+are never issued (section Release 1.3).
 
 The tag space is 1,024 tags in four banks of 256. ``tag[1:0]`` selects the
 bank and ``tag[9:2]`` the row, so consecutive tags of one ring rotate over
@@ -423,6 +428,14 @@ before the new flag is raised.
 The host's share of 448 cycles (398 ns) is an obligation of the integration,
 and 512 cycles leave 16 cycles of margin.
 
+The host restarts its counts when it sees the flag rise. The block restarts
+its count of responses sent (in the TX framer and the retire arbiter) on the
+restart pulse, which fires when the channel leaves FLAG. That is normally the
+echo's move to READY, but a RESYNC that ends can send the channel back to
+QUIET and a disable can send it to DISABLED. A channel holds no tag in FLAG,
+so no response falls between the two restarts, and the first TX control word
+that shows the flag clear reports 0 however the flag ended.
+
 Latency
 -------
 
@@ -467,6 +480,15 @@ parser passes the last command of a burst at least one cycle before the
 burst's close, so every command whose slot is free already sits in its slot
 when the commit arrives, and the last command takes no longer than the
 others.
+
+An engine's output register takes no new command while the tag of the
+previous one still waits to go to the scoreboard, at most three cycles after
+that command's load (section Release 1.3). A burst holds at least three
+words, so two commits are at least three core cycles apart, and a command
+whose slot is free waits at most two cycles for the register. With a late
+synchronizer sample that still leaves one RX and one core cycle spare.
+After idle, and at full rate, where one engine's commands come a whole burst
+apart, a command does not wait at all.
 
 A command that has to wait in the queue for its slot is outside the budget.
 Because the move from the queue to the slot is registered, it reaches the
@@ -515,7 +537,7 @@ models). In short, ``link`` holds one port with two channels of one tag each
 (one of them sending), totals modulo 4 and up to two faults or resets,
 ``link_deep`` one channel of two tags with totals modulo 6, and ``retire``
 the retire pipeline of one bank cycle by cycle with two channels of three
-tags. All three end without an error (7,190,182, 2,754,092 and 851,976
+tags. All three end without an error (9,122,757, 4,110,894 and 851,976
 states).
 
 Every rule below can be switched off in the model, and the model then finds
@@ -566,22 +588,22 @@ of the burst in progress, and a lost XOFF word is covered only by the
 full-queue discard; the host takes a responses-sent total ahead of its own
 count as the count of responses sent and ignores one behind it.
 
-The block differs from the models in three points, and the models have not
-been run again with the block's rules:
+The link model follows the block in three points:
 
-* The models restart a channel's responses-sent total when it enters FLAG.
-  The block restarts it on entry to READY and drops the flag a cycle later,
-  so a control word with the flag set can still carry the old total. The
-  host ignores the channel's totals from the rising flag until it sees the
-  flag clear, and the first control word without the flag carries the
-  restarted total.
-* The models treat every control word that fails its CRC as the opening of a
-  burst, so that even an idle one counts a discard. The block opens a burst
-  only on a set ``sop`` bit or a stray header or key word. A burst whose
-  opening word lost its ``sop`` bit is therefore still discarded, as its
-  first header arrives outside a burst.
-* The link model takes the grant of the control word that echoes the flag.
-  The block ignores that word's totals for the channel it moves to READY.
+* It restarts a channel's responses-sent total when the channel becomes
+  READY, and the flag falls a cycle after the state, so a control word with
+  the flag set can still carry the old total. The host ignores the
+  channel's totals from the rising flag until it sees the flag clear, and
+  the first control word without the flag carries the restarted total.
+* It opens a burst only where the block does, so a bad idle control word
+  counts no discard. A burst whose opening word lost its ``sop`` bit is
+  still discarded, as its first header arrives outside a burst.
+* It does not take the totals that the echoing control word reports for the
+  channel that it moves to READY.
+
+The block also restarts the total when a channel leaves FLAG for QUIET or
+DISABLED (section Credit reset and QUIET time). The link model restarts it
+on entry to READY alone and has not been run with that rule.
 
 The testbench holds a directed case for each counterexample, and the design
 review names the runs.
@@ -594,8 +616,11 @@ released through a ``reset_sync``. All other flops use a synchronous reset
 from that output, because the kit's scan flops have none. Every valid and
 ready output (``eng_valid``, ``res_ready``, ``txa_valid``, ``txb_valid``,
 ``ring_out_valid``) is cleared as soon as its domain's reset asserts, so no
-transfer completes on the edge after it. Any one reset can be asserted alone
-at any time.
+transfer completes on the edge after it. The result crossbar's ready
+register resets to all ones, because its queues are empty after a reset, so
+``res_ready`` rises as the core reset ends and a result offered in the first
+cycle after it is taken there. Any one reset can be asserted alone at any
+time.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +672,8 @@ idle control word in either case.
 
 The engines are reset by ``core_rst_n`` together with the block and drop
 their work, so no result from before a core reset can meet a reissued tag.
-A result whose tag is not in the issued state is dropped at the bank write
-and counted.
+A result whose tag is not in the issued state while tags are in flight is
+checked again by its bank for up to two cycles, then dropped and counted.
 
 While the core is in reset, or while a handshake is pending, the ring node
 passes frames addressed to it on marked not done, so the ring master
@@ -710,7 +735,10 @@ access fields held until the next launch, and lowers it once it sees
 request up and its own acknowledge down, raises ``acknowledge`` with the
 response flag after the access, and lowers it when it sees the request low.
 The node launches nothing while the request or the synchronized acknowledge
-is up. A round trip takes 5 to 6 ring cycles.
+is up. It launches a read of another address only when it holds no read
+result that is still to be sent, so reads in flight are launched one at a
+time and none discards the result of another. A write is launched as before
+and discards a stored result. A round trip takes 5 to 6 ring cycles.
 
 A ring reset forces the request low. The acknowledge stays up until the
 core sees that, so the core can never carry out a second access, and the node
@@ -1130,26 +1158,6 @@ registers undecided against it (runs/013). The equivalence checker proves
 the ECO's synthesized netlist and the final netlist equal to the patched RTL
 (``make equivalence-eco1-netlist`` and ``equivalence-eco1``).
 
-Verification of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The retire pipeline's Murphi model of release 1.2 (``make model-eco2``) takes
-the RTL's timing: the refresh in G + 1 and the done bit cleared at the end of
-G + 2. Its constant ``REFRESH_MASK`` selects the release 1.1 pipeline (0) or
-the release 1.2 one (1). With the mask it passes with rings of one, two and
-three tags (575, 51,812 and 1,862,329 states), and without it a ring of one
-tag retires a tag twice. Its sizes, its checks and what it leaves out are in
-the model documentation.
-
-The testbench's ``test=ring`` ends with two phases. The first puts all 16
-channels on rings of one, two and three tags under traffic, grows a one-tag
-ring to five and to 64 tags and back, and checks that every response comes
-once, in order and with its own result. The second runs a ring of exactly
-513 tags on each port through two wraps, which is the only ring on which the
-next head and the retired tag differ by 512, so a compare that ignores tag
-bit 9 stops the channel. Three mutants of the mask in ``tests/cases``, run
-by ``make eco2-mask-mutants``, must each fail ``test=ring``.
-
 Size of the ECO
 ~~~~~~~~~~~~~~~
 
@@ -1314,3 +1322,253 @@ ones, the 40 register outputs that gain a load and the two reads). Release
 1.1 rerouted 1,541 nets for the 1,094 that its stage changed, so about 124
 are expected here. The sign-off goals hold the cells added to 92, the cells
 moved to none and the nets rerouted to 248, twice these estimates.
+
+Verification
+~~~~~~~~~~~~
+
+The retire pipeline's Murphi model of release 1.2 (``make model-eco2``) takes
+the RTL's timing: the refresh in G + 1 and the done bit cleared at the end of
+G + 2. Its constant ``REFRESH_MASK`` selects the release 1.1 pipeline (0) or
+the release 1.2 one (1). With the mask it passes with rings of one, two and
+three tags (575, 51,812 and 1,862,329 states), and without it a ring of one
+tag retires a tag twice. Its sizes, its checks and what it leaves out are in
+the model documentation.
+
+The testbench's ``test=ring`` ends with two phases. The first puts all 16
+channels on rings of one, two and three tags under traffic, grows a one-tag
+ring to five and to 64 tags and back, and checks that every response comes
+once, in order and with its own result. The second runs a ring of exactly
+513 tags on each port through two wraps, which is the only ring on which the
+next head and the retired tag differ by 512, so a compare that ignores tag
+bit 9 stops the channel. Three mutants of the mask in ``tests/cases``, run
+by ``make eco2-mask-mutants``, must each fail ``test=ring``.
+
+Release 1.3
+-----------
+
+Release 1.3 mends four faults that releases 1.0 to 1.2 show at their ports,
+in RTL that the three releases share. The change is one functional ECO on
+the routed database of release 1.2, and its RTL change is a patch in
+``eco/release-1.3/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 48
+
+   * - Fault
+     - Seen at the ports
+     - Cause
+   * - 1
+     - A channel whose flag ends without an echo, for QUIET at the end of a
+       RESYNC or for DISABLED on an enable-0 ``CHAN_CFG`` write, reports its
+       old ``resp_sent_total`` in the first TX control word that shows the
+       flag clear, instead of 0.
+     - The TX framer's sent total and the retire arbiter's ``resp_sent``
+       restart only on the restart pulse (``restart_q``, ``chan_restart``),
+       which fires only on entry to READY.
+   * - 2
+     - ``res_ready`` is low in the first cycle after a core reset, so a
+       result offered then is taken a cycle late.
+     - The result crossbar's ``ready_q`` is cleared by the reset and loaded
+       from ``ready_next`` only at the edge after the reset ends.
+   * - 3
+     - A result for a tag of an open or discarded burst is taken. Where the
+       tag is its channel's head, the channel can retire a response for a
+       command that is not committed.
+     - The allocator issues a tag to the scoreboard when its command is
+       accepted at parse, before its burst is judged, and a discard frees
+       the tags in the allocator only.
+   * - 4
+     - Two reads of different addresses in flight to the ring node, retried
+       in turn, are never answered.
+     - A read of another address is launched whenever no handshake is
+       pending, and every launch discards the stored read result, so each
+       read discards the result of the other.
+
+Restart pulse, ready register and ring reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restart pulse fires on every exit from FLAG: ``restart_q`` is set when
+the state is FLAG and the next state is not. A channel enters READY only from
+FLAG, so the pulse on entry to READY is unchanged, and the channel holds no
+tag in FLAG, so the restart loses no response.
+
+``ready_q`` resets to all ones. ``rst_n`` still holds ``res_ready`` low
+during the reset.
+
+The ring node launches a read of another address only while it holds no read
+result (``launch = frame_here && !busy && !answer && (frame_write ||
+!result_valid)``). Writes launch as before and discard a stored result. A
+write frame is done when it is launched and is not retried, so a write can
+make a read launch again but cannot starve it.
+
+Tag issue at dispatch
+~~~~~~~~~~~~~~~~~~~~~
+
+A tag is issued to the scoreboard when its command is dispatched, that is
+when the engine crossbar loads the command into its engine's output
+register, which can happen only once the burst is committed. The parse
+issues nothing. The load sets the register's ``issue_wait_q``, which holds
+the register until its tag has gone to the scoreboard, so the register takes
+no other command meanwhile and no tag is lost. The engines form two lanes of
+four (engines 0 to 3 and 4 to 7). Each lane sends one waiting tag per cycle
+to the scoreboard through one of the two allocators' issue registers, and
+takes its four engines in a fixed rotation (``turn_q``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Core cycles after the load
+     - Step
+   * - 0 to 3
+     - the tag waits for its lane's turn and goes to the allocator's issue
+       register
+   * - 4
+     - the earliest result for the tag can reach its bank's write stage
+   * - 6 at the latest
+     - the scoreboard holds the tag as issued
+
+A result whose tag is not yet issued when it reaches its bank is therefore
+not always stray. When its check fails while a dispatched tag is still on its
+way (``issue_pending``), the bank does not count it as stale (``check_defer``)
+and checks it again in each of the next two cycles, taking no other write
+meanwhile. The retry is a register (``retry_q``), set from the failed check,
+so neither the stage's take nor the row select waits on the issued read. The
+bank keeps the row of every new write (``retry_row_q``), and while
+``retry_q`` is set the scoreboard, the macro address and the done row read
+that row instead of the crossbar's. A retry that a read keeps from its check
+waits for the next cycle. During a retry the result crossbar neither loads
+that bank's write stage nor picks a queue for it, so the stage's load is the
+release's load with the retry's complement. A result whose tag is issued
+meanwhile is written.
+One whose last check still fails, or that fails while no tag is in flight, is
+dropped and counted in ``STALE_RESULTS``. A result that reaches its bank
+after its tag is issued is written at its first check, so only an engine
+that answers within about two cycles of taking a command can make its bank
+wait. The tags of an open
+or discarded burst are never issued, so a result for one is dropped, no
+discard needs to clear the scoreboard, and no uncommitted head can become
+ready.
+
+The hold on the output register can delay a command whose slot is free by
+up to two cycles (section Latency). A stream of commands to one engine is
+served at one every four cycles at most, against about one every ten cycles
+per engine at full rate.
+
+The other fixes do not fit:
+
+* A check of every bank write against both ports' open bursts needs a range
+  check per port and bank, with two segments where a burst wraps its ring,
+  and took about 64 um\ :sup:`2` for the checks alone in a trial synthesis.
+  A list of open tags took 211 um\ :sup:`2` in synthesis. Both exceed the
+  room that the layout has left (section Size of the ECO below).
+* Issuing a burst's tags one per cycle at its commit races the engines,
+  which see all of the burst's commands at once.
+* Holding the engines until the tags are issued costs up to 9 cycles of
+  dispatch latency, against 5.2 cycles of margin (section Latency).
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The final layout of release 1.2 fills 26,635 um\ :sup:`2` of the
+50,385 um\ :sup:`2` L. The specification's 53% allows 26,704 um\ :sup:`2`, so
+about 69 um\ :sup:`2` remain. The patch adds 51 flops: ``issue_wait_q`` in
+each of the eight output registers, the two bits of ``turn_q``, in each bank
+``retry_q``, ``retry_again_q`` and the eight bits of ``retry_row_q``, and
+``pending_q`` in the back end. The cells that the ECO adds and removes, and
+the utilization they leave, are given in runs/018.
+
+The new flops are scan flops. They sit in the engine crossbar and in each of
+the four banks, far apart, so each group hangs on a ``core_clk`` leaf near
+where it is placed, not on the leaf of release 1.1's flops
+(``clknet_leaf_43``), and joins a scan chain there.
+
+ECO method
+~~~~~~~~~~
+
+As for release 1.2, the frozen design stays as it is, and releases 1.0 to
+1.2 are rebuilt first, each DEF checked against its recorded hash before the
+next stage runs. Release 1.3's patches are listed in their own folder and
+applied to a copy of release 1.2's patched sources. The generalized ECO
+stage takes release 1.2's final layout as the base and ``eco3_`` as the
+prefix of new names, and runs its clock-leaf and scan steps, since the patch
+adds registers.
+
+The patch changes five units (the tag allocators, the engine crossbar, the
+reorder banks, the result crossbar and the ring node), so it is planned as
+release 1.1's was, by copying the fan-in cones of the changed and new
+registers (``flow/eco1_patch.py``). Four kinds of net reach some 2,600
+registers of the result crossbar, the banks and the scoreboard, so their
+loads move to new nets instead: each bank's write take, split by the
+registers that each load reaches (the crossbar and the data register take
+the take of a new write, the scoreboard and the macro's enables and address
+the check), the write row (the scoreboard and the macro address read the
+checked row), and the stage's load, pick and pops, which become the
+release's nets anded with the retry's complement. The ready registers' input
+becomes the release's input or'ed with the reset.
+``eco/release-1.3/hints.py`` names these nets by their function of
+registers, and keeps the scoreboard's issued read as it is for the retry's
+own registers. A load whose buffer or inverter tree moves with it keeps that
+tree. The plan is made twice, against release 1.2's routed netlist and
+against its synthesized netlist, because the copied cones name nets that
+differ between the two. The SMT solver proves unchanged every register of
+the changed units that simulation finds alike, and the equivalence proofs of
+both netlists against the patched RTL cover every register. The ECO's
+synthesized netlist is release 1.2's with the same change (``make
+eco3-netlist``).
+
+Every release 1.2 cell is fixed while the new cells are placed by the
+placer's wire model, repair adds and sizes new cells only, and the whole
+clock tree is timed again, since the new sinks load their leaves. A new flop
+with more than six loads is the strongest scan flop, since repair does not
+size flops. Repair runs in three rounds, each on the last round's routed and
+extracted wires.
+
+The sign-off configuration ``terrapin_lar_eco3`` includes the same locked
+limits, names the patched design, and has a frozen table against release
+1.2's final layout, with the new registers listed as added clock sinks. Its
+goals hold the cells moved to none and the cells added and nets rerouted to
+twice the estimates of the patch plan's report.
+
+Verification
+~~~~~~~~~~~~
+
+The bench gains a test for each fault. It already holds the sign-off
+command's limit of twelve runs, so each test is a phase of an existing run:
+
+* a flag ended by the end of a RESYNC and another ended by an enable-0
+  write, where the first TX control word that shows each flag clear must
+  report a ``resp_sent_total`` of 0,
+* a result offered in the first cycle after a core reset, which must be
+  taken in that cycle,
+* results for tags of an open burst and of a discarded burst, which must be
+  dropped and counted in ``STALE_RESULTS`` and never answered,
+* reads of two addresses kept in flight at the ring node and retried in
+  turn, which must both be answered with their registers' values.
+
+Each must fail on release 1.2, and ``make eco3-frozen-bench`` runs them on
+release 1.2's RTL and fails unless every one fails there. The bench's
+engines answer four or more cycles after they take a command, so no result of
+theirs reaches its bank before its tag is issued. A fifth phase, at the end
+of test=latency, has the engines answer in the cycle that they take each
+command, so that about 400 of its 944 results fail their first check and are
+written at a retry. It requires every command answered with its own result
+and none counted stale. It fails on mutants that tie ``check_defer`` to 0,
+never set ``retry_q`` or allow one retry only. No result in it needed a
+third check in runs/018, so each bank checks such a result twice more at
+most. Mutants are drawn on the release 1.3 design.
+
+The Murphi models are not changed. The retire model issues a tag when it is
+taken from the ring, so it does not cover the retry in the banks.
+
+Sign-off scope
+~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds releases 1.0 to 1.3 to GDS, checks each base DEF
+against its recorded hash, and runs the sign-off command with ``--record``
+on ``terrapin_lar_eco3`` alone. The project's own checks on its layout, the
+failures of release 1.2 and the equivalence proofs of its netlists follow.
+Releases 1.0 to 1.2 keep their recorded runs (runs/012, runs/015 and
+runs/016), and ``make signoff-releases`` runs every configuration, one after
+the other.

@@ -253,5 +253,68 @@ um\ :sup:`2` at sign-off, against 20,811.1 (the utilization of the L is
 and its draw of mutants left control mutant 104 as a survivor (19 of 20,
 against 20 of 20 for release 1.1), as it did in release 1.0.
 
-To rebuild release 1.2 from a clean checkout, run ``make eco2`` (it builds
-releases 1.0 and 1.1 first) or ``make signoff``, which also signs it off.
+To rebuild release 1.2 from a clean checkout, run ``make eco2``, which builds
+releases 1.0 and 1.1 first.
+
+Release 1.3
+-----------
+
+Release 1.3 mends four faults that releases 1.0 to 1.2 show at their ports
+(review table, H1 to H4). The RTL concerned is the same in all three
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Case
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - a channel's flag ends at the end of a RESYNC or on an enable-0 write
+     - the first TX control word with the flag clear reports the old
+       ``resp_sent_total``
+     - it reports 0, because the totals restart on every exit from FLAG
+   * - the first cycle after a core reset
+     - ``res_ready`` is low
+     - ``res_ready`` is high, because the result crossbar's ready register
+       resets to ones
+   * - a result for a tag of an open or discarded burst
+     - taken, and the channel can retire a response for a command that is
+       not committed
+     - dropped and counted in ``STALE_RESULTS``, because a tag is issued only
+       when its command is dispatched to its engine
+   * - two reads in flight at the ring node, retried in turn
+     - never answered
+     - answered in turn, because a read of another address waits while a
+       read result is stored
+
+The tag issue is the one change of structure. Each engine's output register
+holds its command until the tag has gone to the scoreboard, and the engines
+send their tags in two lanes of four, one per lane and cycle. While tags are
+in flight, a reorder bank checks a result whose tag is not yet issued again
+in each of the next two cycles before it drops it, so a result from an
+engine that answers at once is still written. The Terrapin-LAR specification, section Release 1.3,
+gives the cycles, the size and the fixes that did not fit the room left in
+the layout.
+
+Release 1.3 is a functional ECO on the routed database of release 1.2, built
+as release 1.2 was on release 1.1. The RTL and testbench changes are patches
+in ``eco/release-1.3/``. It adds 51 registers, in the engine crossbar, the
+four banks and the back end, which hang on ``core_clk`` leaves near them and
+join the scan chains there, and it moves no release cell (runs/018).
+``make eco3`` builds release 1.3 from release 1.2's final layout, after
+checking it against ``eco/release-1.2.def.sha256``. The release 1.3
+configuration is ``signoff/terrapin_lar_eco3.toml``, with a frozen table
+against release 1.2's DEF and goals on the ECO's size. The tests of the four
+faults are phases of existing runs, and ``make eco3-frozen-bench`` runs them
+on release 1.2 and requires each one to fail. A fifth phase has the engines
+answer at once, so that results reach their banks before their tags are
+issued.
+
+``make signoff`` rebuilds releases 1.0 to 1.3, checks each base DEF
+against its hash, and runs the sign-off command with ``--record`` and the
+project's own checks on ``terrapin_lar_eco3``. Releases 1.0 to 1.2 keep
+their recorded runs.
+
+To rebuild release 1.3 from a clean checkout, run ``make eco3`` (it builds
+releases 1.0 to 1.2 first) or ``make signoff``, which also signs it off.
