@@ -9,7 +9,17 @@
  
    // Host lane state, by port
    typedef struct packed {
-@@ -423,6 +425,8 @@
+@@ -381,6 +383,9 @@
+   real key_capture [2] = '{default: 0.0};
+   int xoff_words [2] = '{default: 0};
+   int expected_discards [2] = '{default: 0};
++  // Channel and commands that took tags of the last faulty burst of each port
++  int fault_channel [2] = '{default: -1};
++  int fault_accepted [2] = '{default: 0};
+   int expected_drops [2] = '{default: 0};
+   bit drops_known [2] = '{default: 1'b1};
+   bit drop_window [CHANNELS] = '{default: 0};
+@@ -423,6 +428,8 @@
    int stall_percent = 0;
    int latency_min = 4;
    int latency_max = 40;
@@ -18,7 +28,7 @@
    int late_tag = -1;
    int late_cycles = 0;
    int late_overtaken = 0;
-@@ -431,6 +435,8 @@
+@@ -431,6 +438,8 @@
    bit stale_pending [ENGINES] = '{default: 0};
    logic [9:0] stale_tag [ENGINES] = '{default: '0};
    int stale_accepted = 0;
@@ -27,7 +37,21 @@
    int duplicate_percent = 0;
    bit repeat_allowed [CHANNELS] = '{default: 0};
    int disabled_since [CHANNELS] = '{default: 0};
-@@ -988,6 +994,13 @@
+@@ -725,6 +734,13 @@
+     // After a word with control bits 110, the closing word's good CRC covers that word too, and the
+     // empty burst that this word opens is not counted.
+     if (fault != FAULT_NONE) begin
++      fault_channel[p] = chosen;
++      fault_accepted[p] = 0;
++      foreach (ids[i]) begin
++        if (!drop_window[g] && reaches_allocator(fault, i, i == ids.size() - 1)) begin
++          fault_accepted[p]++;
++        end
++      end
+       push_control(p, fault == FAULT_ILLEGAL_REOPEN, chosen, fault == FAULT_CRC_CLOSE);
+       if (fault == FAULT_ILLEGAL_REOPEN) begin
+         push_control(p, 1'b0, 0, 1'b0);
+@@ -988,6 +1004,13 @@
      end
      report = data[58:56];
      g = 8 * p + report;
@@ -41,7 +65,7 @@
      if (flags[report] && data[55:48] != 8'd0) begin
        fail($sformatf("port %0d: credit limit %0d reported for channel %0d while its flag is set", p, data[55:48],
                       report));
-@@ -1252,6 +1265,7 @@
+@@ -1252,6 +1275,7 @@
          if (res_id[e] < 0) begin
            stale_accepted++;
            stale_pending[e] = 1'b0;
@@ -49,7 +73,7 @@
          end else begin
            id = res_id[e];
            for (int i = 0; i < engine_queue[e].size(); i++) begin
-@@ -1276,6 +1290,13 @@
+@@ -1276,6 +1300,13 @@
      previous_edge = now;
    endfunction
  
@@ -63,7 +87,7 @@
    // Drive engine ready and results on each falling edge
    function automatic void core_drive();
      int pick;
-@@ -1287,7 +1308,16 @@
+@@ -1287,7 +1318,16 @@
            res_busy[e] = 1'b1;
            res_id[e] = -1;
            res_tag[10 * e +: 10] = stale_tag[e];
@@ -81,7 +105,7 @@
          end else if (core_rst_n === 1'b1) begin
            for (int i = 0; i < engine_queue[e].size(); i++) begin
              if (release_cycle[engine_queue[e][i]] <= core_cycle) begin
-@@ -1478,6 +1508,7 @@
+@@ -1478,6 +1518,7 @@
        shown_id[e] = -1;
        res_busy[e] = 1'b0;
        stale_pending[e] = 1'b0;
@@ -89,7 +113,7 @@
        held_valid[e] = 1'b0;
        last_order[0][e] = 0;
        last_order[1][e] = 0;
-@@ -3659,6 +3690,599 @@
+@@ -3659,6 +3700,628 @@
      check_counter(REG_CFG_REJECTS, "CFG_REJECTS", expected_rejects, 0);
    endtask
  
@@ -491,6 +515,35 @@
 +    check_expected_counters();
 +  endtask
 +
++  // A discarded burst that holds commands with tags, on every channel of each port
++  // The discard rewinds the channel's tail to the burst's first tag. A tail that did not rewind would
++  // leave tags ahead of the head that no command holds, and the channel's later commands would wait
++  // for ever, so each channel takes one such burst and the traffic after it must drain.
++  task automatic rewind_phase();
++    watchdog_us = $realtime / 1000.0 + 80.0;
++    wait_ready(16'hFFFF, 4000);
++    $display("[%0.3f ns] phase: a discarded burst with tags on every channel", $realtime);
++    for (int p = 0; p < 2; p++) begin
++      traffic(p, 1'b0, 8, 2, 5);
++      wait_cycles(300);
++      for (int c = 0; c < 8; c++) begin
++        int tries;
++        for (tries = 0; tries < 4; tries++) begin
++          channel_rotation[p] = c;
++          fault_and_recover(p, FAULT_CRC_CLOSE);
++          if (fault_channel[p] == c && fault_accepted[p] > 0) begin
++            break;
++          end
++        end
++        if (tries == 4) begin
++          fail($sformatf("channel %0d: no discarded burst with tags in four tries", 8 * p + c));
++        end
++      end
++      drain(6000);
++      check_expected_counters();
++    end
++  endtask
++
 +  // Send two reads to the node without waiting. From then on every 7 ring cycles send again the
 +  // oldest frame that came back not done, and return the data and the tries of each read.
 +  task automatic ring_read_pair(input logic [7:0] first_register, input logic [7:0] second_register,
@@ -689,7 +742,7 @@
    // Run
    initial begin : main
      real nominal;
-@@ -3736,16 +4360,33 @@
+@@ -3736,16 +4399,34 @@
  
      case (test_name)
        "workload": test_workload();
@@ -703,6 +756,7 @@
 +        test_errors();
 +        flag_exit_phase();
 +        open_result_phase();
++        rewind_phase();
 +      end
        "stall": test_stall();
        "rx_reset": test_rx_reset();
