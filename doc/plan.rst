@@ -1482,7 +1482,11 @@ the utilization they leave, are given in runs/018.
 The new flops are scan flops. They sit in the engine crossbar and in each of
 the four banks, far apart, so each group hangs on a ``core_clk`` leaf near
 where it is placed, not on the leaf of release 1.1's flops
-(``clknet_leaf_43``), and joins a scan chain there.
+(``clknet_leaf_43``), and joins a scan chain there. ``issue_wait_q`` drives
+the engine ports, so the crossbar's group is a group of port registers: its
+leaf must clock it within 5% of the period of the port registers' mean
+arrival, and must keep its clock slew at TT within 60 ps. The leaves that
+the tree clocks early for other port registers are therefore left out for it.
 
 ECO method
 ~~~~~~~~~~

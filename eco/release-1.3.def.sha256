@@ -1,1 +1,1 @@
-0c5076eb66897d5f571c7e7207d59273a06c93af940166828c63b1b03e73d0d2  build/eco3/final/terrapin_lar.def
+0c7f5d6c146833ddf7dc8004e7dbb60afe17b396b0799e0cd2aded2dfdb1c7a9  build/eco3/final/terrapin_lar.def

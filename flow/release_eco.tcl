@@ -488,6 +488,10 @@ if {[llength $new_flops] && $leaf_by eq "place"} {
     set leaf_table [open $out_dir/clock_leaf.rpt w]
     set leaf_delay 12.0
     set leaf_reach [expr {[info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) : 20.0}]
+    # ECO_LEAF_EARLIEST (ps at SS) leaves out leaves whose latest sink arrives before it. New registers
+    # that drive or take a port must be clocked within 5% of the period of the port registers' mean
+    # arrival, and the leaves that arrive earliest serve the port registers that the tree clocks early.
+    set leaf_earliest [expr {[info exists ::env(ECO_LEAF_EARLIEST)] ? $::env(ECO_LEAF_EARLIEST) : 0.0}]
     set leaves {}
     set tree_latest 0.0
     foreach net [$block getNets] {
@@ -560,7 +564,7 @@ if {[llength $new_flops] && $leaf_by eq "place"} {
                 incr shown
             }
             if {$distance <= $nearest + $leaf_reach && $latest < $chosen_latest && $latest + $leaf_delay <= $tree_latest
-                    && [lsearch -exact $used_leaves $name] < 0} {
+                    && $latest >= $leaf_earliest && [lsearch -exact $used_leaves $name] < 0} {
                 set chosen $name
                 set chosen_latest $latest
             }
