@@ -82,3 +82,13 @@ ECO3_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco3 CHECK_STAGE=final \
 .PHONY: checks-eco3
 checks-eco3: eco3-sources
 	$(MAKE) --no-print-directory checks $(ECO3_CHECKS)
+
+# Clock arrival and slew at the engine crossbar's release 1.3 registers, at SS and TT (a report)
+CLOCK_PINS ?= u_dispatch.u_crossbar.g_engine*.issue_wait_q*/CLK u_dispatch.u_crossbar.turn_q*/CLK
+.PHONY: clock-pins
+clock-pins:
+	@for corner in SS TT; do \
+		out=$$(CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CLOCK_PINS_CORNER=$$corner CLOCK_PINS='$(CLOCK_PINS)' \
+			openroad -exit -no_splash -threads 3 scripts/clock_pins.tcl 2>&1) && ! echo "$$out" | grep -q '^Error' \
+			|| { echo "$$out" | tail -n 5; echo "clock-pins: failed at $$corner"; exit 1; }; \
+		echo "$$out" | grep '^clock_pins'; done
