@@ -1,1 +1,1 @@
-0c7f5d6c146833ddf7dc8004e7dbb60afe17b396b0799e0cd2aded2dfdb1c7a9  build/eco3/final/terrapin_lar.def
+5c9480323cc6d41002db5b8530bb9a06780d034c25be07f08693a3d91d3674ac  build/eco3/final/terrapin_lar.def

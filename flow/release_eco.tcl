@@ -119,6 +119,40 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Record where each release scan flop's scan input comes from
+# The source is the first net behind the scan input that no buffer or inverter drives. A patch that
+# moves a buffer or inverter with the tree behind it, onto a net of new logic, can take a scan input
+# with it, since the functions that the plan compares ignore the scan inputs. With
+# ECO_KEEP_SCAN_INPUTS set, such a scan input is put back on its source after the patch.
+proc scan_input_source {iterm} {
+    set net [$iterm getNet]
+    for {set hops 0} {$hops < 64} {incr hops} {
+        if {$net eq "NULL" || $net eq ""} {
+            return ""
+        }
+        set next ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+                set next [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        if {$next eq ""} {
+            return [$net getName]
+        }
+        set net $next
+    }
+    error "$::prefix: no source found behind [[$iterm getInst] getName]/SI"
+}
+set scan_sources {}
+if {[info exists ::env(ECO_KEEP_SCAN_INPUTS)]} {
+    foreach inst [$block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si ne "NULL" && $si ne ""} {
+            dict set scan_sources [$inst getName] [scan_input_source $si]
+        }
+    }
+}
+
 # Apply the functional patch
 # Each line makes a new cell, connects a new cell's input, moves a release cell's input to another
 # net, or moves every load of a release pin's net, but the new cells', to another net. A net is
@@ -212,6 +246,23 @@ foreach line $lines {
     }
 }
 puts "$prefix: [llength $new_cells] cells added, [llength $new_flops] of them registers"
+
+# Put back on their sources the scan inputs that the patch moved
+# The scan input then reads its source net directly, which can drop a buffer or an inverter from
+# the chain; the chains already invert, and the scan check follows them through the netlist.
+set kept_inputs 0
+dict for {name source} $scan_sources {
+    set si [[$block findInst $name] findITerm SI]
+    if {[scan_input_source $si] ne $source} {
+        lappend touched_nets [[$si getNet] getName] $source
+        connect_pin $si [$block findNet $source]
+        puts "$prefix: $name/SI put back on $source"
+        incr kept_inputs
+    }
+}
+if {[info exists ::env(ECO_KEEP_SCAN_INPUTS)]} {
+    puts "$prefix: $kept_inputs scan inputs put back on their sources"
+}
 
 # With ECO_FLOP_FANOUT, a new register that drives more loads takes the strongest scan flop
 # Repair sizes new gates but leaves the flops as the patch gives them, and an x1 flop's output
