@@ -27,6 +27,10 @@ sign-off configuration of its own with the same limits.
      - 5ef76be
      - rings of one tag (review table, F7)
      - SIGNOFF PASS at ``terrapin_lar_eco2`` (runs/016)
+   * - 1.3
+     - not released
+     - four faults at the ports (review table, H1 to H4)
+     - not yet signed off at ``terrapin_lar_eco3`` (runs/018)
 
 Release 1.0
 -----------
@@ -315,6 +319,12 @@ issued.
 against its hash, and runs the sign-off command with ``--record`` and the
 project's own checks on ``terrapin_lar_eco3``. Releases 1.0 to 1.2 keep
 their recorded runs.
+
+Release 1.3 is not yet signed off. The first sign-off run, on an earlier
+layout, failed the clock checks at the engine crossbar's new registers, and
+the project's scan check then found one scan input that the patch had moved
+onto new logic. The layout was built again with both mended; runs/018 gives
+what was run on it and what was not.
 
 To rebuild release 1.3 from a clean checkout, run ``make eco3`` (it builds
 releases 1.0 to 1.2 first) or ``make signoff``, which also signs it off.
