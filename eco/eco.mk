@@ -143,11 +143,13 @@ $(eval $(call eco_release,eco2,$(ECO2_DIR),$(ECO2_SRC),$(ECO_DIR),eco/release-1.
 # took, clocked them 52.6 ps before that mean and gave them a clock slew of 73.4 ps at TT (runs/018).
 # The plan moves buffers of the banks' write row with the trees behind them, and one such tree held
 # a scan input, which then read new logic, so the scan inputs that the patch moves are put back.
+# Chains hold at most 2,000 flops (the specification, section Scan), and the nearest host register's
+# chain cannot always take a group, so each group joins the nearest chain with room.
 ECO3_HOSTS := u_dispatch.u_crossbar.* u_backend.g_bank?0?.u_bank.* u_backend.g_bank?1?.u_bank.* \
 	u_backend.g_bank?2?.u_bank.* u_backend.g_bank?3?.u_bank.* u_backend.*
 $(eval $(call eco_release,eco3,$(ECO3_DIR),$(ECO3_SRC),$(ECO2_DIR),eco/release-1.2.def.sha256,release 1.2,$(ECO3_HOSTS),\
 	ECO_PLACE_BY=wire ECO_LEAF_BY=place ECO_FLOP_FANOUT=6 ECO_REPAIR_ROUNDS=3 ECO_LEAF_EARLIEST=260 ECO_KEEP_SCAN_INPUTS=1 \
-	ECO_AVOID_LEAVES=clknet_leaf_43_core_clk_trunk_net_2 ECO_BASE_HELD=1))
+	ECO_CHAIN_LIMIT=2000 ECO_AVOID_LEAVES=clknet_leaf_43_core_clk_trunk_net_2 ECO_BASE_HELD=1))
 
 # Names that the release 1.1 rules have had
 ECO_SYNTH := $(eco1_SYNTH)

@@ -1,1 +1,1 @@
-5c9480323cc6d41002db5b8530bb9a06780d034c25be07f08693a3d91d3674ac  build/eco3/final/terrapin_lar.def
+3b78ed349e82c3b2f54b9064718185823df09986cbd453d778477698620dacf4  build/eco3/final/terrapin_lar.def

@@ -125,7 +125,9 @@ global_route -start_incremental
 # with it, since the functions that the plan compares ignore the scan inputs. With
 # ECO_KEEP_SCAN_INPUTS set, such a scan input is put back on its source after the patch.
 proc scan_input_source {iterm} {
-    set net [$iterm getNet]
+    return [net_source [$iterm getNet]]
+}
+proc net_source {net} {
     for {set hops 0} {$hops < 64} {incr hops} {
         if {$net eq "NULL" || $net eq ""} {
             return ""
@@ -141,7 +143,7 @@ proc scan_input_source {iterm} {
         }
         set net $next
     }
-    error "$::prefix: no source found behind [[$iterm getInst] getName]/SI"
+    error "$::prefix: no source found behind net [$net getName]"
 }
 set scan_sources {}
 if {[info exists ::env(ECO_KEEP_SCAN_INPUTS)]} {
@@ -680,6 +682,41 @@ proc chain_source {inst} {
     }
     return $net
 }
+# With ECO_CHAIN_LIMIT, a group goes only into a chain that then still holds at most that many flops
+# Each chain is followed from its scan output back to its scan input, through the scan flops.
+set chain_of {}
+set chain_length {}
+if {[llength $new_flops] && [info exists ::env(ECO_CHAIN_LIMIT)]} {
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set count 0
+        set net [net_source [$bterm getNet]]
+        while {1} {
+            set flop ""
+            foreach iterm [[$block findNet $net] getITerms] {
+                if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                    set flop [$iterm getInst]
+                }
+            }
+            if {$flop eq ""} {
+                break
+            }
+            dict set chain_of [$flop getName] $index
+            incr count
+            if {$count > 100000} {
+                error "$prefix: scan chain $index does not end"
+            }
+            set net [scan_input_source [$flop findITerm SI]]
+        }
+        if {![string match scan_in* $net]} {
+            error "$prefix: scan chain $index ends at net $net, not at a scan input"
+        }
+        dict set chain_length $index $count
+    }
+    puts "$prefix: scan chains of [join [lsort -integer [dict values $chain_length]] {, }] flops"
+}
 if {[llength $new_flops]} {
     set chain [open $out_dir/scan_chain.rpt w]
     set group_index 0
@@ -712,6 +749,10 @@ if {[llength $new_flops]} {
             }
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {[dict size $chain_length] && [dict get $chain_length [dict get $chain_of [$inst getName]]]
+                    + [llength $group_flops] > $::env(ECO_CHAIN_LIMIT)} {
+                continue
+            }
             if {$distance < $best && [scan_successor [chain_source $inst]] ne ""} {
                 set best $distance
                 set host $inst
@@ -719,6 +760,9 @@ if {[llength $new_flops]} {
         }
         if {$host eq ""} {
             error "$prefix: no host register with a scan successor"
+        }
+        if {[dict size $chain_length]} {
+            dict incr chain_length [dict get $chain_of [$host getName]] [llength $group_flops]
         }
         set successor [scan_successor [chain_source $host]]
         set chain_net [$successor getNet]
