@@ -257,3 +257,30 @@ length::
 The stage stitches each group of new registers into the chain of the host register nearest to it, whatever that
 chain holds, and three groups of ten joined chain 5, which held 1,988 flops in release 1.2. The specification allows
 2,000.
+
+The stage now follows every chain from its scan output back to its scan input before it stitches, and each group
+joins the chain of the nearest host register whose chain then still holds at most 2,000 flops
+(``ECO_CHAIN_LIMIT=2000``, set by release 1.3 only)::
+
+    eco3: scan chains of 103, 613, 613, 1964, 1964, 1964, 1964, 1964, 1964, 1964, 1965, 1965, 1965, 1965, 1965,
+          1965, 1965, 1965, 1965, 1988 flops
+    eco3: 10 registers stitched after u_backend.g_bank\[1\].u_bank.mem_addr\[7\]$_DFFE_PP_,
+          before u_backend.g_bank\[2\].u_bank.mem_wdata\[105\]$_DFFE_PP_
+    eco3: 10 registers stitched after u_backend.g_bank\[2\].u_bank.mem_wdata\[112\]$_DFFE_PP_,
+          before u_backend.u_crossbar.write_data\[5\]$_DFFE_PP_
+
+Trial 23 ran the stage so on 6 threads, and ``make eco3`` on 8 then rebuilt releases 1.1 and 1.2 (each DEF equal to
+its hash) and gave release 1.3's DEF ``3b78ed34...``: 811 cells added, 285 removed, none moved, setup +3.1 ps and hold
++3.8 ps after the stage's last repair round, and 26,701 um2 of cells, taps and macros (the limit is 26,704; 8.9% SLVT).
+
+The project's own checks on that layout (``make checks-eco3``) all passed::
+
+    FIGURE scan_longest_chain 1998            CHECK scan_shift PASS      (20 chains, 34,801 flops, none off a chain)
+    CHECK reset_outputs_rtl PASS              CHECK reset_outputs_netlist PASS
+    FIGURE core_clk_insertion_ps_slow 308.8   FIGURE core_clk_skew_ps_slow 69.3    CHECK clock_tree PASS
+    lane_skew: slow: rxa span 18.6 ps, clock 90.3 to 97.8 ps over 619 sinks
+    lane_skew: slow: txb -13.3 to -5.3 ps from the forwarded clock
+    lane_skew: fast: txb -16.8 to -12.2 ps from the forwarded clock
+    CHECK lane_skew PASS
+    cell_usage: 112346 cells (8 macros), 9990 SLVT, 26701 um2 of cells, taps and macros
+    FIGURE slvt_pct 8.9   FIGURE utilization_pct 53.0   CHECK cell_usage PASS

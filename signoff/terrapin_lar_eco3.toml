@@ -75,7 +75,7 @@ reason = "outside reset pins, asserted asynchronously and released through the r
 # nets (a net for each new cell and for each of the 754 rewired pins) times the ratio of nets rerouted
 # to nets changed in release 1.1 (1,541 to 1,094), since the detailed router also takes up untouched
 # neighbours. The plan that make eco3 builds (build/eco3/patch/report.json) is smaller: 699 new cells
-# and 754 rewired pins. The stage's list of changes adds 814 cells, the plan's and the repair's.
+# and 754 rewired pins. The stage's list of changes adds 811 cells, the plan's and the repair's.
 [[goal]]
 figure = "cells_moved"
 max = 0
