@@ -284,3 +284,8 @@ The project's own checks on that layout (``make checks-eco3``) all passed::
     CHECK lane_skew PASS
     cell_usage: 112346 cells (8 macros), 9990 SLVT, 26701 um2 of cells, taps and macros
     FIGURE slvt_pct 8.9   FIGURE utilization_pct 53.0   CHECK cell_usage PASS
+
+``make clock-pins`` on the final layout with the checks' own extraction read the crossbar's ten registers at 298.7 to
+305.8 ps at SS and 39.6 to 45.5 ps of slew at TT, and the worst clock slew at TT over every register clock pin at
+45.5 ps (``turn_q[0]``); it was not run with this extraction on the first layout, so these figures compare with the
+table above only roughly.
