@@ -289,3 +289,9 @@ The project's own checks on that layout (``make checks-eco3``) all passed::
 305.8 ps at SS and 39.6 to 45.5 ps of slew at TT, and the worst clock slew at TT over every register clock pin at
 45.5 ps (``turn_q[0]``); it was not run with this extraction on the first layout, so these figures compare with the
 table above only roughly.
+
+The routed layout of release 1.3 (``make eco3-picture``, DEF ``3b78ed34...``):
+
+.. image:: pictures/018-routed.png
+   :width: 400
+   :alt: routed layout of terrapin_lar, release 1.3
