@@ -295,3 +295,37 @@ The routed layout of release 1.3 (``make eco3-picture``, DEF ``3b78ed34...``):
 .. image:: pictures/018-routed.png
    :width: 400
    :alt: routed layout of terrapin_lar, release 1.3
+
+What was run on the final layout, and what was not
+--------------------------------------------------
+
+The sign-off command ran on the final layout with ``--only`` and without the checks that wait on its timing audit
+(routing, clocks, constrained, sdc, exceptions), which took most of the first run's 3.7 hours. When this record
+was written, 51 minutes in, these had passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 102 s
+    PASS  structure    6 of 6 items passed, 170 s
+    PASS  design       14 of 14 items passed, 268 s
+    PASS  bench        18 of 18 items passed, 373 s
+    PASS  equiv        6 of 6 items passed, 635 s
+    PASS  crossings    7 of 7 items passed, 772 s
+    PASS  frozen       7 of 7 items passed, 1015 s
+    PASS  rtl          7 of 7 items passed, 2157 s
+    PASS  placement    4 of 4 items passed, 2348 s
+    PASS  grid         7 of 7 items passed, 2621 s
+    PASS  lvs          7 of 7 items passed, 2738 s
+
+Its macros, gatesim, power, parasitics, electrical, slack, corners, drc, ir and goals checks had not reported, and
+the audit-bound checks were not run, so the clock checks that failed the first run have not been run on this layout;
+``make clock-pins`` above stands in for them until they are. The equivalence checker's proof of the final netlist
+against the patched RTL (``make equivalence-eco3``) ended INCONCLUSIVE (exit 2) after 1,109 s, which counts as a
+failure: it paired no registers around 16 points and left 4,376 registers of the RTL unknown, and it names no reset.
+Release 1.2's took 76 s. The cause was not looked into; ``make equivalence-eco3-netlist`` was not run. The
+mutants and coverage checks were not run on the final layout, since they read only the RTL and the bench, which
+the run with ``--only`` on the first layout and the new bench covered (control mutants 90%, 105 the one survivor).
+
+Still to do for release 1.3: a whole ``make signoff`` on the final commit, the equivalence proofs, and CI to the end
+(one CI run in this session was stopped by the end of a sign-off process that it shared a name with, and a second
+was stopped to free memory for the layout's checks; its release 1.3 unit benches, lint, the tests of the project's
+checks and the four faults on release 1.2 passed in a clean clone with an empty HOME).
