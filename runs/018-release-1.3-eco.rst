@@ -326,6 +326,6 @@ mutants and coverage checks were not run on the final layout, since they read on
 the run with ``--only`` on the first layout and the new bench covered (control mutants 90%, 105 the one survivor).
 
 Still to do for release 1.3: a whole ``make signoff`` on the final commit, the equivalence proofs, and CI to the end
-(one CI run in this session was stopped by the end of a sign-off process that it shared a name with, and a second
-was stopped to free memory for the layout's checks; its release 1.3 unit benches, lint, the tests of the project's
+(one CI run stopped when a sign-off process with the same command line was ended, and a second was stopped to
+free memory for the layout's checks; its release 1.3 unit benches, lint, the tests of the project's
 checks and the four faults on release 1.2 passed in a clean clone with an empty HOME).
