@@ -301,7 +301,7 @@ What was run on the final layout, and what was not
 
 The sign-off command ran on the final layout with ``--only`` and without the checks that wait on its timing audit
 (routing, clocks, constrained, sdc, exceptions), which took most of the first run's 3.7 hours. When this record
-was written, 51 minutes in, these had passed::
+was written, 62 minutes in, these had passed::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 102 s
@@ -315,8 +315,10 @@ was written, 51 minutes in, these had passed::
     PASS  placement    4 of 4 items passed, 2348 s
     PASS  grid         7 of 7 items passed, 2621 s
     PASS  lvs          7 of 7 items passed, 2738 s
+    PASS  macros       7 of 7 items passed, 3084 s
+    PASS  power        6 of 6 items passed, 3704 s
 
-Its macros, gatesim, power, parasitics, electrical, slack, corners, drc, ir and goals checks had not reported, and
+Its gatesim, parasitics, electrical, slack, corners, drc, ir and goals checks had not reported, and
 the audit-bound checks were not run, so the clock checks that failed the first run have not been run on this layout;
 ``make clock-pins`` above stands in for them until they are. The equivalence checker's proof of the final netlist
 against the patched RTL (``make equivalence-eco3``) ended INCONCLUSIVE (exit 2) after 1,109 s, which counts as a
