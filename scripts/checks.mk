@@ -89,6 +89,7 @@ CLOCK_PINS ?= u_dispatch.u_crossbar.g_engine*.issue_wait_q*/CLK u_dispatch.u_cro
 clock-pins:
 	@for corner in SS TT; do \
 		out=$$(CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CLOCK_PINS_CORNER=$$corner CLOCK_PINS='$(CLOCK_PINS)' \
+			CLOCK_PINS_LIBS="$$(if [ $$corner = SS ]; then echo '$(HANDOFF_LIBS_SS)'; else echo '$(HANDOFF_LIBS_TT)'; fi)" \
 			openroad -exit -no_splash -threads 3 scripts/clock_pins.tcl 2>&1) && ! echo "$$out" | grep -q '^Error' \
 			|| { echo "$$out" | tail -n 5; echo "clock-pins: failed at $$corner"; exit 1; }; \
 		echo "$$out" | grep '^clock_pins'; done

@@ -1,24 +1,16 @@
 # Clock arrival and slew at chosen register clock pins of a routed layout, and the worst clock slew
 # over every register clock pin, at one corner
 #
-# CHECK_DEF, CHECK_SPEF and PLATFORM as for the other checks; CLOCK_PINS_CORNER is SS or TT, and
-# CLOCK_PINS the pin patterns to list. The views at TT are the SS files' typical twins. Prints one
-# line for each listed pin and one for the worst pin, and stops with an error if no pin matches.
+# CHECK_DEF, CHECK_SPEF and PLATFORM as for the other checks; CLOCK_PINS_CORNER is SS or TT,
+# CLOCK_PINS_LIBS that corner's Liberty files (the hand-off's lists), and CLOCK_PINS the pin patterns
+# to list. Prints one line for each listed pin and one for the worst pin, and stops with an error if no pin matches.
 # This is a report for reading, next to the sign-off command's clock checks, not a check of its own.
 
 set corner $::env(CLOCK_PINS_CORNER)
 if {$corner ni {SS TT}} {
     error "clock_pins: CLOCK_PINS_CORNER must be SS or TT, not $corner"
 }
-foreach lib $::env(SLOW_LIBS) {
-    if {$corner eq "TT" && ![string match *fakeram* $lib]} {
-        regsub {_SS_nldm_([0-9]+|FAKE)} [file tail $lib] {_TT_nldm_*} pattern
-        set found [glob -nocomplain [file dirname $lib]/$pattern]
-        if {[llength $found] != 1} {
-            error "clock_pins: no single typical view for $lib"
-        }
-        set lib [lindex $found 0]
-    }
+foreach lib $::env(CLOCK_PINS_LIBS) {
     read_liberty $lib
 }
 read_lef $::env(TECH_LEF)
