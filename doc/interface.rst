@@ -633,16 +633,17 @@ frame addressed to it with ``done`` = 0 the node acts as follows.
 A write is marked done when it is launched, before the core has applied it,
 so the mark does not tell you whether the write was loaded. A read returns
 the register's value at the time the core served the handshake. The stored
-read result is discarded when it is sent, when a write is launched, and
-while the node sees the core in reset.
+read result is discarded when it is sent, when a write is launched, while
+the node sees the core in reset, and by a ring reset.
 
 You may keep any number of reads in flight to the node, as long as you retry
 each frame that comes back not done, in turn. Each read is launched once the
 read before it has been answered. A write launched in between discards the
 stored result, and the read whose result it was is then launched again on
 its next retry. A read that you stop retrying keeps its result stored, and
-no read of another address is launched until a write is launched or the
-core is reset, so retry every read until it is answered.
+no read of another address is launched until a write is launched, the
+core is reset or the ring is reset, so retry every read until it is
+answered.
 
 Handshake time
 ~~~~~~~~~~~~~~

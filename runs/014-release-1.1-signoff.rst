@@ -53,7 +53,7 @@ The specification (section Size of the ECO) estimates about 1,500 nets rerouted 
 Side by side
 ------------
 
-The issue asks for the two configurations to run side by side with pinned threads. The first clean clone, of
+The two configurations were to run side by side with pinned threads. The first clean clone, of
 5ed3a55, started them side by side at 4 jobs each, pinned to cores 0-6 and 7-13. Within four minutes the machine
 used 44.9 GB of its 48, of which the two sign-off processes themselves held 12.8 and 9.0 GB, three timer
 sessions 2.1 to 3.2 GB and three simulator builds 1.4 to 1.8 GB. A memory guard, a script outside the repository that stops the release
