@@ -229,13 +229,59 @@ equivalence-eco2-netlist: eco2-sources
 		EQUIVALENCE_RTL_FILES="$(ECO2_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO2_DIR)/synth/stages
 
 # The release 1.3 ECO layout and its synthesized netlist against the patched RTL
+# The proof of the final netlist straight against the patched RTL (equivalence-eco3-direct) ends with
+# no answer (exit 2): the search finds no relation between the registers within its budget. That
+# target stays, and fails. The layout is proved in two steps instead: its final netlist against the
+# ECO's synthesized netlist, register by register (equivalence-eco3-layout), and that netlist against
+# the patched RTL (equivalence-eco3-netlist). Both must end in exit 0.
 ECO3_EQUIVALENCE_FILES = $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
+EQUIVALENCE_LAYOUT_JOB := tools/equivalence_paired.yaml
 
-.PHONY: equivalence-eco3 equivalence-eco3-netlist
-equivalence-eco3: eco3-sources
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO3_DIR)/final/$(TOP).v \
-		EQUIVALENCE_RTL_FILES="$(ECO3_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO3_DIR)/synth/stages
+# Prove a layout's final netlist equal to a gate netlist, register by register: $(1) folder name,
+# $(2) golden netlist, $(3) candidate netlist
+define run_paired_equivalence
+	@test -f $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
+	@test -f $(3) || { echo "equivalence: no netlist $(3)"; exit 1; }
+	@rm -rf $(EQUIVALENCE_DIR)/$(1)
+	@mkdir -p $(EQUIVALENCE_DIR)/$(1)/inputs
+	@echo "equivalence: golden $(2) and candidate $(3), both without $(EQUIVALENCE_SCAN_OUTPUTS)"
+	@python3 tools/remove_ports.py $(2) $(EQUIVALENCE_DIR)/$(1)/inputs/golden.v \
+		$(addprefix --port ,$(EQUIVALENCE_SCAN_OUTPUTS))
+	@python3 tools/remove_ports.py $(3) $(EQUIVALENCE_DIR)/$(1)/inputs/candidate.v \
+		$(addprefix --port ,$(EQUIVALENCE_SCAN_OUTPUTS))
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL)|' \
+		-e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+		$(EQUIVALENCE_LAYOUT_JOB) > $(EQUIVALENCE_DIR)/$(1)/job.yaml
+	@echo "equivalence: proving register by register, at most $(EQUIVALENCE_WALL) s on CPUs $(EQUIVALENCE_CPUS)"
+	@cd $$(realpath $(EQUIVALENCE_DIR)/$(1)) && \
+		{ timeout $$(( $(EQUIVALENCE_WALL) + 300 )) taskset -c $(EQUIVALENCE_CPUS) eqcheck --config job.yaml \
+		> run.log 2>&1; echo $$? > exit_code; }
+endef
+
+.PHONY: equivalence-eco3 equivalence-eco3-layout equivalence-eco3-netlist equivalence-eco3-direct \
+	equivalence-eco3-layout-test
+equivalence-eco3: equivalence-eco3-layout equivalence-eco3-netlist
+	@echo "equivalence-eco3: PASS, the final netlist of release 1.3 equals its synthesized netlist, which equals the patched RTL"
+
+EQUIVALENCE_LAYOUT_CANDIDATE ?= $(ECO3_DIR)/final/$(TOP).v
+equivalence-eco3-layout:
+	$(call run_paired_equivalence,eco3_layout,$(ECO3_DIR)/netlist/$(TOP).v,$(EQUIVALENCE_LAYOUT_CANDIDATE))
+	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/eco3_layout \
+		|| { echo "equivalence: FAIL, see $(EQUIVALENCE_DIR)/eco3_layout/run.log"; exit 1; }
+	@echo "equivalence: PASS, $(EQUIVALENCE_LAYOUT_CANDIDATE) equals $(ECO3_DIR)/netlist/$(TOP).v register by register"
+
+# The paired proof fails on a copy of the final netlist with one output gate inverted
+equivalence-eco3-layout-test:
+	@$(EQUIVALENCE_BREAK) $(ECO3_DIR)/final/$(TOP).v $(EQUIVALENCE_DIR)/eco3_broken_netlist.v
+	$(call run_paired_equivalence,eco3_layout_broken,$(ECO3_DIR)/netlist/$(TOP).v,$(EQUIVALENCE_DIR)/eco3_broken_netlist.v)
+	@python3 tools/equivalence_report.py $(EQUIVALENCE_DIR)/eco3_layout_broken --expect-difference \
+		|| { echo "equivalence-eco3-layout-test: FAIL, the checker gave no trace of a difference for the changed netlist"; exit 1; }
+	@echo "equivalence-eco3-layout-test: PASS, the changed copy of the final netlist differs with a trace"
 
 equivalence-eco3-netlist: eco3-sources
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO3_DIR)/netlist/$(TOP).v \
+		EQUIVALENCE_RTL_FILES="$(ECO3_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO3_DIR)/synth/stages
+
+equivalence-eco3-direct: eco3-sources
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO3_DIR)/final/$(TOP).v \
 		EQUIVALENCE_RTL_FILES="$(ECO3_EQUIVALENCE_FILES)" EQUIVALENCE_STAGES=$(ECO3_DIR)/synth/stages
