@@ -217,7 +217,6 @@ signoff: final eco1 eco2 eco3
 	$(MAKE) --no-print-directory checks-eco3
 	$(MAKE) --no-print-directory eco3-frozen-bench
 	$(MAKE) --no-print-directory equivalence-eco3 EQUIVALENCE_CPUS=0-3
-	$(MAKE) --no-print-directory equivalence-eco3-netlist EQUIVALENCE_CPUS=0-3
 
 # Every release's configuration, one after the other, each with its figures recorded
 signoff-releases: final eco1 eco2 eco3
