@@ -331,3 +331,33 @@ Still to do for release 1.3: a whole ``make signoff`` on the final commit, the e
 (one CI run stopped when a sign-off process with the same command line was ended, and a second was stopped to
 free memory for the layout's checks; its release 1.3 unit benches, lint, the tests of the project's
 checks and the four faults on release 1.2 passed in a clean clone with an empty HOME).
+
+Rebuild on a replaced machine, and the equivalence proofs
+---------------------------------------------------------
+
+The machine was replaced before the next session, with the build folder. ``make signoff`` at ff71a8d (a
+document change after 1f77d07) rebuilt releases 1.0 to 1.3 from the committed files in 71 minutes on 8 threads;
+each DEF matched its recorded hash, release 1.3's at 3b78ed34.
+
+The direct proof of the final netlist against the patched RTL, run again on the rebuilt layout (``make
+equivalence-eco3``, now ``equivalence-eco3-direct``), again ended with no answer (exit 2) after 1,074 s of search,
+with no relation found between the registers and the same 16 points listed, the data inputs of the engine
+crossbar's ``out_payload_q`` in engines 0 and 7 and a done bit of the scoreboard. It named the four reset inputs as
+a reset that the job might give. Two proofs then settled the question without it:
+
+======================================================  ===========  =========  ============================
+Proof, on the rebuilt layout                            Verdict      Time       Registers compared
+======================================================  ===========  =========  ============================
+ECO's synthesized netlist against the patched RTL       exit 0       184 s      35,017 against 35,007
+Final netlist against the ECO's synthesized netlist,    exit 0       18 s       35,007 against 35,007
+register by register, from the first frame
+Same, with one output buffer of the final netlist       exit 1       11 s       difference at ``txa_valid``
+inverted (``make equivalence-eco3-layout-test``)                                in frame 1
+======================================================  ===========  =========  ============================
+
+The two proofs take the final netlist to the RTL, so ``make equivalence-eco3`` now runs them in turn and passes
+only on exit 0 from both. The final and synthesized netlists hold the same 34,847 register instances by name, and
+the cone of ``out_payload_q[7]`` of engine 7 is the same multiplexer of the two slots' ``stored_q`` in both, with
+repeaters added in the layout. Both proofs drop 768,767 instances of the final netlist, which are its fill and tap
+cells. Why the direct search fails for release 1.3, where release 1.2's ended in 76 s, was not found; naming the
+reset, which the checker suggests, was not tried, since it would prove less than the proofs above.
