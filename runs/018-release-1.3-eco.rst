@@ -335,8 +335,7 @@ checks and the four faults on release 1.2 passed in a clean clone with an empty 
 Rebuild on a replaced machine, and the equivalence proofs
 ---------------------------------------------------------
 
-The machine was replaced before the next session, with the build folder. ``make signoff`` at ff71a8d (a
-document change after 1f77d07) rebuilt releases 1.0 to 1.3 from the committed files in 71 minutes on 8 threads;
+The machine was replaced before the next session, with the build folder. ``make signoff``, started at 1f77d07 with an empty build folder, rebuilt releases 1.0 to 1.3 from the committed files in 71 minutes on 8 threads;
 each DEF matched its recorded hash, release 1.3's at 3b78ed34.
 
 The direct proof of the final netlist against the patched RTL, run again on the rebuilt layout (``make
