@@ -80,7 +80,7 @@ ECO3_CHECKS = CHECK_BUILD=$(CURDIR)/build/checks_eco3 CHECK_STAGE=final \
 	CHECK_SOURCES=build/eco3/src
 
 .PHONY: checks-eco3
-checks-eco3: eco3-sources
+checks-eco3: eco3-sources proof-open-channel-eco3
 	$(MAKE) --no-print-directory checks $(ECO3_CHECKS)
 
 # Clock arrival and slew at the engine crossbar's release 1.3 registers, at SS and TT (a report)
@@ -93,3 +93,24 @@ clock-pins:
 			openroad -exit -no_splash -threads 3 scripts/clock_pins.tcl 2>&1) && ! echo "$$out" | grep -q '^Error' \
 			|| { echo "$$out" | tail -n 5; echo "clock-pins: failed at $$corner"; exit 1; }; \
 		echo "$$out" | grep '^clock_pins'; done
+
+# Control mutant 105 of release 1.3's draw, port B's open_chan_q loaded in every cycle without a close
+# It is the open_chan_q half of release 1.0's control mutant 104. The k-induction proof of depth 4 that
+# release 1.1's sources hold (tests/unit/open_channel_check.sby) runs here on release 1.3's parser and
+# allocator, whose wrapper leaves the allocator's dispatch and drained inputs unconnected; open_chan_q
+# reads neither. Only SymbiYosys's "DONE (PASS, rc=0)" passes. OPEN_CHANNEL_SHADOW puts another
+# expression, without quotes, in the shadow register's load; with ~u_unit.cmd_chan the proof fails.
+OPEN_CHANNEL_DIR := build/proofs/open_channel_eco3
+OPEN_CHANNEL_SHADOW ?=
+.PHONY: proof-open-channel-eco3
+proof-open-channel-eco3: eco3-sources
+	@rm -rf $(OPEN_CHANNEL_DIR)
+	@mkdir -p $(OPEN_CHANNEL_DIR)
+	@cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tests $(OPEN_CHANNEL_DIR)/
+	@if [ -n '$(OPEN_CHANNEL_SHADOW)' ]; then \
+		sed -i 's/mutant_chan <= u_unit.cmd_chan;/mutant_chan <= $(OPEN_CHANNEL_SHADOW);/' \
+			$(OPEN_CHANNEL_DIR)/tests/unit/open_channel_check.sv; fi
+	@cd $(OPEN_CHANNEL_DIR)/tests/unit && { timeout 1200 sby -f open_channel_check.sby > sby.log 2>&1 || true; }
+	@grep -q 'DONE (PASS, rc=0)' $(OPEN_CHANNEL_DIR)/tests/unit/sby.log \
+		|| { tail -n 4 $(OPEN_CHANNEL_DIR)/tests/unit/sby.log; echo "proof-open-channel-eco3: FAIL"; exit 1; }
+	@echo "proof-open-channel-eco3: PASS, open_chan_q of port B equals the mutant's wherever the rewind reads it"
