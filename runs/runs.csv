@@ -57,3 +57,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 018-release-1.3-eco,ec4e61c,signoff,4.461,,3.321,,0,20883.2,,first sign-off run of release 1.3 (layout of trial 20; DEF 0c5076eb): SIGNOFF FAIL on clocks only; engine crossbar's new registers on an early leaf: port skew 52.6 ps (44.4 allowed) and TT clock slew 73.4 ps (60 allowed); 836 cells added 0 moved 2064 nets rerouted; rows not kept in signoff.csv
 018-release-1.3-eco,e16436a,eco,3.1,,3.8,,,,,trial 22 and make eco3 with ECO_LEAF_EARLIEST=260: crossbar registers on clknet_leaf_165; own scan check then found done[63]/SI moved onto new logic by the patch (chain 9)
 018-release-1.3-eco,063b748,eco,3.1,,3.8,,,,,make eco3 with ECO_KEEP_SCAN_INPUTS and ECO_CHAIN_LIMIT=2000 (DEF 3b78ed34): 811 cells added 285 removed none moved; own checks pass; longest chain 1998; 26701 um2 of 26704; not signed off
+018-release-1.3-eco,f43fce4,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 59.4 minutes beside the release run's sign-off of release 1.3; release 1.3 draw: control mutants 85% (105 and 106 survive in a run with --only)
