@@ -58,3 +58,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 018-release-1.3-eco,e16436a,eco,3.1,,3.8,,,,,trial 22 and make eco3 with ECO_LEAF_EARLIEST=260: crossbar registers on clknet_leaf_165; own scan check then found done[63]/SI moved onto new logic by the patch (chain 9)
 018-release-1.3-eco,063b748,eco,3.1,,3.8,,,,,make eco3 with ECO_KEEP_SCAN_INPUTS and ECO_CHAIN_LIMIT=2000 (DEF 3b78ed34): 811 cells added 285 removed none moved; own checks pass; longest chain 1998; 26701 um2 of 26704; not signed off
 018-release-1.3-eco,f43fce4,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 59.4 minutes beside the release run's sign-off of release 1.3; release 1.3 draw: control mutants 85% (105 and 106 survive in a run with --only)
+018-release-1.3-eco,f43fce4,handoff,,,,,,,,make handoff-eco3 on the rebuilt release 1.3 layout (DEF 3b78ed34) in a checkout whose build folder was a copy of the release run's: every view passed (GDS LEF Liberty at SS TT FF and SDC of both modes at three corners) in 27.3 minutes beside the sign-off run
