@@ -358,5 +358,6 @@ The two proofs take the final netlist to the RTL, so ``make equivalence-eco3`` n
 only on exit 0 from both. The final and synthesized netlists hold the same 34,847 register instances by name, and
 the cone of ``out_payload_q[7]`` of engine 7 is the same multiplexer of the two slots' ``stored_q`` in both, with
 repeaters added in the layout. Both proofs drop 768,767 instances of the final netlist, which are its fill and tap
-cells. Why the direct search fails for release 1.3, where release 1.2's ended in 76 s, was not found; naming the
-reset, which the checker suggests, was not tried, since it would prove less than the proofs above.
+cells. Why the direct search fails for release 1.3, where release 1.2's ended in 76 s, was not found. The direct proof
+with the four reset inputs named and held for 4 cycles, as the checker suggested, also ended with no answer
+(exit 2, 1,171 s), and that job is not kept, since it would prove less than the two proofs above.
