@@ -38,7 +38,13 @@ same checks. On the layouts of the release 1.2 release run (runs/016) the
 views of all three releases were built and every view passed, in 11.7
 (release 1.2), 13.8 (release 1.0) and 12.0 (release 1.1) minutes on 3
 threads. Release 1.2 keeps release 1.1's ports, pins, outline and clock tree,
-and the three LEF abstracts came out as one file, byte for byte. Run the
+and the three LEF abstracts came out as one file, byte for byte.
+
+The views of release 1.3 come from its ECO layout in ``build/eco3``: run
+``make handoff-eco3``, which writes them into ``build/handoff_eco3``. On the
+rebuilt release 1.3 layout (runs/018) every view passed, in 27.3 minutes on 3
+threads beside a sign-off run, and its LEF abstract is release 1.2's, byte for
+byte. Run the
 hand-off targets one after the other: two make calls that overlap in one
 build folder share the content stamps' scratch files, and one of them then
 stops.
