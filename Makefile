@@ -184,9 +184,10 @@ unit-eco2: eco2-sources
 ci-eco2: unit-eco2
 	$(SIGNOFF_ECO2) --only lock,design --out $(SIGNOFF_OUT)/eco2_design
 
-# Release 1.3: the retire and ring unit benches and its faults on release 1.2, then the sign-off
-# bench checks
+# Release 1.3: the dispatch, retire and ring unit benches and its faults on release 1.2, then the
+# sign-off bench checks
 unit-eco3: eco3-sources
+	cd $(ECO3_SRC) && sh tests/unit/run_dispatch.sh
 	cd $(ECO3_SRC) && sh tests/unit/run_retire.sh
 	cd $(ECO3_SRC) && sh tests/unit/run_ring.sh
 	$(MAKE) --no-print-directory eco3-frozen-bench
