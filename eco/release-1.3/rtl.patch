@@ -204,7 +204,7 @@
 +  // Send the waiting tags to the scoreboard, one engine of each lane per cycle in turn
 +  // Each lane serves its four engines in a fixed rotation, so a tag waits at most three cycles and
 +  // reaches the scoreboard's issued state at most six cycles after its command is loaded. A reorder
-+  // bank checks a result for a tag not yet issued again for up to three cycles to cover that.
++  // bank checks a result for a tag not yet issued twice more, in the next two cycles, to cover that.
 +  localparam int LANE_ENGINES = ENGINES / PORTS;
 +
 +  logic [$clog2(LANE_ENGINES)-1:0] turn_q;
