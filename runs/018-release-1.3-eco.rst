@@ -361,3 +361,36 @@ repeaters added in the layout. Both proofs drop 768,767 instances of the final n
 cells. Why the direct search fails for release 1.3, where release 1.2's ended in 76 s, was not found. The direct proof
 with the four reset inputs named and held for 4 cycles, as the checker suggested, also ended with no answer
 (exit 2, 1,171 s), and that job is not kept, since it would prove less than the two proofs above.
+
+Control mutant 105
+------------------
+
+Control mutant 105 of release 1.3's draw makes port B's ``open_chan_q`` load the burst channel in every cycle
+without a close, which is the ``open_chan_q`` half of release 1.0's control mutant 104. The k-induction proof of
+depth 4 that release 1.1 added (``tests/unit/open_channel_check.sby``), in which a shadow register loads as the
+mutant does and must equal ``open_chan_q`` wherever the rewind reads it, passes on release 1.3's parser and
+allocator in 2 s (``make proof-open-channel-eco3``, run by ``make checks-eco3``). With the shadow loading
+``~cmd_chan`` it fails, with a trace. Two weaker changes to the shadow (loading in close cycles too, and loading
+``cmd_chan ^ close_valid``) still pass, since the rewind never reads ``open_chan_q`` in the cycle after a close.
+
+The dispatch unit bench
+-----------------------
+
+The dispatch unit bench had not built on release 1.2's or release 1.3's sources, since it did not declare the
+dispatch unit's newer outputs (``chan_drained``, ``issue_pending``). Release 1.3's ``unit.patch`` declares them,
+waits for the engines' counts within a bound in place of two fixed waits, and follows every dispatch to its
+issue: each tag that an engine takes must appear on an allocator's issue port within 4 cycles of its first
+cycle on ``eng_valid``, exactly once, ``issue_pending`` must be high meanwhile, and no tag of an open or discarded
+burst may be issued. It passes (244 dispatches and 244 issues, slowest 4 cycles), and ``make unit-eco3`` runs
+it. On copies of the RTL that issue at parse, drop one lane's issue, turn the rotation every other cycle, issue
+each tag twice or drop the waiting term of ``issue_pending``, it fails with 851, 240, 148, 250 and 307 errors.
+The bench does not check which allocator's port carries a tag, which the documents leave open, nor
+``chan_drained``.
+
+With the bench's fixed drain replaced by a counter, 32 commands queued for engine 3, with the engine always
+ready, were taken in 92 core cycles on release 1.2 and 123 on release 1.3, because each output register now
+holds its command until its tag has gone out on its lane's turn. No target covers the rate of one engine;
+the full-rate workload's 786 responses per 1,000 cycles are release 1.2's 785.
+
+The same fix removed a comment in the engine crossbar that said a bank checks an unissued result for up to three
+cycles, which described an earlier form; the bank checks it twice more.
