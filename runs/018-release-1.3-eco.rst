@@ -389,8 +389,8 @@ The bench does not check which allocator's port carries a tag, which the documen
 
 With the bench's fixed drain replaced by a counter, 32 commands queued for engine 3, with the engine always
 ready, were taken in 92 core cycles on release 1.2 and 123 on release 1.3, because each output register now
-holds its command until its tag has gone out on its lane's turn. No target covers the rate of one engine;
-the full-rate workload's 786 responses per 1,000 cycles are release 1.2's 785.
+holds its command until its tag has gone out on its lane's turn. No target covers the rate of one engine, and
+the full-rate workload retires 786 responses per 1,000 cycles in the sign-off bench, against release 1.2's 785.
 
-The same fix removed a comment in the engine crossbar that said a bank checks an unissued result for up to three
-cycles, which described an earlier form; the bank checks it twice more.
+A comment in the engine crossbar said that a bank checks an unissued result for up to three cycles, which
+described an earlier form. It now says twice more, as the bank does; the synthesized netlist is unchanged.
