@@ -394,3 +394,41 @@ the full-rate workload retires 786 responses per 1,000 cycles in the sign-off be
 
 A comment in the engine crossbar said that a bank checks an unissued result for up to three cycles, which
 described an earlier form. It now says twice more, as the bank does; the synthesized netlist is unchanged.
+
+The release run
+---------------
+
+``make signoff`` ran on the replaced machine in the working checkout, started at 1f77d07 with an empty build folder.
+It rebuilt releases 1.0 to 1.3 in 71 minutes, each DEF equal to its recorded hash, and the sign-off command with
+``--record`` on ``terrapin_lar_eco3`` had reported these when this was written, 4 hours in, with the clocks,
+constrained, sdc and exceptions checks still waiting on the timing audit of mode func at SS::
+
+    PASS  lock  size  design  structure  bench  equiv  crossings  coverage  frozen  rtl  placement  grid  lvs
+          macros  electrical  parasitics  slack  corners  gatesim  power  ir  drc  mutants  routing
+    N/A   rebuilt  antenna
+
+The mutants check caught all 30 mutants and 90% of the control mutants (105 surviving, 106 set aside as
+changing only a RAM's idle pins, unused reads, order of words or scan mode).
+
+The commits from ff71a8d on landed while the run went on. They change documents, the equivalence targets, the
+own checks, the dispatch unit testbench and a comment of the RTL patch, and none changes a layout or the sign-off
+configuration: ``make eco3`` after the last two resynthesized release 1.3 to the same netlist and kept DEF
+3b78ed34. The steps that ``make signoff`` runs after the sign-off command read the files as they stand when
+they start. The same steps ran, all passing, in a second checkout whose build folder was a
+copy of the release run's, at the content of the final commit (13.6 minutes)::
+
+    CHECK scan_shift PASS              34,801 flops on 20 chains, longest 1,998
+    CHECK reset_outputs_rtl PASS
+    CHECK reset_outputs_netlist PASS
+    CHECK clock_tree PASS              core_clk 308.8 ps insertion, 69.3 ps skew (SS)
+    CHECK lane_skew PASS               RX span 18.6 ps (lane A, SS); TX -16.8 to -5.3 ps
+    CHECK cell_usage PASS              53.0%, SLVT 8.9% of 112,346 cells
+    eco3_frozen_bench: PASS, every release 1.3 phase fails on release 1.2 on its own fault
+    equivalence-eco3: PASS, the final netlist of release 1.3 equals its synthesized netlist, which equals the
+                      patched RTL
+    proof-open-channel-eco3: PASS
+
+CI passed at f43fce4 in a clean clone with an empty HOME in 59.4 minutes, beside the release run; its run of the
+sign-off command with ``--only`` on release 1.3's bench caught 85% of the control mutants (105 and 106
+surviving), where the whole run sets 106 aside as equivalent. ``make handoff-eco3`` passed every view check, and
+release 1.3's LEF abstract is release 1.2's byte for byte.
