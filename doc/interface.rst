@@ -6,8 +6,7 @@ the ports, the lane words, the credit and recovery rules of the link, the engine
 and result handshakes, the register ring and the register map. The reasons
 for the sizes and margins are in the Terrapin-LAR specification.
 
-It describes release 1.3, which is laid out and not yet signed off; release
-1.2 is the newest release that is. Section Release 1.2 gives what releases 1.0
+It describes release 1.3. Section Release 1.2 gives what releases 1.0
 to 1.2 do differently, and sections Release 1.1 and Release 1.0 give where the
 earlier releases differ further.
 

@@ -28,9 +28,9 @@ sign-off configuration of its own with the same limits.
      - rings of one tag (review table, F7)
      - SIGNOFF PASS at ``terrapin_lar_eco2`` (runs/016)
    * - 1.3
-     - not released
+     - RELCOMMIT
      - four faults at the ports (review table, H1 to H4)
-     - not yet signed off at ``terrapin_lar_eco3`` (runs/018)
+     - SIGNOFF PASS at ``terrapin_lar_eco3`` (runs/018)
 
 Release 1.0
 -----------
@@ -320,11 +320,18 @@ against its hash, and runs the sign-off command with ``--record`` and the
 project's own checks on ``terrapin_lar_eco3``. Releases 1.0 to 1.2 keep
 their recorded runs.
 
-Release 1.3 is not yet signed off. The first sign-off run, on an earlier
-layout, failed the clock checks at the engine crossbar's new registers, and
-the project's scan check then found one scan input that the patch had moved
-onto new logic. The layout was built again with both mended; runs/018 gives
-what was run on it and what was not.
+Release 1.3 is signed off. ``make signoff`` on a replaced machine, with an
+empty ``build/``, rebuilt releases 1.0 to 1.3 with every DEF equal to its
+recorded hash, and the sign-off command with ``--record`` gave SIGNOFF PASS
+on ``terrapin_lar_eco3`` with 29 checks passed (runs/018). Its figures are
+in the README's table and in ``runs/signoff.csv``. The equivalence of its
+layout is proved in two steps (``make equivalence-eco3``), since the direct
+proof gives no answer.
+
+A run of commands queued for one engine is taken more slowly than in release
+1.2 (32 commands in 123 core cycles against 92, dispatch unit testbench),
+because each output register holds its command until its tag has gone out
+on its lane's turn.
 
 To rebuild release 1.3 from a clean checkout, run ``make eco3`` (it builds
 releases 1.0 to 1.2 first) or ``make signoff``, which also signs it off.

@@ -400,12 +400,30 @@ The release run
 
 ``make signoff`` ran on the replaced machine in the working checkout, started at 1f77d07 with an empty build folder.
 It rebuilt releases 1.0 to 1.3 in 71 minutes, each DEF equal to its recorded hash, and the sign-off command with
-``--record`` on ``terrapin_lar_eco3`` had reported these when this was written, 4 hours in, with the clocks,
-constrained, sdc and exceptions checks still waiting on the timing audit of mode func at SS::
+``--record`` on ``terrapin_lar_eco3`` then gave, after 14,771 s at 8 jobs::
 
-    PASS  lock  size  design  structure  bench  equiv  crossings  coverage  frozen  rtl  placement  grid  lvs
-          macros  electrical  parasitics  slack  corners  gatesim  power  ir  drc  mutants  routing
-    N/A   rebuilt  antenna
+    SIGNOFF PASS terrapin_lar_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  clocks       28 of 28 items passed, 14764 s
+      port_skew/func/SS/core_clk  0.033508 ns (at most 0.044444), mean 0.2878; 0 of 2608 port registers over
+      slew/func/TT  50.365 ps (at most 60), u_dispatch.u_crossbar.g_engine[0].issue_wait_q$_SDFFE_PP0P_/CLK
+    setup/func/SS  0.016725 ns, u_dispatch.g_port[1].u_tags.free_q[11] to u_config_regs.read_data[9]
+    hold/func/SS   0.025112 ns, inside engine 4's output register
+    drop/VDD  0.90543 %,  drop/VSS  0.91429 % (at most 2)
+    cells_added 811 (at most 1510), cells_moved 0 (at most 0), nets_rerouted 2064
+
+======================================  ======================  ======================
+Figure                                  First run (trial 20)    Release run
+======================================  ======================  ======================
+Port registers from the mean arrival    52.6 ps (fail)          33.5 ps
+Clock pin slew at TT                    73.4 ps (fail)          50.4 ps
+Setup at the pins, inside (SS)          +4.461, +16.9 ps        +4.462, +16.7 ps
+Hold at the pins, inside (SS)           +3.321, +25.1 ps        +3.321, +25.1 ps
+Cells added, nets rerouted              836, 2,064              811, 2,064
+======================================  ======================  ======================
+
+``make clock-pins`` had read 45.5 ps as the worst register clock slew at TT on this layout, 4.9 ps under the
+sign-off command's 50.4 ps at the same pin class. It wrote 20 figures to runs/signoff.csv.
 
 The mutants check caught all 30 mutants and 90% of the control mutants (105 surviving, 106 set aside as
 changing only a RAM's idle pins, unused reads, order of words or scan mode).

@@ -59,3 +59,23 @@ terrapin_lar_eco2,setup_slack_ns,0.004461
 terrapin_lar_eco2,synth_cells,94447
 terrapin_lar_eco2,timed_endpoints,178424
 terrapin_lar_eco2,wire_length_um,1.16681e+06
+terrapin_lar_eco3,bench_cycles,8800
+terrapin_lar_eco3,bench_dispatch_latency_slack_ps,4636
+terrapin_lar_eco3,bench_responses_per_kcycle,786
+terrapin_lar_eco3,bench_rx_stall_cycles,0
+terrapin_lar_eco3,bench_window_end_ns,6269
+terrapin_lar_eco3,bench_window_start_ns,1824
+terrapin_lar_eco3,cell_area_um2,20882.2
+terrapin_lar_eco3,core_area_um2,67745.7
+terrapin_lar_eco3,die_area_um2,69442.8
+terrapin_lar_eco3,excepted_endpoints,73752
+terrapin_lar_eco3,exceptions,43
+terrapin_lar_eco3,hold_slack_ns,0.003321
+terrapin_lar_eco3,max_delays_ns,0.888889
+terrapin_lar_eco3,multicycles,-1
+terrapin_lar_eco3,period_ns,0.888889
+terrapin_lar_eco3,power_mw,84.8798
+terrapin_lar_eco3,setup_slack_ns,0.004462
+terrapin_lar_eco3,synth_cells,94913
+terrapin_lar_eco3,timed_endpoints,178679
+terrapin_lar_eco3,wire_length_um,1.17962e+06
