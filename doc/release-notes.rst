@@ -28,7 +28,7 @@ sign-off configuration of its own with the same limits.
      - rings of one tag (review table, F7)
      - SIGNOFF PASS at ``terrapin_lar_eco2`` (runs/016)
    * - 1.3
-     - RELCOMMIT
+     - c472fdd
      - four faults at the ports (review table, H1 to H4)
      - SIGNOFF PASS at ``terrapin_lar_eco3`` (runs/018)
 
