@@ -446,6 +446,9 @@ copy of the release run's, at the content of the final commit (13.6 minutes)::
                       patched RTL
     proof-open-channel-eco3: PASS
 
+``make signoff`` itself then ran the same steps in the release run's build folder, at the content of c472fdd,
+and every one passed; ``make signoff`` ended with exit 0 in about 5 hours 56 minutes.
+
 CI passed at f43fce4 in a clean clone with an empty HOME in 59.4 minutes, beside the release run; its run of the
 sign-off command with ``--only`` on release 1.3's bench caught 85% of the control mutants (105 and 106
 surviving), where the whole run sets 106 aside as equivalent. ``make handoff-eco3`` passed every view check, and
