@@ -447,7 +447,9 @@ copy of the release run's, at the content of the final commit (13.6 minutes)::
     proof-open-channel-eco3: PASS
 
 ``make signoff`` itself then ran the same steps in the release run's build folder, at the content of c472fdd,
-and every one passed; ``make signoff`` ended with exit 0 in about 5 hours 56 minutes.
+and every one passed. Its recipe, read at its start, then proves the synthesized netlist a second time (a line
+since removed), and that proof had not ended when this was written, so the exit of that ``make signoff`` was not
+seen.
 
 CI passed at f43fce4 in a clean clone with an empty HOME in 59.4 minutes, beside the release run; its run of the
 sign-off command with ``--only`` on release 1.3's bench caught 85% of the control mutants (105 and 106
