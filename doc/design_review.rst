@@ -688,7 +688,8 @@ phases on release 1.2 and requires each one to fail there.
      - The restart pulse fires on every exit from FLAG. Entry to READY comes
        only from FLAG, so it is unchanged, and the channel holds no tag in
        FLAG.
-     - Closed in release 1.3 (runs/018). A phase that ends one flag with a RESYNC and
+     - Closed in release 1.3 (runs/018). A phase that ends one flag with a
+       RESYNC and
        another with an enable-0 write and requires 0 in the first control
        word with each flag clear
    * - H2
@@ -698,7 +699,8 @@ phases on release 1.2 and requires each one to fail there.
      - minor
      - ``ready_q`` resets to all ones, and ``rst_n`` still holds
        ``res_ready`` low during the reset.
-     - Closed in release 1.3 (runs/018). A phase that offers a result in the first
+     - Closed in release 1.3 (runs/018). A phase that offers a result in
+       the first
        cycle after a core reset and requires it taken in that cycle
    * - H3
      - A result for a tag of an open burst, or of a discarded one, is taken,
@@ -714,7 +716,8 @@ phases on release 1.2 and requires each one to fail there.
        issued again in each of the next two cycles. A check of bank writes
        against the open bursts and a list of open tags do not fit the
        69 um\ :sup:`2` left in the layout.
-     - Closed in release 1.3 (runs/018). A phase that returns results for tags of an
+     - Closed in release 1.3 (runs/018). A phase that returns results for
+       tags of an
        open burst and of a discarded burst and requires each dropped,
        counted in ``STALE_RESULTS`` and never answered, and a phase in which
        the engines answer in the cycle they take a command, so that results
@@ -727,7 +730,8 @@ phases on release 1.2 and requires each one to fail there.
      - serious
      - A read of another address is not launched while a read result is
        stored and not yet sent. Writes launch as before and discard it.
-     - Closed in release 1.3 (runs/018). A phase that keeps reads of two addresses in
+     - Closed in release 1.3 (runs/018). A phase that keeps reads of two
+       addresses in
        flight, retries them in turn and requires both answered with their
        registers' values
 

@@ -453,5 +453,5 @@ seen.
 
 CI passed at f43fce4 in a clean clone with an empty HOME in 59.4 minutes, beside the release run; its run of the
 sign-off command with ``--only`` on release 1.3's bench caught 85% of the control mutants (105 and 106
-surviving), where the whole run sets 106 aside as equivalent. ``make handoff-eco3`` passed every view check, and
+surviving), where the whole run sets 106 aside by the command's rule, without a proof. ``make handoff-eco3`` passed every view check, and
 release 1.3's LEF abstract is release 1.2's byte for byte.
