@@ -447,9 +447,8 @@ copy of the release run's, at the content of the final commit (13.6 minutes)::
     proof-open-channel-eco3: PASS
 
 ``make signoff`` itself then ran the same steps in the release run's build folder, at the content of c472fdd,
-and every one passed. Its recipe, read at its start, then proves the synthesized netlist a second time (a line
-since removed), and that proof had not ended when this was written, so the exit of that ``make signoff`` was not
-seen.
+and every one passed. Its recipe, read at its start, then proved the synthesized netlist a second time (a line
+since removed), which passed again, and ``make signoff`` ended without an error after 357 minutes.
 
 CI passed at f43fce4 in a clean clone with an empty HOME in 59.4 minutes, beside the release run; its run of the
 sign-off command with ``--only`` on release 1.3's bench caught 85% of the control mutants (105 and 106
