@@ -60,3 +60,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
 018-release-1.3-eco,f43fce4,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 59.4 minutes beside the release run's sign-off of release 1.3; release 1.3 draw: control mutants 85% (105 and 106 survive in a run with --only)
 018-release-1.3-eco,f43fce4,handoff,,,,,,,,make handoff-eco3 on the rebuilt release 1.3 layout (DEF 3b78ed34) in a checkout whose build folder was a copy of the release run's: every view passed (GDS LEF Liberty at SS TT FF and SDC of both modes at three corners) in 27.3 minutes beside the sign-off run
 018-release-1.3-eco,1f77d07,signoff,4.462,,3.321,,0,20882.2,112346,release run: make signoff on the replaced machine with build/ empty; DEF hashes of releases 1.0 to 1.3 matched (3b78ed34); SIGNOFF PASS terrapin_lar_eco3 29 checks with --record in 14771 s; port skew 33.5 ps; TT clock slew 50.4 ps; 811 cells added 0 moved 2064 nets rerouted; own checks faults and two-step equivalence passed in a copy of its build folder at the final content
+018-release-1.3-eco,8ba8104,ci,,,,,,,,CI in a clean clone with an empty HOME passed in 60.3 minutes (exit 0) with the release 1.3 dispatch unit testbench (244 dispatches and 244 issues)
